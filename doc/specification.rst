@@ -557,15 +557,17 @@ bank                macros             place                                   o
 copy bank           6 x fakeram        west, 3 columns by 2 rows, x 0 to 72    lower row MY, upper row R180, pins east
 line bank           8 x fakeram        north, four facing pairs with 12 um     left of each pair R180, right MX,
                                        channels, x 80 to 280                   control pins down
-source bank         4 x fakeram        east, 2 columns by 2 rows,              lower row R0, upper row MX, pins west
-                                       x 288 to 327
+source bank         4 x fakeram        east, 2 columns by 2 rows, 50 um wide   lower row R0, upper row MX, pins west
 coefficient rows    2 x fakeregfile    south centre, beside ``sgr_proj``       facing each other
 ==================  =================  ======================================  ==========================================
 
 Each two-row bank keeps a channel of about 21 um between its rows, and the
 clock and address pins of both rows face that channel. Every macro has a
 2 um halo. Narrow channels carry a soft placement blockage, so that the
-placer leaves room for hold buffers at the macro inputs. Logic is guided,
+placer leaves room for hold buffers at the macro inputs. The source bank is
+50 um wide, not the 39 um of two macros and a narrow gap, because the pins
+of its east column face the back of the west column, and a 5.6 um gap left
+too little room for their wires and hold buffers. Logic is guided,
 not fenced. ``dbk_ingress``, ``dir_search`` and ``pixel_window`` sit east of
 the copy bank, the lanes in the centre, and restoration and record assembly
 east of the lanes. ``src_ingress`` sits below the source pins, and the

@@ -44,7 +44,7 @@ set ram_h [um [[[ord::get_db] findMaster fakeram_256x128] getHeight]]
 set rf_w  [um [[[ord::get_db] findMaster fakeregfile_128x64] getWidth]]
 
 set copy_bank_width    72.0
-set source_bank_width  39.0
+set source_bank_width  50.0
 set bank_gap           8.0
 set row_channel        21.0
 set line_bank_x0       [expr {$copy_bank_width + $bank_gap}]

@@ -29,7 +29,7 @@ set aspect_band          0.02
 set halo                 2.0
 set narrow_channel       25.0
 set copy_bank_width      72.0
-set source_bank_width    39.0
+set source_bank_width    50.0
 set bank_gap             8.0
 set north_pin_spill      5.0
 set centre_pin_band      2.0
