@@ -71,7 +71,6 @@ export PDN_TCL           = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL      = $(FLOW_DIR)/post_pdn.tcl
 
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # ============================================================================
@@ -83,6 +82,29 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 20
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# SLVT buffers of one family, no non-default rule (a wider M7 rule would
+# reach the reserved tracks), and gated branches balanced by level. The
+# macro clock pins are hung on the register tree after the build, and the
+# constraints are read again before repair.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -balance_levels \
+                  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+                  -root_buf BUFx12_ASAP7_75t_SL
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ============================================================================
+# Routing and final stages
+# ============================================================================
+
+export MIN_CLK_ROUTING_LAYER = M4
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_prepare.tcl
+export GDS_ALLOW_EMPTY       = fake.*
 
 # ============================================================================
 # Stage inputs
@@ -98,3 +120,4 @@ $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/report_slack.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/report_slack.tcl
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/macro_clock.tcl $(SDC_SOURCE)

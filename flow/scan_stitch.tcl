@@ -105,18 +105,32 @@ proc centre {inst} {
 }
 
 # A chain runs north through the west half of its strip and back south
-# through the east half, so that both ends lie near the south edge.
+# through the east half, so that both ends lie near the south edge. Inside
+# each 10 um band the flip-flops are grouped by clock net, because
+# a hop between two branches of the clock tree is where shift hold fails.
+set ::scan_band_height [expr {10 * [$block getDbUnitsPerMicron]}]
+
+proc band_order {flops direction} {
+  set band_height $::scan_band_height
+  set keyed {}
+  foreach flop $flops {
+    lassign [centre $flop] x y
+    set clock [[[$flop findITerm CLK] getNet] getName]
+    lappend keyed [list [expr {$y / $band_height}] $clock $x $flop]
+  }
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -dictionary -index 1 $keyed]
+  set keyed [lsort -integer -$direction -index 0 $keyed]
+  return [lmap entry $keyed {lindex $entry 3}]
+}
+
 proc u_order {flops} {
   set by_x [lsort -command {apply {{a b} {
     expr {[lindex [centre $a] 0] - [lindex [centre $b] 0]}
   }}} $flops]
   set half  [expr {[llength $by_x] / 2}]
-  set north [lsort -command {apply {{a b} {
-    expr {[lindex [centre $a] 1] - [lindex [centre $b] 1]}
-  }}} [lrange $by_x 0 [expr {$half - 1}]]]
-  set south [lsort -decreasing -command {apply {{a b} {
-    expr {[lindex [centre $a] 1] - [lindex [centre $b] 1]}
-  }}} [lrange $by_x $half end]]
+  set north [band_order [lrange $by_x 0 [expr {$half - 1}]] increasing]
+  set south [band_order [lrange $by_x $half end] decreasing]
   return [concat $north $south]
 }
 
