@@ -102,6 +102,9 @@ foreach inst [$block getInsts] {
   set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isFiller]} {
+    # Filler and decap cells of a routed design are no part of utilization.
+    continue
   } elseif {[$master isCore]} {
     set cell_area [expr {$cell_area + $area}]
     if {![string match TAPCELL* [$master getName]]} {
