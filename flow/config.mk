@@ -103,6 +103,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # ============================================================================
 
 export MIN_CLK_ROUTING_LAYER = M4
+
+# Diodes go in at global route. Each antenna round after detailed routing
+# reruns the router's first passes, which take long at this size.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_prepare.tcl
 export GDS_ALLOW_EMPTY       = fake.*
 
