@@ -458,18 +458,31 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+set paths      [odb::dbWirePathItr]
+set path       [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        lappend faults "net [$net getName] routed on [[$shape getTechLayer] getName]"
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $paths begin $wire
+  set above ""
+  while {$above eq "" && [$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      set layer [expr {[$shape isVia] ? "NULL" : [$shape getTechLayer]}]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        set above [$layer getName]
         break
       }
     }
+  }
+  if {$above ne ""} {
+    lappend faults "net [$net getName] routed on $above"
   }
 }
 

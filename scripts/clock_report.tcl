@@ -1,0 +1,546 @@
+# ============================================================================
+# clock_report.tcl
+# Clock arrival, skew, macro lead and hold-buffer report
+# ============================================================================
+
+# openroad -no_init -exit scripts/clock_report.tcl, with CLOCK_ODB naming the
+# database and CLOCK_SLOW_LIBS and CLOCK_FAST_LIBS the Liberty files of each
+# corner. CLOCK_SPEF_SLOW and CLOCK_SPEF_FAST may name extracted parasitics,
+# and CLOCK_EDIT a script that edits the design first.
+
+set script      [file normalize [info script]]
+set project_dir [file dirname [file dirname $script]]
+
+# ============================================================================
+# Limits, with timing at the slow corner
+# ============================================================================
+
+set skew_limit       80
+set insertion_limit  350
+set lead_limit       20
+set lag_limit        0
+set hold_share_limit 10
+set slvt_share_limit 32
+
+# Macro masters, their count and their clock pins
+set macro_masters {
+  fakeram_256x128    {18 {clk}}
+  fakeregfile_128x64 {2  {rclk wclk}}
+}
+
+set clocks  {clk hclk}
+set corners {slow SS fast FF}
+
+proc ps {seconds} {
+  return [expr {$seconds * 1e12}]
+}
+
+# ============================================================================
+# Measurement at one corner
+# ============================================================================
+
+# Each corner is timed in a session of its own, because with both corners
+# loaded some latency figures mix them. The report session below starts one
+# per corner and judges the MEASURE lines that it prints.
+if {[info exists ::env(CLOCK_CORNER)]} {
+  set corner [string toupper $::env(CLOCK_CORNER)]
+
+  read_db $::env(CLOCK_ODB)
+  set block [ord::get_db_block]
+  if {[info exists ::env(CLOCK_EDIT)] && $::env(CLOCK_EDIT) ne ""} {
+    source $::env(CLOCK_EDIT)
+  }
+
+  suppress_message STA 1212
+  foreach library $::env(CLOCK_${corner}_LIBS) {
+    read_liberty $library
+  }
+
+  # The port budgets count from the mean register arrival of the built tree.
+  set MODE func
+  set ::clock_tree_built 1
+  source [file join $project_dir constraints amasya_cdef.sdc]
+  set_propagated_clock [all_clocks]
+
+  # --------------------------------------------------------------------------
+  # Parasitics
+  # --------------------------------------------------------------------------
+
+  source [file join $::env(FLOW_HOME) platforms asap7 setRC.tcl]
+  set spef CLOCK_SPEF_$corner
+  if {[info exists ::env($spef)] && $::env($spef) ne ""} {
+    read_spef $::env($spef)
+    puts "MEASURE parasitics extracted ([file tail $::env($spef)])"
+  } elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    puts "MEASURE parasitics estimated from global routing"
+  } else {
+    # Clock wires are taken as M5, as in the clock-tree stage, because the
+    # tree is routed on M5 and above.
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    puts "MEASURE parasitics estimated from placement, clock wires as M5"
+  }
+  sta::find_timing_cmd 1
+
+  # --------------------------------------------------------------------------
+  # Clock arrival
+  # --------------------------------------------------------------------------
+
+  # Mean of the early and late arrival of the rising edge, in seconds. The
+  # derates are symmetric, so the mean is the arrival without them.
+  proc arrival {pin clock} {
+    set times [dict create min {} max {}]
+    foreach side {min max} {
+      set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] && $name eq $clock} {
+          dict lappend times $side [$path arrival]
+        }
+      }
+      $paths finish
+    }
+    if {![llength [dict get $times min]] || ![llength [dict get $times max]]} {
+      return ""
+    }
+    return [expr {([tcl::mathfunc::min {*}[dict get $times min]] +
+                   [tcl::mathfunc::max {*}[dict get $times max]]) / 2.0}]
+  }
+
+  # Latency from the clock port in ps, empty where the clock does not arrive.
+  proc latency {pin clock} {
+    global port_arrival
+    set time [arrival $pin $clock]
+    return [expr {$time eq "" ? "" : [ps [expr {$time - $port_arrival($clock)}]]}]
+  }
+
+  foreach clock $clocks {
+    set port_arrival($clock) [arrival [sta::get_port_pin [get_ports $clock]] $clock]
+    if {$port_arrival($clock) eq ""} {
+      set port_arrival($clock) 0.0
+    }
+  }
+
+  # --------------------------------------------------------------------------
+  # Register sinks
+  # --------------------------------------------------------------------------
+
+  # Clock gates are no sinks, and the macros are taken below by name.
+  set register_clock [dict create]
+  foreach clock $clocks {
+    set sinks($clock) [dict create]
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      if {[dict exists $macro_masters $cell] || [string match ICG* $cell]} {
+        continue
+      }
+      dict set sinks($clock) [get_full_name $pin] [latency $pin $clock]
+      dict set register_clock [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
+    }
+  }
+
+  # --------------------------------------------------------------------------
+  # Macro clock pins and their neighbouring flip-flops
+  # --------------------------------------------------------------------------
+
+  proc summary {values} {
+    if {![llength $values]} {
+      return {0 - - -}
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+    return [list [llength $values] [tcl::mathfunc::min {*}$values] $mean [tcl::mathfunc::max {*}$values]]
+  }
+
+  # Data pins timed against a clock pin of the macro, by the arcs of its view
+  proc related_pins {pin role} {
+    set found {}
+    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] eq $role} {
+        lappend found [$edge to_pin]
+      }
+    }
+    $edges finish
+    return $found
+  }
+
+  # Neighbours are flip-flops only, so the macro pins join the sinks after.
+  set macro_sinks [dict create]
+  dict for {master entry} $macro_masters {
+    lassign $entry count pin_names
+    set cells [get_cells -quiet -filter "ref_name == $master" *]
+    puts "MEASURE macros $master [llength $cells] $count"
+    foreach cell $cells {
+      foreach pin_name $pin_names {
+        set name "[get_full_name $cell]/$pin_name"
+        set pin  [get_pins -quiet -of_objects $cell -filter "name == $pin_name"]
+        if {$pin eq ""} {
+          puts "MEASURE macro $name - 0 - - - 0 - - -"
+          continue
+        }
+        set macro_latency [latency $pin clk]
+        dict set macro_sinks $name $macro_latency
+
+        # Launching flip-flops, through combinational logic to the inputs
+        set launch {}
+        set inputs [related_pins $pin setup]
+        if {[llength $inputs]} {
+          foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+            set start_name [get_full_name $start]
+            if {[dict exists $sinks(clk) $start_name]} {
+              set time [dict get $sinks(clk) $start_name]
+              if {$time ne ""} {
+                lappend launch $time
+              }
+            }
+          }
+        }
+
+        # Capturing flip-flops, from the outputs
+        set capture {}
+        set outputs [related_pins $pin "Reg Clk to Q"]
+        if {[llength $outputs]} {
+          foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+            set end_cell [get_full_name [get_cells -of_objects $end]]
+            if {[dict exists $register_clock $end_cell] &&
+                [dict exists $sinks(clk) [dict get $register_clock $end_cell]]} {
+              set time [dict get $sinks(clk) [dict get $register_clock $end_cell]]
+              if {$time ne ""} {
+                lappend capture $time
+              }
+            }
+          }
+        }
+
+        set shown [expr {$macro_latency eq "" ? "-" : $macro_latency}]
+        puts "MEASURE macro $name $shown [summary $launch] [summary $capture]"
+      }
+    }
+  }
+
+  # --------------------------------------------------------------------------
+  # Skew and insertion delay
+  # --------------------------------------------------------------------------
+
+  set sinks(clk) [dict merge $sinks(clk) $macro_sinks]
+  foreach clock $clocks {
+    set measured  {}
+    set unclocked {}
+    dict for {name time} $sinks($clock) {
+      if {$time eq ""} {
+        lappend unclocked $name
+      } else {
+        lappend measured [list $name $time]
+      }
+    }
+    if {[llength $measured]} {
+      set ranked [lsort -real -index 1 $measured]
+      lassign [lindex $ranked 0] early_pin early
+      lassign [lindex $ranked end] late_pin late
+      puts "MEASURE sinks $clock [llength $measured] [llength $unclocked] $early $late $early_pin $late_pin"
+    } else {
+      puts "MEASURE sinks $clock 0 [llength $unclocked] - - - -"
+    }
+    foreach name [lrange $unclocked 0 4] {
+      puts "MEASURE unclocked $clock $name"
+    }
+  }
+
+  # --------------------------------------------------------------------------
+  # Hold buffers and SLVT cells
+  # --------------------------------------------------------------------------
+
+  # repair_timing names every buffer it inserts for hold holdN. Fillers,
+  # decaps and tap cells are no standard cells here.
+  if {$corner eq "SLOW"} {
+    set dbu          [$block getDbUnitsPerMicron]
+    set cells        0
+    set slvt_cells   0
+    set cell_area    0.0
+    set hold_area    0.0
+    set hold_buffers 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        continue
+      }
+      set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+      set cell_area [expr {$cell_area + $area}]
+      incr cells
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_cells
+      }
+      if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+        incr hold_buffers
+        set hold_area [expr {$hold_area + $area}]
+      }
+    }
+    puts "MEASURE hold $hold_buffers $hold_area $cell_area"
+    puts "MEASURE slvt $slvt_cells $cells"
+  }
+
+  puts "MEASURE done"
+  exit 0
+}
+
+# ============================================================================
+# Report
+# ============================================================================
+
+set passed 0
+set failed 0
+
+proc figure {verdict name value unit {limit_word ""} {limit ""} {reason ""}} {
+  global passed failed
+  switch $verdict {
+    PASS { incr passed }
+    FAIL { incr failed }
+  }
+  set shown $value
+  if {[string is double -strict $value] && ![string is integer -strict $value]} {
+    set shown [format %.1f $value]
+  }
+  set line [list CLOCK $verdict $name $shown]
+  foreach word [list $unit $limit_word $limit] {
+    if {$word ne ""} {
+      lappend line $word
+    }
+  }
+  if {$reason ne ""} {
+    lappend line "($reason)"
+  }
+  puts [join $line " "]
+}
+
+proc judge {name value unit limit {reason ""}} {
+  if {$value eq "" || $value eq "-"} {
+    figure FAIL $name none $unit limit $limit [expr {$reason eq "" ? "not measured" : $reason}]
+  } else {
+    figure [expr {$value <= $limit ? "PASS" : "FAIL"}] $name $value $unit limit $limit $reason
+  }
+}
+
+puts "Clock report of [expr {[info exists ::env(CLOCK_ODB)] ? $::env(CLOCK_ODB) : "no database"}]"
+puts "Latencies are counted from the clock port, include the delay of the port's driving cell"
+puts "in the constraints, and are the mean of the early and late arrival."
+puts ""
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set missing {}
+foreach variable {CLOCK_ODB CLOCK_SLOW_LIBS CLOCK_FAST_LIBS FLOW_HOME} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    lappend missing $variable
+  }
+}
+foreach variable {CLOCK_ODB CLOCK_SLOW_LIBS CLOCK_FAST_LIBS CLOCK_SPEF_SLOW CLOCK_SPEF_FAST CLOCK_EDIT} {
+  if {[info exists ::env($variable)]} {
+    foreach path $::env($variable) {
+      if {![file readable $path]} {
+        lappend missing $path
+      }
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Sessions per corner
+# ----------------------------------------------------------------------------
+
+set measured [dict create]
+if {![llength $missing]} {
+  foreach {corner key} $corners {
+    set ::env(CLOCK_CORNER) $corner
+    if {[catch {open |[list openroad -no_init -no_splash -threads 1 -exit $script 2>@1] r} session]} {
+      puts "$key: no session: $session"
+      continue
+    }
+    set messages 0
+    while {[gets $session line] >= 0} {
+      if {[regexp {^MEASURE (\S+) ?(.*)$} $line -> kind fields]} {
+        dict lappend measured $key $kind $fields
+      } elseif {[regexp {^(\[ERROR|\[WARNING|Error|Warning)} $line] && [incr messages] <= 20} {
+        puts "$key: $line"
+      }
+    }
+    if {[catch {close $session} message]} {
+      puts "$key: session ended with an error: [lindex [split $message \n] end]"
+    }
+  }
+  unset ::env(CLOCK_CORNER)
+}
+
+# Values of one kind of MEASURE line at a corner
+proc lines_of {key kind} {
+  global measured
+  set found {}
+  if {[dict exists $measured $key]} {
+    foreach {name fields} [dict get $measured $key] {
+      if {$name eq $kind} {
+        lappend found $fields
+      }
+    }
+  }
+  return $found
+}
+
+foreach {corner key} $corners {
+  set parasitics [lindex [lines_of $key parasitics] 0]
+  puts "Parasitics at $key: [expr {$parasitics eq "" ? "none" : $parasitics}]"
+}
+puts ""
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+
+set worst_lead  [dict create]
+set worst_lag   [dict create]
+set lead_faults [dict create]
+foreach {corner key} $corners {
+  puts "Macro clock pins at $key (ps). Lead is the mean arrival at the launching flip-flops less the pin's."
+  puts [format "%-48s %8s %6s %8s %8s %8s %7s %7s %8s %8s %8s" pin arrival launch earliest mean latest \
+    lead capture earliest mean latest]
+  set leads {}
+  dict set lead_faults $key {}
+  foreach fields [lines_of $key macro] {
+    lassign $fields name time launch_count launch_min launch_mean launch_max \
+      capture_count capture_min capture_mean capture_max
+    set lead -
+    if {$time eq "-"} {
+      dict lappend lead_faults $key "$name has no clk arrival"
+    } elseif {$launch_count == 0} {
+      dict lappend lead_faults $key "$name has no launching flip-flop on clk"
+    } else {
+      set lead [expr {$launch_mean - $time}]
+      lappend leads [list $name $lead]
+    }
+    set row [list $name]
+    foreach value [list $time $launch_count $launch_min $launch_mean $launch_max $lead \
+                     $capture_count $capture_min $capture_mean $capture_max] {
+      lappend row [expr {[string is double -strict $value] && ![string is integer -strict $value] ?
+                         [format %.1f $value] : $value}]
+    }
+    puts [format "%-48s %8s %6s %8s %8s %8s %7s %7s %8s %8s %8s" {*}$row]
+  }
+  if {[llength $leads]} {
+    set ranked [lsort -real -index 1 $leads]
+    dict set worst_lead $key [lindex $ranked end]
+    dict set worst_lag  $key [lindex $ranked 0]
+  }
+  puts ""
+}
+
+# ----------------------------------------------------------------------------
+# Figures
+# ----------------------------------------------------------------------------
+
+# Every expected macro clock pin must be found and reached by clk.
+set expected 0
+dict for {master entry} $macro_masters {
+  lassign $entry count pin_names
+  incr expected [expr {$count * [llength $pin_names]}]
+}
+foreach {corner key} $corners {
+  set found 0
+  set faults {}
+  foreach fields [lines_of $key macros] {
+    lassign $fields master count wanted
+    if {$count != $wanted} {
+      lappend faults "$count $master, expected $wanted"
+    }
+  }
+  foreach fields [lines_of $key macro] {
+    if {[lindex $fields 1] ne "-"} {
+      incr found
+    }
+  }
+  set verdict [expr {$found == $expected && ![llength $faults] ? "PASS" : "FAIL"}]
+  figure $verdict macro_pins_[string tolower $key] $found pins expected $expected [join $faults ", "]
+}
+
+foreach {corner key} $corners {
+  set suffix [string tolower $key]
+  set judged [expr {$key eq "SS"}]
+  foreach clock $clocks {
+    set sinks [lindex [lines_of $key sinks] [lsearch -index 0 [lines_of $key sinks] $clock]]
+    lassign $sinks name count unclocked early late early_pin late_pin
+    set reason ""
+    set skew      ""
+    set insertion ""
+    if {$sinks eq "" || $count == 0} {
+      set reason "no sinks measured"
+    } elseif {$unclocked > 0} {
+      set reason "$unclocked sinks not reached, e.g. [lindex [lsearch -inline -index 0 [lines_of $key unclocked] $clock] 1]"
+    } else {
+      set skew      [expr {$late - $early}]
+      set insertion $late
+      set reason    "$count sinks, earliest $early_pin, latest $late_pin"
+    }
+    if {$judged} {
+      judge ${clock}_skew_$suffix $skew ps $skew_limit $reason
+      judge ${clock}_insertion_$suffix $insertion ps $insertion_limit
+    } else {
+      figure INFO ${clock}_skew_$suffix [expr {$skew eq "" ? "none" : $skew}] ps "" "" $reason
+      figure INFO ${clock}_insertion_$suffix [expr {$insertion eq "" ? "none" : $insertion}] ps
+    }
+  }
+
+  # The lead of every macro clock pin must lie between 0 and 20 ps, so the
+  # largest lead and the largest lag are judged.
+  set faults [dict get $lead_faults $key]
+  foreach {figure_name worst sign limit} [list lead $worst_lead 1 $lead_limit lag $worst_lag -1 $lag_limit] {
+    set value ""
+    set where ""
+    if {[dict exists $worst $key]} {
+      lassign [dict get $worst $key] pin lead
+      set value [expr {$sign * $lead}]
+      set where "at $pin"
+    }
+    if {!$judged} {
+      figure INFO clk_${figure_name}_$suffix [expr {$value eq "" ? "none" : $value}] ps "" "" $where
+    } elseif {[llength $faults]} {
+      figure FAIL clk_${figure_name}_$suffix none ps limit $limit [join [lrange $faults 0 2] ", "]
+    } else {
+      judge clk_${figure_name}_$suffix $value ps $limit $where
+    }
+  }
+}
+
+lassign [lindex [lines_of SS hold] 0] hold_buffers hold_area cell_area
+if {$cell_area eq "" || $cell_area == 0} {
+  figure FAIL hold_buffer_share none % limit $hold_share_limit "no standard-cell area measured"
+} else {
+  judge hold_buffer_share [expr {100.0 * $hold_area / $cell_area}] % $hold_share_limit \
+    [format "%.1f of %.1f um2" $hold_area $cell_area]
+  figure INFO hold_buffer_count $hold_buffers cells
+}
+
+lassign [lindex [lines_of SS slvt] 0] slvt_cells cells
+if {$cells eq "" || $cells == 0} {
+  figure FAIL slvt_share none % limit $slvt_share_limit "no standard cells counted"
+} else {
+  judge slvt_share [expr {100.0 * $slvt_cells / $cells}] % $slvt_share_limit "$slvt_cells of $cells cells"
+}
+
+# ----------------------------------------------------------------------------
+# Inputs and sessions
+# ----------------------------------------------------------------------------
+
+if {[llength $missing]} {
+  figure FAIL inputs [llength $missing] missing "" "" [join [lrange $missing 0 4] ", "]
+}
+foreach {corner key} $corners {
+  if {![llength [lines_of $key done]]} {
+    figure FAIL session_[string tolower $key] none "" "" "" "the $key session did not finish"
+  }
+}
+
+puts "clock_report: $passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}
