@@ -104,6 +104,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 
 export MIN_CLK_ROUTING_LAYER = M4
 
+# Global routing keeps a result with overflow, so that its congestion map can
+# be read and the detailed router can try it, rather than stopping the run.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+                           -allow_congestion
+
 # Diodes go in at global route. Each antenna round after detailed routing
 # reruns the router's first passes, which take long at this size.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
