@@ -110,9 +110,14 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
                            -allow_congestion
 
 # Diodes go in at global route. Each antenna round after detailed routing
-# reruns the router's first passes, which take long at this size.
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+# reruns the router's first passes, which take long at this size, so what
+# is left after detailed routing goes to the ECO stage.
+export MAX_REPAIR_ANTENNAS_ITER_GRT  = 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# The detailed router stops after 24 iterations. A design that is still not
+# clean then is fixed by ECO, not by more iterations.
+export DETAILED_ROUTE_END_ITERATION = 24
 
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_prepare.tcl
 export GDS_ALLOW_EMPTY       = fake.*
