@@ -426,6 +426,13 @@ without the synchronizer. No chain ends on the first stage of a
 synchronizer. The clock gates take ``scan_en`` on their test
 enable, so every gated branch is clocked during shift.
 
+Each ``clk`` chain takes a strip of the core, runs north through the strip's
+west half and back south through its east half, so that both of its ports
+sit at the south edge. Inside each 10 um band of a strip the flip-flops are
+ordered by clock net. A chain then changes branch of the clock tree about
+150 times in 1,900 flip-flops, and each such hop is a shift path that can
+fail hold by the skew between the two branches.
+
 7 Timing budgets
 ================
 
@@ -648,6 +655,29 @@ lead of a macro clock pin over its launching flip-flops    0 to 20 ps
 hold buffers                                               under 10% of standard-cell area
 SLVT cells                                                 at most 32% of cells
 =========================================================  ===================================
+
+The tree is built in four steps, each a script of the flow.
+
+1. The 22 macro clock pins are taken off ``clk`` before the build, because
+   the stock builder would give them a tree of their own.
+2. The stock builder makes the tree with SLVT buffers and no non-default
+   rule. It puts the clock gates on a tree of their own, builds each gated
+   branch under its gate, and balances the gates' tree against the
+   register tree by levels.
+3. Each macro clock pin gets a buffer of its own, a copy of the nearest leaf
+   buffer of the ungated register tree, driven from the same net.
+4. The builder's balance is coarse. Each gated branch is tight, but the
+   branch means spread by about 150 ps, and the leaves of the register tree
+   by about 75 ps. Chains of delay buffers go in front of the early
+   branches: first in front of the whole register tree and each clock
+   gate's clock pin, against the latest branch, and then in front of each
+   leaf, each gate and each macro's buffer, against the 98th percentile of
+   the branch means. A chain in front of the gate, not behind it, keeps the
+   gate's enable check as late as the branch allows.
+
+The balance costs insertion delay. Step 4 moves the mean arrival from
+about 500 ps to about 670 ps at SS, so the tree misses the 350 ps limit
+by a wide margin, and a shorter tree is the first item of timing closure.
 
 The macro clock pins hang on the register tree and have no tree of their
 own. A lead of the macro clock over the flip-flops that drive the macro
