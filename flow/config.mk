@@ -115,9 +115,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export MAX_REPAIR_ANTENNAS_ITER_GRT  = 3
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# The detailed router stops after 24 iterations. A design that is still not
-# clean then is fixed by ECO, not by more iterations.
-export DETAILED_ROUTE_END_ITERATION = 24
+# The detailed router stops after 12 iterations, which bounds a run with
+# global-route overflow to a few hours. What is left then is fixed by ECO or
+# by a better floorplan, not by more iterations.
+export DETAILED_ROUTE_END_ITERATION = 12
 
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_prepare.tcl
 export GDS_ALLOW_EMPTY       = fake.*
