@@ -106,13 +106,20 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Global routing keeps a result with overflow, so that its congestion map can
 # be read and the detailed router can try it, rather than stopping the run.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+# Ten rounds of overflow removal take the overflow down by a quarter, and
+# each later round takes several minutes for little more.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose \
                            -allow_congestion
+
+# Timing is repaired after the clock tree and again by ECO on the routed
+# database, not at global route, where each repair round reroutes the
+# design at this size.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Diodes go in at global route. Each antenna round after detailed routing
 # reruns the router's first passes, which take long at this size, so what
 # is left after detailed routing goes to the ECO stage.
-export MAX_REPAIR_ANTENNAS_ITER_GRT  = 3
+export MAX_REPAIR_ANTENNAS_ITER_GRT  = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # The detailed router stops after 12 iterations, which bounds a run with
