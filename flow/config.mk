@@ -108,8 +108,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 # be read and the detailed router can try it, rather than stopping the run.
 # Ten rounds of overflow removal take the overflow down by a quarter, and
 # each later round takes several minutes for little more.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose \
-                           -allow_congestion
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose \
+                              -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
 
 # Timing is repaired after the clock tree and again by ECO on the routed
 # database, not at global route, where each repair round reroutes the
