@@ -57,7 +57,7 @@ gds:
 # ============================================================================
 
 # Rebuilds the design from this checkout to GDS, then runs the project's own
-# checks on the final database, each with its bad case, and the sign-off
+# checks on the final database, each with its bad case, beside the sign-off
 # command. It takes hours and runs outside CI. Every check runs even after
 # another one failed, and the target fails if any of them did.
 OWN_CHECKS    = check-floorplan check-floorplan-bad clock-report clock-report-bad \
@@ -76,9 +76,12 @@ own-checks:
 
 signoff:
 	$(ORFS) finish
+	mkdir -p $(CHECK_LOGS)
 	status=0; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run signoff/amasya_cdef.toml --record --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory own-checks > $(CHECK_LOGS)/own_checks.log 2>&1 & own=$$!; \
+	signoff run signoff/amasya_cdef.toml -j $(NUM_CORES) --record --out $(SIGNOFF_OUT) || status=1; \
+	wait $$own || status=1; \
+	tail -n 20 $(CHECK_LOGS)/own_checks.log; \
 	exit $$status
 
 # ============================================================================
