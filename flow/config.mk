@@ -117,10 +117,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
 # design at this size.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Diodes go in at global route. Each antenna round after detailed routing
-# reruns the router's first passes, which take long at this size, so what
-# is left after detailed routing goes to the ECO stage.
-export MAX_REPAIR_ANTENNAS_ITER_GRT  = 1
+# The platform has no antenna diode cell, so antenna repair has nothing to
+# insert. At global route it found no violation and then lost the routes
+# that the stage's parasitics need, and after detailed routing each round
+# would rerun the router's first passes. What check_antennas finds on the
+# routed database goes to the ECO stage.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # The detailed router stops after 12 iterations, which bounds a run with
