@@ -124,10 +124,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # routed database goes to the ECO stage.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# The detailed router stops after 12 iterations, which bounds a run with
+# The detailed router stops after 6 iterations, which bounds a run with
 # global-route overflow to a few hours. What is left then is fixed by ECO or
 # by a better floorplan, not by more iterations.
-export DETAILED_ROUTE_END_ITERATION = 12
+export DETAILED_ROUTE_END_ITERATION = 6
 
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_prepare.tcl
 export GDS_ALLOW_EMPTY       = fake.*
