@@ -122,6 +122,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # that the stage's parasitics need, and after detailed routing each round
 # would rerun the router's first passes. What check_antennas finds on the
 # routed database goes to the ECO stage.
+export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # The detailed router stops after 6 iterations, which bounds a run with
