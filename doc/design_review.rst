@@ -7,7 +7,8 @@ writing it and who were given only the requirements and the plan. They
 worked concrete cases through it step by step, recomputed its budgets and
 reported only faults that they could show with a failing case. The plan was
 fixed for each fault. A second reading of the corrected plan found faults
-10 to 15. Any later change to the architecture is reviewed in the same way
+10 to 15. Fault 16 came up in the RTL and fault 17 in the first global
+route. Any later change to the architecture is reviewed in the same way
 and added here. The faults, their fixes and the tests or runs that cover
 them are listed below.
 
@@ -130,7 +131,8 @@ them are listed below.
        gated branches, and all 22 pins are reported.
      - clock report of every full run (skew, insertion delay, 22 macro pins,
        hold-buffer area)
-     - not run yet
+     - run 05 after the tree: all 22 pins reported, lead at most 14.4 ps,
+       hold buffers 7.6%; skew (169.5 ps) and insertion delay open
 
    * - 10
      - After a core reset or a framing error the two inputs can pair frames
@@ -188,7 +190,7 @@ them are listed below.
      - ``reset_sync`` is followed by two plain flip-flops, so the assertion
        and the release both reach the logic in step with ``clk``.
      - crossing check of sign-off, bench run ``core_reset``
-     - bench passes, crossings not run yet
+     - passes (crossings on run 05's tree database)
 
    * - 16
      - A frame's first beat was to be accepted on both input ports in the
@@ -205,7 +207,22 @@ them are listed below.
      - bench runs ``commit_race``, ``framing_dbk``, ``frame_tags``
      - passes
 
+   * - 17
+     - The upper row of the copy bank (y 130 to 214 um) and the line bank
+       (y 154 to 238 um) overlap in height, and copy macro 5's pin edge faces
+       the back of line macro 0 across 8 um. In the east, the source bank's
+       west pin edge faces the back of line macro 7 across 8 um, and the 71
+       source pins sit over that gap and over line macro 7. Over a macro only
+       M6 runs horizontally. Global routing of run 05 left an overflow of
+       20,531, nearly all at these two places.
+     - serious
+     - To be fixed before closure: the line bank starts above the copy bank,
+       the gaps at both ends of the line bank are widened, and the source
+       pins are placed over a real channel.
+     - global route of the next run, with no overflow
+     - open
+
 The status column gives the result of the bench runs in
 ``signoff run signoff/amasya_cdef.toml --only lock,design,bench`` and of
-``make sim-lanes`` on the RTL of this revision. Faults 8 and 9 wait for the
-first routed run.
+``make sim-lanes`` on the RTL of this revision, and of run 05 where it is
+named. Fault 8 waits for the first routed run.

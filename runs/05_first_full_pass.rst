@@ -1,0 +1,185 @@
+=========================================
+Run 05: first full pass of the frozen RTL
+=========================================
+
+The whole design was taken from a clean checkout through synthesis,
+floorplan, placement, clock tree and global routing with the project flow
+(``make place``, ``make cts`` and ``make route``; 8 threads up to the clock
+tree, 12 from global routing). The RTL is the frozen RTL of commit
+b5bbe5d, and the flow scripts are those of commit fdf697f. The run was made
+to get a complete database and a complete list of misses, so it was left
+dirty wherever fixing a figure would have cost a second pass.
+
+Placement
+=========
+
+Synthesis gave 149,316 cells and 46,037 um2 with the macros. The first
+attempt at placement stopped on the scan enable. The flow leaves
+``scan_en`` free so that shift paths get hold repair, and so it timed the
+29,000 scan enable pins against the 941 ps core clock. Global placement
+gave::
+
+   Slack after global placement
+   slow setup WNS  -2388.3 ps, TNS -1218028.1 ps
+   ... v u_line_bank.g_stage[0].u_q[35]$_DFF_P_/SE (SDFHx1_ASAP7_75t_L)
+
+Scan enable and test mode change only between shift and capture, at the
+5 ns test clock, and sign-off holds both constant in each mode. The flow's
+constraint file now bounds their paths to 5 ns, and placement was run
+again::
+
+   Slack after global placement     slow setup WNS   -852.8 ps
+   Slack after detailed placement   slow setup WNS    -25.1 ps, TNS  -82.0 ps
+   Slack after setup repair         slow setup WNS      1.1 ps, TNS    0.0 ps
+                                    fast setup WNS    174.8 ps, TNS    0.0 ps
+
+The floorplan and scan check on the placed database read::
+
+   Utilization 55.5% (cells 23846 um2, macros 25842 um2, core 89520 um2), aspect 1.600
+   SLVT 11487 of 150750 cells (7.6%)
+   Chains on clk: 1903 to 1904 flip-flops; on hclk: 405
+   check_floorplan: 8 passed, 0 failed
+
+Clock tree
+==========
+
+A first trial of the tree on the placement of run 04, with the stock
+builder and LVT buffers, gave a mean register arrival of about 570 ps at SS
+and a spread of about 150 ps. The gated registers ranged from 486 to
+631 ps and the ungated ones from 537 to 637 ps. Timing repair after the
+tree then saw a setup WNS of -261 ps and a hold WNS of -134 ps on scan
+paths, and hold repair took the hold TNS from -116 ns to -106 ns in ten
+minutes, so the trial was stopped.
+
+The per-branch figures showed the cause. Each clock gate's branch was tight
+(a few ps), but the branch means spread from 457 to 558 ps: large gated
+branches came early and the small ones late. The fixes that followed are
+described in section 9 of the specification: SLVT clock buffers with
+balanced levels, delay chains at the roots of early branches, the macro
+clock pins balanced like the leaves, and scan chains ordered by clock net
+inside 10 um bands (a 1,901-flop chain then changes clock net 144 times).
+A chain at first went behind each clock gate. The gate's enable check then
+lost the whole chain (-231 ps at ``u_pixel_window.u_nxt_gate``), so the
+chain now goes in front of the gate's clock pin (-110 ps there).
+
+On this run's placement the tree and its balance gave::
+
+   Clock net "clk" for macros has 387 sinks        (the clock gates)
+   Clock net "clk_regs" for registers has 9869 sinks
+   Total number of delay buffers: 158
+   Register tree and gated branches, before: 388 branches, means 470.9 to 625.1 ps
+   Register tree and gated branches, after: 388 branches, means 599.8 to 631.4 ps
+   Register tree leaves, gated branches and macros, before: 1621 branches, means 591.4 to 687.6 ps
+   Register tree leaves, gated branches and macros, after: 1621 branches, means 651.5 to 687.6 ps
+   Inserted 4795 clock balance buffers.
+
+Repair after the tree, with the constraints read again, left::
+
+   Unable to repair all setup violations.
+   Found 28189 endpoints with hold violations.
+   Unable to repair all hold checks within margin.
+   Inserted 28662 hold buffers.
+   slow setup WNS    -58.1 ps, TNS     -785.0 ps
+   fast setup WNS    170.7 ps, TNS        0.0 ps
+
+Nearly every endpoint was inside the flow's 20 ps hold margin, most of them
+scan inputs, so one hold buffer went to almost every flip-flop. The clock
+report (``make clock-report``) on this database, with placement parasitics
+and clock wires as M5, gave the figures below.
+
+=============================================  ============  ==========  =======
+figure                                         SS            limit       verdict
+=============================================  ============  ==========  =======
+skew, 28,571 sinks with the macro clock pins   169.5 ps      80 ps       miss
+insertion delay                                754.1 ps      350 ps      miss
+largest lead of a macro over its flops         14.4 ps       20 ps       pass
+largest lag of a macro behind its flops        8.3 ps        0 ps        miss
+``hclk`` skew and insertion delay              19.1, 185.1   80, 350     pass
+hold buffers, share of cell area               7.6%          10%         pass
+SLVT share of cells                            12.0%         32%         pass
+=============================================  ============  ==========  =======
+
+At FF the skew was 131.4 ps and the insertion delay 507.4 ps. The branch
+means lie within 36 ps, but single sinks spread by 170 ps. The earliest
+(``u_dir_search.held[7][13]``) and the latest
+(``u_line_bank.g_stage[2].luma_q[31]``) are outliers that the balance by
+branch means does not reach.
+
+Global route
+============
+
+A trial global route of run 04's placement after a trial tree, and the
+first global route of this run, both had overflow left after many rounds.
+The congestion reports of this run's first global route (30 rounds
+allowed, stopped after 15) gave::
+
+   after  5 rounds: 12,301 gcells over capacity, overflow 31,645 (10,000 horizontal)
+   after 10 rounds: 10,650 gcells over capacity, overflow 23,882 ( 8,704 horizontal)
+   after 15 rounds:  8,082 gcells over capacity, overflow 14,595
+
+and later rounds took up to five minutes each. The global route that the
+run kept (10 rounds) ended with 9,537 gcells over capacity and a total
+overflow of 20,531. The overflow lies almost all
+in the top 80 um of the core, in two places. The table gives the overflow
+summed over 40 um squares of the top two rows after 10 rounds, west to
+east.
+
+=========  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====
+y (um)     0       40     80     120    160    200    240    280    320    360
+=========  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====
+200-240    1,044   1,109  5,936  146    49     60     91     3,138  6,991  3,166
+160-200    60      213    427    204    63     68     216    349    307    5
+=========  ======  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The cause is the floorplan. The upper row of the copy bank (y 130 to 214)
+and the line bank (y 154 to 238) overlap in height, and the east pin edge
+of copy macro 5 (x 73.1) faces the back of line macro 0 (x 81.1) across an
+8 um gap. In the east, the pins of the source bank's west column
+(x 329.6) face the back of line macro 7 (x 321.6) across another 8 um gap,
+and the 71 source input pins (x 318.8 to 330.9) sit over that gap and
+line macro 7 itself. Over a macro only M5 to M7 are free, so horizontal
+wires there have M6 alone, less its straps. The fix belongs to timing
+closure: a line bank that starts above the copy bank, wider gaps at both
+ends, and source pins over a real channel.
+
+To keep the run to its time, the global route was made again with ten
+rounds of overflow removal, no timing repair at that stage and one round of
+antenna repair, and the detailed router was bounded to 6 iterations. The
+stock stage then stopped in its incremental route after the power recovery
+step, which it calls without ``-allow_congestion``::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+A hook of the stage (``flow/grt_prepare.tcl``) now adds that option to
+every global route of the stage. The next attempt stopped after the antenna
+repair, which has no diode to insert on this platform and still left the
+stage without routes::
+
+   [WARNING GRT-0246] No diode with LEF class CORE ANTENNACELL found.
+   [INFO ANT-0002] Found 0 net violations.
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+Antenna repair is now off in the flow, and what ``check_antennas`` finds on
+the routed database is left to the ECO stage. Each of the three global
+routes took about 20 minutes (7 for pin access, 12 for routing).
+
+RTL freeze and outline
+======================
+
+The RTL is frozen at commit cd67f34, the last change to ``rtl/``. Every
+later change to the design is made in the flow, or as an ECO with its patch
+in ``eco/``. The areas of this pass and the outline that 52% utilization
+at 1.6:1 gives are listed below. The outline is to join the locked limits.
+
+=================================================  ====================
+item                                               value
+=================================================  ====================
+standard cells after the tree and hold repair      27,313 um2
+macros, 18 fakeram_256x128 and 2 fakeregfile       25,842 um2
+core at 52%                                        102,222 um2
+core outline at 1.6:1, on the row and site grid    404.406 x 252.720 um
+=================================================  ====================
+
+The core of this run (378.5 x 236.5 um, 89,520 um2) was sized from the
+synthesized netlist, before scan, the clock tree and 28,662 hold buffers
+added about 3,900 um2 of cells.

@@ -21,44 +21,61 @@ of the channels, and black squares are the block's pins.
 
 ## Targets and results
 
-The design is not signed off. No run has reached the clock tree, routing or
-the whole sign-off yet. The table compares each target of the specification
-with the latest measurement and names the run behind it.
+The design is not signed off. Run 05 took the frozen RTL through the clock
+tree and global routing, with overflow left in two places of the floorplan.
+The table compares each target of the specification with the latest
+measurement and names the run behind it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 941 ps, WNS >= 0 | +5.1 ps after placement, ideal clocks, before the clock tree | run 04 |
+| core clock, setup at SS | 941 ps, WNS >= 0 | -58.1 ps after the clock tree and its repair (placement parasitics) | run 05 |
 | throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload` in `signoff --only bench` |
 | three and eight lanes | reported | 16,507 and 12,429 cycles | `make sim-lanes` on commit b7790c5 |
-| cells | about 50,000 (limit 100,000, synthesized 150,000 without buffers) | 151,454 synthesized, 141,682 without buffers | run 04 |
-| utilization and outline | 52% at 1.6:1 | 54.9% at 1.600 after placement, core 89,724 um2 | run 04 |
-| SLVT share | at most 32% of cells | 8.5% after placement | run 04 |
-| pin edges, macro orientation, halos, layers, chains | as planned | all pass, 15 chains of 1,901 to 1,902 flops on `clk`, 405 on `hclk` | run 04 |
-| port budgets, uncertainty, derates, exceptions | the specification's | pass, except the open `hresetn` item | `signoff --early` on the placed database |
-| hold at SS and FF | >= 0 | not measured | none |
-| skew and insertion delay | 80 ps and 350 ps | not measured | none |
-| hold-buffer area | under 10% of cell area | not measured | none |
-| static IR drop | 3% per rail | not measured | none |
-| M7 track reservation, DRC, LVS | as planned, clean | not measured | none |
+| cells | about 50,000 (limit 150,000 without buffers) | 149,316 synthesized, 139,670 without buffers | run 05, `signoff --only size` |
+| utilization and outline | 52% at 1.6:1 | 55.5% at 1.600 after placement, core 89,520 um2 | run 05 |
+| SLVT share | at most 32% of cells | 12.0% after the clock tree | run 05, clock report |
+| pin edges, macro orientation, halos, layers, chains | as planned | all pass, 15 chains of 1,903 to 1,904 flops on `clk`, 405 on `hclk` | run 05 |
+| skew, macro pins included | 80 ps at SS | 169.5 ps (131.4 at FF) | run 05, clock report after the tree |
+| insertion delay | 350 ps at SS | 754.1 ps | run 05, clock report after the tree |
+| macro clock lead over its flops | 0 to 20 ps | 14.4 ps lead at most, 8.3 ps lag at most | run 05, clock report after the tree |
+| hold-buffer area | under 10% of cell area | 7.6% (28,662 buffers) | run 05, clock report after the tree |
+| port budgets, uncertainty, derates, exceptions | the specification's | pass, except the open `hresetn` item | `signoff --early` in CI |
+| crossings, structure, equivalence | clean | pass on the clock-tree database | run 05, `signoff --only size,structure,crossings,equiv,rtl` |
+| netlist against the RTL | proved | fails: 4,998 of 29,841 registers not matched or proved | same run |
+| global route overflow | none | 20,531 in 9,537 gcells, at both ends of the line bank | run 05 |
+| hold at SS and FF, static IR drop, M7 reservation, DRC, LVS | clean | not measured | none |
 
 ## Status
+
+The RTL is frozen at commit cd67f34 (the last change to `rtl/`), and run 05
+is the first full pass on it.
 
 Closed:
 - The specification, interface, review table and reference model.
 - The RTL of every unit at full size, the twelve-run bench against the
-  model (`signoff --only lock,design,bench` passes) and the mutation run
-  (30 of 30 mutants caught over all modules, 15 of 20 in control logic).
-- Constraints for both modes, the flow through placement on the designed
-  floorplan with scan and clock gates, and the floorplan and scan check.
-- The four-state reset check in Icarus (`make xcheck`): every control
-  output is 0 or 1 from eight cycles after both resets are released.
+  model, line and branch coverage of 99.8% and 99.2%, and the mutation run
+  (30 of 30 mutants caught over all modules, 15 of 20 in control logic),
+  all in CI.
+- Constraints for both modes, and the flow through global routing on the
+  designed floorplan with scan, clock gates, the clock tree with the macro
+  clock pins on the register tree, and delay chains that balance its
+  branches.
+- The project's own checks, each seen to fail on its bad case: the
+  floorplan and scan check, the clock report, the free M7 tracks, the scan
+  shift simulation of the gate-level netlist (16 chains) and the
+  four-state reset check in Icarus.
 
 Open:
-- Setup at SS meets 941 ps after placement with ideal clocks (run 04), but
-  placement did not reach its routability target, and no global route has
-  been made.
-- The clock tree, routing, GDS, the whole sign-off run, coverage and the
-  scan-shift simulation are not done, and the RTL is not frozen.
+- Global routing leaves overflow at both ends of the line bank, where the
+  copy bank's upper row and the source bank's west column face the backs
+  of line-bank macros across 8 um gaps (run 05). The floorplan must change.
+- The clock tree misses skew (169.5 ps) and insertion delay (754.1 ps) at
+  SS, and setup misses by 58.1 ps after the tree (run 05).
+- Sign-off's `rtl` check cannot match 4,998 registers of the netlist to the
+  RTL. Synthesis renames and merges registers, and the check then compares
+  cones with free inputs. Flip-flops that keep their names in synthesis are
+  the planned fix. The `equiv` check between the final and the synthesized
+  netlist passes.
 - The locked limits give `hresetn` no input budget, while the constraints
   time it as data on `hclk` with the 1.1 ns AHB budget. The item stands in
   `signoff/pending`.
@@ -70,11 +87,10 @@ Open:
   (`cfg_cdc` status capture during the core-reset hold) shows only with two
   core resets a few cycles apart, where the unmutated design gives the same
   result a few cycles later. The first three were probed, not proved.
-- The twelve bench runs take 42 to 45 s together on a loaded machine,
+- The twelve bench runs take up to 54 s together on a loaded machine,
   against the 40 s that sign-off asks for.
 - The design is about three times the planned cell count (run 01), so the
-  outline is larger than the plan's 327 x 205 um (about 379 x 237 um in
-  run 04). It is set from utilization until RTL freeze.
+  outline is larger than the plan's 327 x 205 um.
 
 ## Use
 
@@ -85,7 +101,7 @@ Verilog and Python 3 with NumPy. The test command, which CI runs through
 
     make ci
 
-It runs the bench and the mutation run under `signoff`, the four-state
+It runs the bench, coverage and the mutation run under `signoff`, the four-state
 reset check with its bad case, the flow through
 global placement (which stops on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), the
@@ -98,7 +114,11 @@ placed database. Other targets:
 | `make sim-lanes` | the workload run at three and eight lanes |
 | `make xcheck`, `make xcheck-bad` | the four-state reset check, and its bad case that must fail |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan check, and its bad case |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each saving its database |
+| `make clock-report`, `make clock-report-bad` | the clock report of a database (default the final one), and its bad case |
+| `make check-m7`, `make check-m7-bad` | the free M7 tracks of the routed database, and its bad case |
+| `make scan-shift`, `make scan-shift-bad` | the scan shift simulation of the final netlist through all 16 chains, and its bad case |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each saving its database |
+| `make signoff` | the whole flow to GDS from this checkout, then the own checks beside the whole `signoff` run (hours, outside CI) |
 | `make picture` | the layout picture above from a placed database |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases` |
 | `python3 model/check_model.py` | the reference model's own checks |
