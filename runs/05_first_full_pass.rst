@@ -160,8 +160,28 @@ stage without routes::
    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
 Antenna repair is now off in the flow, and what ``check_antennas`` finds on
-the routed database is left to the ECO stage. Each of the three global
-routes took about 20 minutes (7 for pin access, 12 for routing).
+the routed database is left to the ECO stage. The fourth attempt showed the
+real cause: an incremental route that ends with overflow drops every route,
+and the stage's incremental pair around power recovery did so. With repair
+and power recovery off nothing changes between the two calls, so the hook
+skips them (and stops the stage if either is turned on). Each global route
+took about 20 minutes (7 for pin access, 11 to 12 for routing).
+
+Timing with global-route parasitics is far from closed. The stage's report
+gave::
+
+   tns max -80116.93
+   wns max -801.86
+   clk period_min = 1742.86 fmax = 573.77
+   1020.86 source latency u_line_bank.g_stage[2].luma_q[71]$_DFF_P_/CLK ^
+   -596.84 target latency u_dir_search.g_cost[0].cost_low[10]$_DFFE_PP_/CLK ^
+
+The worst paths run through the congested top of the core. The worst one
+(``u_line_bank.read_hit_q[3]`` to ``u_line_bank.hold_q[372]``) spends
+318 ps on one detoured wire of 79 fF, and clock nets routed through the
+same area carry up to 1,020 ps of latency against the 651 to 688 ps that
+the tree was balanced for with placement parasitics. The floorplan fix
+comes before any timing repair.
 
 RTL freeze and outline
 ======================

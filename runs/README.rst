@@ -4,7 +4,7 @@ Run records
 
 Every run that decided something has a record here. The table lists them
 with the stage reached and the main figures at the slow corner (SS, 0.63 V,
-100 C, 941 ps, ideal clocks before the tree). An empty cell was not
+100 C, 941 ps; ideal clocks before the tree, propagated after it). An empty cell was not
 measured in that run.
 
 =====  ==================================  ================  ==========  ==========  ======  ========  =====  ===============================
@@ -14,7 +14,10 @@ run    what                                stage reached     WNS         TNS    
 02     front-end selects split             global place      -217.6 ps                                        (front-end paths only)
 03     first placement                     detailed place    -207.9 ps   -13.4 ns                             48,971
 04     placement after the RTL fixes       detailed place    +5.1 ps     0                                    49,221
+05     first full pass, frozen RTL         clock tree        -58.1 ps    -0.79 ns    (1)                          53,155 (cells and macros)
+05     same, global-route parasitics       global route      -801.9 ps   -80.1 ns            20,531               53,155
 =====  ==================================  ================  ==========  ==========  ======  ========  =====  ===============================
 
-No run has reached the clock tree, routing or sign-off yet. Run 02 gives
-the worst front-end path group after design repair, without timing repair.
+Run 02 gives the worst front-end path group after design repair, without
+timing repair. (1) After the tree, hold repair inserted 28,662 buffers and
+left some endpoints inside its 20 ps margin.
