@@ -125,10 +125,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
-# The detailed router stops after 6 iterations, which bounds a run with
-# global-route overflow to a few hours. What is left then is fixed by ECO or
-# by a better floorplan, not by more iterations.
-export DETAILED_ROUTE_END_ITERATION = 6
+# With the global-route overflow of the present floorplan, the detailed
+# router's first pass leaves about 115,000 violations and each later pass
+# takes about 20 minutes. It stops after the first pass, so that a complete
+# database reaches the final stages and sign-off. The floorplan is fixed
+# before the router is given more passes.
+export DETAILED_ROUTE_END_ITERATION = 1
 
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_prepare.tcl
 export GDS_ALLOW_EMPTY       = fake.*
