@@ -203,3 +203,17 @@ core outline at 1.6:1, on the row and site grid    404.406 x 252.720 um
 The core of this run (378.5 x 236.5 um, 89,520 um2) was sized from the
 synthesized netlist, before scan, the clock tree and 28,662 hold buffers
 added about 3,900 um2 of cells.
+
+Detailed route
+==============
+
+The detailed router (12 threads, about 26 GB) was first given 6
+iterations. Its first pass took 20 minutes and ended with::
+
+   [INFO DRT-0199]   Number of violations = 115296.
+
+and the second pass ran at about 20 minutes too. Six passes would not have
+ended within the time of this session, and with the overflow above they
+would not have ended clean, so the run was stopped in its second pass. The
+flow now stops the router after its first pass, until the floorplan is
+fixed, so that a complete database reaches the final stages and sign-off.

@@ -11,13 +11,14 @@ a 64-bit AXI4-Stream output. Configuration is written over AHB-Lite on a
 fakeram_256x128 and 2 fakeregfile_128x64 macros, clocked at 1.0625 GHz
 (941 ps).
 
-![Placed design](doc/img/placed.png)
+![Layout after the clock tree](doc/img/placed.png)
 
-The picture is the placed design of run 04 (`make picture`): the copy bank
-on the west, the line bank as four facing pairs on the north, the source
-bank on the east and the two coefficient regfiles at the south centre.
-Red edges are the macros' signal pins, orange areas are the soft blockages
-of the channels, and black squares are the block's pins.
+The picture is run 05 after the clock tree and global routing
+(`make picture`): the copy bank on the west, the line bank as four facing
+pairs on the north, the source bank on the east and the two coefficient
+regfiles at the south centre. Red edges are the macros' signal pins,
+orange areas are the soft blockages of the channels, and black squares are
+the block's pins.
 
 ## Targets and results
 
