@@ -127,9 +127,9 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # With the global-route overflow of the present floorplan, the detailed
 # router's first pass leaves about 115,000 violations and each later pass
-# takes about 20 minutes. It stops after the first pass, so that a complete
-# database reaches the final stages and sign-off. The floorplan is fixed
-# before the router is given more passes.
+# takes about 20 minutes. The router stops after its passes 0 and 1, so that
+# a complete database reaches the final stages and sign-off. The floorplan
+# is fixed before the router is given more passes.
 export DETAILED_ROUTE_END_ITERATION = 1
 
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_prepare.tcl

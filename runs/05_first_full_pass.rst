@@ -215,5 +215,5 @@ iterations. Its first pass took 20 minutes and ended with::
 and the second pass ran at about 20 minutes too. Six passes would not have
 ended within the time of this session, and with the overflow above they
 would not have ended clean, so the run was stopped in its second pass. The
-flow now stops the router after its first pass, until the floorplan is
+flow now stops the router after its passes 0 and 1, until the floorplan is
 fixed, so that a complete database reaches the final stages and sign-off.
