@@ -69,7 +69,9 @@ SIGNOFF_OUT  ?= build/signoff/amasya_cdef
 own-checks:
 	failed=""; \
 	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_ODB=$(RESULTS)/6_final.odb || failed="$$failed $$check"; \
+	  $(MAKE) --no-print-directory $$check CHECK_ODB=$(RESULTS)/6_final.odb \
+	    CLOCK_SPEF_SLOW=$(RESULTS)/6_final.spef CLOCK_SPEF_FAST=$(RESULTS)/6_final.spef \
+	    || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
 	echo "Own checks passed: $(OWN_CHECKS)"
