@@ -3,11 +3,14 @@ Run 05: first full pass of the frozen RTL
 =========================================
 
 The whole design was taken from a clean checkout through synthesis,
-floorplan, placement, clock tree and global routing with the project flow
-(``make place``, ``make cts`` and ``make route``; 8 threads up to the clock
-tree, 12 from global routing). The RTL is the frozen RTL of commit
-b5bbe5d, and the flow scripts are those of commit fdf697f. The run was made
-to get a complete database and a complete list of misses, so it was left
+floorplan, placement, clock tree, global and detailed routing, fill and GDS
+with the project flow (``make place``, ``make cts`` and ``make route`` on
+8 to 14 threads, then ``make signoff``, which runs the final stages, the
+project's own checks and the whole sign-off command). The RTL is the frozen
+RTL of commit cd67f34, unchanged since. The checkout followed the flow's
+commits as the run went on, and each stage ran on the scripts committed
+before it started, the last of them at commit a30263c. The run was made to
+get a complete database and a complete list of misses, so it was left
 dirty wherever fixing a figure would have cost a second pass.
 
 Placement
@@ -183,6 +186,76 @@ same area carry up to 1,020 ps of latency against the 651 to 688 ps that
 the tree was balanced for with placement parasitics. The floorplan fix
 comes before any timing repair.
 
+Detailed route
+==============
+
+The detailed router (12 threads, about 26 GB) was first given 6
+iterations. Its first pass took 20 minutes and ended with::
+
+   [INFO DRT-0199]   Number of violations = 115296.
+
+and the second pass ran at about 20 minutes too. Six passes would have
+taken about two hours, and with the overflow above they would not have
+ended clean, so the run was stopped in its second pass. The
+flow now stops the router after its passes 0 and 1, until the floorplan is
+fixed, so that a complete database reaches the final stages and sign-off.
+The run of record (14 threads) took 43 minutes and 28.5 GB and ended
+with::
+
+   [INFO DRT-0199]   Number of violations = 115296.      (pass 0)
+   [INFO DRT-0199]   Number of violations = 55101.       (pass 1)
+   Total wire length = 1996353 um.
+   Total wire length on LAYER M2 = 326285 um.   M3 = 614195 um.   M4 = 403276 um.
+   Total wire length on LAYER M5 = 315953 um.   M6 = 281174 um.   M7 = 55468 um.
+   Total number of vias = 2222715.
+
+Final stages
+============
+
+Fill, the final report and the GDS ran through ``make signoff``. The GDS
+(292 MB) was streamed from the final database. The flow's own static drop
+analysis, with its default activity at SS (0.466 W) and every M9 strap as
+a source, read::
+
+   Net              : VSS
+   Percentage drop  : 12.93 %
+   (VDD)            : 12.32 %
+
+This is the flow's estimate, not the specification's condition. Sign-off's
+``ir`` check judges the drop at the workload's power.
+
+Own checks on the final database
+================================
+
+The clock report read the final SPEF at both corners. Its figures at SS
+are listed below.
+
+=============================================  ============  ==========  =======
+figure                                         SS            limit       verdict
+=============================================  ============  ==========  =======
+skew, 28,571 sinks with the macro clock pins   354.4 ps      80 ps       miss
+insertion delay                                910.4 ps      350 ps      miss
+largest lead of a macro over its flops         55.9 ps       20 ps       miss
+largest lag of a macro behind its flops        11.9 ps       0 ps        miss
+``hclk`` skew and insertion delay              19.1, 181.9   80, 350     pass
+hold buffers, share of cell area               7.6%          10%         pass
+SLVT share of cells                            12.0%         32%         pass
+=============================================  ============  ==========  =======
+
+A few of its 22 rows (ps at SS; lead is the mean arrival of the launching
+flip-flops less the pin's)::
+
+   pin                                  arrival  launch mean   lead
+   u_copy_bank.g_macro[1] ... /clk        624.8        612.9  -11.9
+   u_line_bank.g_macro[2] ... /clk        594.3        650.1   55.9
+   u_src_bank.g_macro[1] ... /clk         592.2        616.5   24.3
+   u_sgr_proj.u_even_rows ... /rclk       583.5        601.5   18.0
+
+The line-bank macros lead by 49 to 56 ps because their launching
+flip-flops are clocked through the congested top of the core, while each
+macro's own buffer sits beside it. The floorplan and scan check passed all
+eight items on the final database (59.8%, SLVT 12.0%, chains as placed).
+
 RTL freeze and outline
 ======================
 
@@ -194,26 +267,17 @@ at 1.6:1 gives are listed below. The outline is to join the locked limits.
 =================================================  ====================
 item                                               value
 =================================================  ====================
-standard cells after the tree and hold repair      27,313 um2
+standard cells of the final database, fill aside   27,710 um2
 macros, 18 fakeram_256x128 and 2 fakeregfile       25,842 um2
-core at 52%                                        102,222 um2
-core outline at 1.6:1, on the row and site grid    404.406 x 252.720 um
+core at 52%                                        102,985 um2
+core outline at 1.6:1, on the row and site grid    406.134 x 253.800 um
 =================================================  ====================
 
-The core of this run (378.5 x 236.5 um, 89,520 um2) was sized from the
-synthesized netlist, before scan, the clock tree and 28,662 hold buffers
-added about 3,900 um2 of cells.
+The outline is 940 rows of 0.27 um by 7,521 sites of 0.054 um, which gives
+51.95% at a ratio of 1.600. The core of this run (378.5 x 236.5 um,
+89,520 um2) was sized from the synthesized netlist, and scan, the clock
+tree and 28,662 hold buffers then took it to 59.8%::
 
-Detailed route
-==============
-
-The detailed router (12 threads, about 26 GB) was first given 6
-iterations. Its first pass took 20 minutes and ended with::
-
-   [INFO DRT-0199]   Number of violations = 115296.
-
-and the second pass ran at about 20 minutes too. Six passes would not have
-ended within the time of this session, and with the overflow above they
-would not have ended clean, so the run was stopped in its second pass. The
-flow now stops the router after its passes 0 and 1, until the floorplan is
-fixed, so that a complete database reaches the final stages and sign-off.
+   Utilization 59.8% (cells 27710 um2, macros 25842 um2, core 89520 um2), aspect 1.600
+   SLVT 22911 of 191536 cells (12.0%)
+   check_floorplan: 8 passed, 0 failed
