@@ -22,29 +22,34 @@ the block's pins.
 
 ## Targets and results
 
-The design is not signed off. Run 05 took the frozen RTL through the clock
-tree and global routing, with overflow left in two places of the floorplan.
+The design is not signed off. Run 05 took the frozen RTL through every
+stage to GDS as a dirty first pass: global routing left overflow in two
+places of the floorplan, and the detailed router was stopped after two
+passes with 55,101 violations.
 The table compares each target of the specification with the latest
 measurement and names the run behind it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 941 ps, WNS >= 0 | -58.1 ps after the clock tree and its repair (placement parasitics) | run 05 |
+| core clock, setup at SS | 941 ps, WNS >= 0 | -58.1 ps after the clock tree and its repair (placement parasitics), -801.9 ps with global-route parasitics | run 05 |
 | throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload` in `signoff --only bench` |
 | three and eight lanes | reported | 16,507 and 12,429 cycles | `make sim-lanes` on commit b7790c5 |
 | cells | about 50,000 (limit 150,000 without buffers) | 149,316 synthesized, 139,670 without buffers | run 05, `signoff --only size` |
-| utilization and outline | 52% at 1.6:1 | 55.5% at 1.600 after placement, core 89,520 um2 | run 05 |
-| SLVT share | at most 32% of cells | 12.0% after the clock tree | run 05, clock report |
+| utilization and outline | 52% at 1.6:1 | 59.8% at 1.600 on the final database (core 89,520 um2); 52% needs 406.134 x 253.800 um | run 05 |
+| SLVT share | at most 32% of cells | 12.0% | run 05, final database |
 | pin edges, macro orientation, halos, layers, chains | as planned | all pass, 15 chains of 1,903 to 1,904 flops on `clk`, 405 on `hclk` | run 05 |
-| skew, macro pins included | 80 ps at SS | 169.5 ps (131.4 at FF) | run 05, clock report after the tree |
-| insertion delay | 350 ps at SS | 754.1 ps | run 05, clock report after the tree |
-| macro clock lead over its flops | 0 to 20 ps | 14.4 ps lead at most, 8.3 ps lag at most | run 05, clock report after the tree |
-| hold-buffer area | under 10% of cell area | 7.6% (28,662 buffers) | run 05, clock report after the tree |
+| skew, macro pins included | 80 ps at SS | 354.4 ps (169.5 ps after the tree, before routing) | run 05, clock report on the final SPEF |
+| insertion delay | 350 ps at SS | 910.4 ps (754.1 ps after the tree) | run 05, clock report on the final SPEF |
+| macro clock lead over its flops | 0 to 20 ps | 55.9 ps lead at most (line bank), 11.9 ps lag at most | run 05, clock report on the final SPEF |
+| hold-buffer area | under 10% of cell area | 7.6% (28,662 buffers) | run 05, clock report |
 | port budgets, uncertainty, derates, exceptions | the specification's | pass, except the open `hresetn` item | `signoff --early` in CI |
-| crossings, structure, equivalence | clean | pass on the clock-tree database | run 05, `signoff --only size,structure,crossings,equiv,rtl` |
-| netlist against the RTL | proved | fails: 4,998 of 29,841 registers not matched or proved | same run |
+| structure, equivalence, size, placement, grid, coverage, bench | clean | pass on the final database | run 05, whole `signoff` run |
+| crossings, gate-level bench | clean | pass on the clock-tree database (gatesim 24 of 24) | run 05, `signoff --only` runs |
+| netlist against the RTL | proved | fails: 4,998 of 29,841 registers not matched or proved | run 05, `signoff --only rtl` on the clock-tree database |
 | global route overflow | none | 20,531 in 9,537 gcells, at both ends of the line bank | run 05 |
-| hold at SS and FF, static IR drop, M7 reservation, DRC, LVS | clean | not measured | none |
+| detailed routing | no violation | 55,101 violations after two passes | run 05 |
+| static IR drop | 3% per rail | 12.9% in the flow's own estimate (default activity, 0.466 W) | run 05, final report |
+| hold at SS and FF, M7 reservation, DRC, LVS | clean | see the run record | run 05 |
 
 ## Status
 
@@ -69,9 +74,11 @@ Closed:
 Open:
 - Global routing leaves overflow at both ends of the line bank, where the
   copy bank's upper row and the source bank's west column face the backs
-  of line-bank macros across 8 um gaps (run 05). The floorplan must change.
-- The clock tree misses skew (169.5 ps) and insertion delay (754.1 ps) at
-  SS, and setup misses by 58.1 ps after the tree (run 05).
+  of line-bank macros across 8 um gaps (run 05). The floorplan must change
+  before the detailed router is given more than its two passes.
+- The clock tree misses skew (354.4 ps) and insertion delay (910.4 ps) at
+  SS on the final database, and setup missed by 58.1 ps already after the
+  tree and by 802 ps with global-route parasitics (run 05).
 - Sign-off's `rtl` check cannot match 4,998 registers of the netlist to the
   RTL. Synthesis renames and merges registers, and the check then compares
   cones with free inputs. Flip-flops that keep their names in synthesis are
