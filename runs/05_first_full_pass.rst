@@ -251,10 +251,71 @@ flip-flops less the pin's)::
    u_src_bank.g_macro[1] ... /clk         592.2        616.5   24.3
    u_sgr_proj.u_even_rows ... /rclk       583.5        601.5   18.0
 
+The top four levels of the clock tree (the nets from ``clk`` to the
+level-3 buffers of the register tree and of the gates' tree) were routed
+on M4 (1,111 um) and M5 (1,076 um), with 129 um on M6 and none on M7, at
+single width with no non-default rule. The plan's trunk on M5 alone is not
+enforced by the flow, which routes clock nets on M4 to M7. The M7 check
+found 28,447 signal shapes and 6,248 supply shapes on M7, none on a
+reserved track, every obstruction in place and no non-default rule
+(``check_m7: 7 passed, 0 failed``).
+
 The line-bank macros lead by 49 to 56 ps because their launching
 flip-flops are clocked through the congested top of the core, while each
 macro's own buffer sits beside it. The floorplan and scan check passed all
 eight items on the final database (59.8%, SLVT 12.0%, chains as placed).
+
+Sign-off
+========
+
+``make signoff`` started the whole sign-off run (``signoff run
+signoff/amasya_cdef.toml -j 14 --record``) on the final database beside the
+own checks. The checks below had finished when this record was written.
+The rest (routing, DRC, LVS, static IR drop, clocks, the constraint checks,
+rtl and the project checks) were still running, so the run has no verdict
+and ``runs/signoff.csv`` was not written.
+
+============  =========================================================================
+check         result
+============  =========================================================================
+design        pass, 14 of 14
+bench         pass, 16 of 16 (12 runs in 41 s, over the 40 s that sign-off asks for)
+coverage      pass, 3 of 3
+mutants       pass (30 of 30 over all modules, 15 of 20 in control logic)
+gatesim       pass, 24 of 24 (synthesized and final netlist, three random starts and all ones)
+size          pass, 2 of 2
+structure     pass, 7 of 7
+equiv         pass, 6 of 6 (functional mode)
+crossings     pass, 7 of 7
+placement     pass, 4 of 4
+grid          pass, 7 of 7
+power         pass, 4 of 4 (estimate: typical-only macro views)
+parasitics    pass, 3 of 3
+corners       pass, 11 of 11
+slack         fail, 30 of 42
+electrical    fail, 1 of 13
+antenna       not applicable: the kit has no antenna rules
+============  =========================================================================
+
+The failing items, in the tool's own words::
+
+   fail setup/func/SS: -0.91451 ns (at least 0), u_line_bank.read_hit_q[3]$_SDFF_PP0_/QN to u_line_bank.hold_q[372]$_SDFF_PN0_/D; 1088 of 60741 endpoints miss, by 113.3 ns in all
+   fail hold/func/SS: -0.31791 ns (at least 0), u_dir_search.held[3][27]$_DFF_P_/QN to u_line_bank.g_stage[2].luma_q[51]$_DFF_P_/SI; 331 of 60576 endpoints miss, by 13.96 ns in all
+   fail hold/func/FF: -0.29454 ns (at least 0), u_dir_search.held[3][27]$_DFF_P_/QN to u_line_bank.g_stage[2].luma_q[51]$_DFF_P_/SI; 1757 of 60576 endpoints miss, by 37.44 ns in all
+   fail pulse_width/func/SS: -0.437 ns (at least 0), u_line_bank.g_stage[2].luma_q[14]$_DFF_P_/CLK; 9 of 28954 endpoints miss, by 2.179 ns in all
+   fail slew/func/SS: 3634 pins over; worst clone_2_u_line_bank.g_hold[3].u_gate.u_icg/SE 2.387 ns (at most 0.32)
+   fail capacitance/func/SS: 5 pins over; worst u_src_ingress.g_luma[12].row_q[12]$_DFF_P_/QN 64.94 fF (at most 46.08)
+
+The worst setup path is the one that global routing showed, and the worst
+hold path is a scan hop between a register of the direction search and a
+line-bank register, whose clocks arrive 354 ps apart after routing. Both
+come from the top of the core. No timing repair ran after global routing,
+so slew and capacitance misses on detoured wires were left as they are.
+Every miss is listed in ``signoff/pending``.
+
+The scan shift simulation of the final netlist passed every chain
+(15 chains of 1,903 to 1,904 flip-flops on ``clk``, 405 on ``hclk``; build
+436 s, run 1 s).
 
 RTL freeze and outline
 ======================

@@ -16,8 +16,10 @@ run    what                                stage reached     WNS         TNS    
 04     placement after the RTL fixes       detailed place    +5.1 ps     0                                    49,221
 05     first full pass, frozen RTL         clock tree        -58.1 ps    -0.79 ns    (1)                          53,155 (cells and macros)
 05     same, global-route parasitics       global route      -801.9 ps   -80.1 ns            20,531               53,155
+05     same, final database, sign-off      GDS, 2 DRT passes -914.5 ps   -113.3 ns   -317.9  20,531    55,101 53,552
 =====  ==================================  ================  ==========  ==========  ======  ========  =====  ===============================
 
 Run 02 gives the worst front-end path group after design repair, without
 timing repair. (1) After the tree, hold repair inserted 28,662 buffers and
-left some endpoints inside its 20 ps margin.
+left some endpoints inside its 20 ps margin. The DRC column of run 05 gives
+the detailed router's violation count; sign-off's DRC had not finished.

@@ -31,7 +31,8 @@ measurement and names the run behind it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 941 ps, WNS >= 0 | -58.1 ps after the clock tree and its repair (placement parasitics), -801.9 ps with global-route parasitics | run 05 |
+| core clock, setup at SS | 941 ps, WNS >= 0 | -914.5 ps, 1,088 endpoints (-58.1 ps after the clock tree, placement parasitics) | run 05, `signoff` slack |
+| hold at SS and FF | >= 0 | -317.9 ps at SS, -294.5 ps at FF (scan hops across the routed tree's skew) | run 05, `signoff` slack |
 | throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload` in `signoff --only bench` |
 | three and eight lanes | reported | 16,507 and 12,429 cycles | `make sim-lanes` on commit b7790c5 |
 | cells | about 50,000 (limit 150,000 without buffers) | 149,316 synthesized, 139,670 without buffers | run 05, `signoff --only size` |
@@ -43,13 +44,16 @@ measurement and names the run behind it.
 | macro clock lead over its flops | 0 to 20 ps | 55.9 ps lead at most (line bank), 11.9 ps lag at most | run 05, clock report on the final SPEF |
 | hold-buffer area | under 10% of cell area | 7.6% (28,662 buffers) | run 05, clock report |
 | port budgets, uncertainty, derates, exceptions | the specification's | pass, except the open `hresetn` item | `signoff --early` in CI |
-| structure, equivalence, size, placement, grid, coverage, bench | clean | pass on the final database | run 05, whole `signoff` run |
-| crossings, gate-level bench | clean | pass on the clock-tree database (gatesim 24 of 24) | run 05, `signoff --only` runs |
+| design, bench, coverage, mutants, gatesim, size, structure, equivalence, crossings | clean | pass on the final database (gatesim 24 of 24) | run 05, whole `signoff` run |
+| placement, grid, power, parasitics, corners | clean | pass | run 05, whole `signoff` run |
+| slew and capacitance | Liberty's and the SDC's limits | 3,634 slew and 5 capacitance misses at SS | run 05, `signoff` electrical |
 | netlist against the RTL | proved | fails: 4,998 of 29,841 registers not matched or proved | run 05, `signoff --only rtl` on the clock-tree database |
 | global route overflow | none | 20,531 in 9,537 gcells, at both ends of the line bank | run 05 |
 | detailed routing | no violation | 55,101 violations after two passes | run 05 |
 | static IR drop | 3% per rail | 12.9% in the flow's own estimate (default activity, 0.466 W) | run 05, final report |
-| hold at SS and FF, M7 reservation, DRC, LVS | clean | see the run record | run 05 |
+| M7 reservation | every third track free, no wide rule | pass, 28,447 M7 signal shapes, none on a reserved track | run 05, `make check-m7` |
+| scan shift | all 16 chains | pass on the final netlist | run 05, `make scan-shift` |
+| routing, DRC, LVS, sign-off IR drop, clocks, constraint checks | clean | still running when run 05 was recorded, no figure | run 05 |
 
 ## Status
 
