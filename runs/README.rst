@@ -7,17 +7,17 @@ with the stage reached and the main figures at the slow corner (SS, 0.63 V,
 100 C, 941 ps; ideal clocks before the tree, propagated after it). An empty cell was not
 measured in that run.
 
-=====  ==================================  ================  ==========  ==========  ======  ========  =====  ===============================
-run    what                                stage reached     WNS         TNS         hold    overflow  DRC    area (um2)
-=====  ==================================  ================  ==========  ==========  ======  ========  =====  ===============================
-01     first synthesis                     synthesis                                                          45,571 (cells and macros)
-02     front-end selects split             global place      -217.6 ps                                        (front-end paths only)
-03     first placement                     detailed place    -207.9 ps   -13.4 ns                             48,971
-04     placement after the RTL fixes       detailed place    +5.1 ps     0                                    49,221
-05     first full pass, frozen RTL         clock tree        -58.1 ps    -0.79 ns    (1)                          53,155 (cells and macros)
-05     same, global-route parasitics       global route      -801.9 ps   -80.1 ns            20,531               53,155
-05     same, final database, sign-off      GDS, 2 DRT passes -914.5 ps   -113.3 ns   -317.9  20,531    55,101 53,552
-=====  ==================================  ================  ==========  ==========  ======  ========  =====  ===============================
+=====  ==============================  =================  =========  =========  =========  ========  ======  =========================
+run    what                            stage reached      WNS        TNS        hold       overflow  DRC     area (um2)
+=====  ==============================  =================  =========  =========  =========  ========  ======  =========================
+01     first synthesis                 synthesis                                                             45,571 (cells and macros)
+02     front-end selects split         global place       -217.6 ps                                          (front-end paths only)
+03     first placement                 detailed place     -207.9 ps  -13.4 ns                                48,971
+04     placement after the RTL fixes   detailed place     +5.1 ps    0                                       49,221
+05     first full pass, frozen RTL     clock tree         -58.1 ps   -0.79 ns   (1)                          53,155 (cells and macros)
+05     same, global-route parasitics   global route       -801.9 ps  -80.1 ns              20,531            53,155
+05     same, final database, sign-off  GDS, 2 DRT passes  -914.5 ps  -113.3 ns  -317.9 ps  20,531    55,101  53,552
+=====  ==============================  =================  =========  =========  =========  ========  ======  =========================
 
 Run 02 gives the worst front-end path group after design repair, without
 timing repair. (1) After the tree, hold repair inserted 28,662 buffers and
