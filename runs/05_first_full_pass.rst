@@ -271,8 +271,8 @@ Sign-off
 ``make signoff`` started the whole sign-off run (``signoff run
 signoff/amasya_cdef.toml -j 14 --record``) on the final database beside the
 own checks. The checks below had finished when this record was written.
-The rest (routing, DRC, LVS, static IR drop, clocks, the constraint checks,
-rtl and the project checks) were still running, so the run has no verdict
+The rest (routing, LVS, static IR drop, clocks, the constraint checks, rtl
+and the project checks) were still running, so the run has no verdict
 and ``runs/signoff.csv`` was not written.
 
 ============  =========================================================================
@@ -294,6 +294,7 @@ parasitics    pass, 3 of 3
 corners       pass, 11 of 11
 slack         fail, 30 of 42
 electrical    fail, 1 of 13
+drc           fail, 3 of 22 (deck on 188 of 936 windows)
 antenna       not applicable: the kit has no antenna rules
 ============  =========================================================================
 
@@ -305,6 +306,10 @@ The failing items, in the tool's own words::
    fail pulse_width/func/SS: -0.437 ns (at least 0), u_line_bank.g_stage[2].luma_q[14]$_DFF_P_/CLK; 9 of 28954 endpoints miss, by 2.179 ns in all
    fail slew/func/SS: 3634 pins over; worst clone_2_u_line_bank.g_hold[3].u_gate.u_icg/SE 2.387 ns (at most 0.32)
    fail capacitance/func/SS: 5 pins over; worst u_src_ingress.g_luma[12].row_q[12]$_DFF_P_/QN 64.94 fF (at most 46.08)
+
+DRC found the detailed router's leftovers in the two congested corners
+at the top of the core (x 39 to 48 um and 361 to 368 um, y 218 to 231 um),
+for example 879 of M4.S.2 and 678 of M6.W.2.
 
 The worst setup path is the one that global routing showed, and the worst
 hold path is a scan hop between a register of the direction search and a

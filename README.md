@@ -53,7 +53,8 @@ measurement and names the run behind it.
 | static IR drop | 3% per rail | 12.9% in the flow's own estimate (default activity, 0.466 W) | run 05, final report |
 | M7 reservation | every third track free, no wide rule | pass, 28,447 M7 signal shapes, none on a reserved track | run 05, `make check-m7` |
 | scan shift | all 16 chains | pass on the final netlist | run 05, `make scan-shift` |
-| routing, DRC, LVS, sign-off IR drop, clocks, constraint checks | clean | still running when run 05 was recorded, no figure | run 05 |
+| DRC | clean | 19 of 22 items fail, router leftovers in the two congested top corners | run 05, `signoff` drc |
+| routing, LVS, sign-off IR drop, clocks, constraint checks | clean | still running when run 05 was recorded, no figure | run 05 |
 
 ## Status
 
