@@ -89,6 +89,10 @@ Open:
   cones with free inputs. Flip-flops that keep their names in synthesis are
   the planned fix. The `equiv` check between the final and the synthesized
   netlist passes.
+- The whole sign-off run of run 05 had not finished when it was recorded
+  (routing, LVS, IR drop, clocks and the constraint checks were still
+  running), so `runs/signoff.csv` has not been written. Every miss that it
+  had reported stands in `signoff/pending`.
 - The locked limits give `hresetn` no input budget, while the constraints
   time it as data on `hclk` with the 1.1 ns AHB budget. The item stands in
   `signoff/pending`.
