@@ -216,10 +216,12 @@ them are listed below.
        M6 runs horizontally. Global routing of run 05 left an overflow of
        20,531, nearly all at these two places.
      - serious
-     - To be fixed before closure: the line bank starts above the copy bank,
-       the gaps at both ends of the line bank are widened, and the source
-       pins are placed over a real channel.
-     - global route of the next run, with no overflow
+     - The line-bank pairs stand back to back with only their halos between
+       them, so both end channels widen to about 45 um, and the source pins
+       lie over the eastern one. The outline fixed at RTL freeze (406.134 x
+       253.800 um) adds room. The floorplan check holds the end channels to
+       at least 40 um.
+     - ``make check-floorplan``, global route of run 06 with no overflow
      - open
 
 The status column gives the result of the bench runs in

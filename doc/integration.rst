@@ -37,8 +37,8 @@ that rests on them, the Liberty abstracts included, is an estimate.
 3 Physical interface
 ====================
 
-The core is about 327 x 205 um. The outline is fixed at RTL freeze, and the
-LEF then gives the exact figure. Deblocked ports are on the west edge,
+The core is 406.134 x 253.800 um inside a die of 408.294 x 255.960 um,
+fixed at RTL freeze. Deblocked ports are on the west edge,
 source ports on the north edge, statistics ports on the east edge, and the
 AHB, scan, clock and reset ports on the south edge, with ``clk`` and
 ``rst_n`` at its centre. The Amasya-CDEF block specification, section 8,

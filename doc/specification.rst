@@ -545,10 +545,16 @@ cell area and is fixed from then on.
 
 The first synthesis of the whole RTL measured about 150,000 cells and
 20,300 um2 of standard cells, so the logic is about as large as the macros
-(run records 01 and 04). At 52% the core is then about 89,700 um2, 379 um
-wide and 237 um high, and the flow sizes it from utilization until the
-outline is frozen. The banks keep their order and orientation, and the line
-bank spreads between the copy and source banks.
+(run records 01 and 04). The first routed design (run 05) holds 27,710 um2
+of standard cells, fill aside. With the macros this is 53,552 um2, which at
+52% and 1.6:1 gives the outline that was fixed at RTL freeze:
+
+===========  =====================  ===========================
+item         size                   grid
+===========  =====================  ===========================
+core         406.134 x 253.800 um   7,521 sites by 940 rows
+die          408.294 x 255.960 um   1.08 um margin on each side
+===========  =====================  ===========================
 
 8.2 Macro banks
 ---------------
@@ -563,7 +569,7 @@ bank                macros             place                                   o
 ==================  =================  ======================================  ==========================================
 copy bank           6 x fakeram        west, 3 columns by 2 rows, x 0 to 72    lower row MY, upper row R180, pins east
 line bank           8 x fakeram        north, four facing pairs with 12 um     left of each pair R180, right MX,
-                                       channels, x 80 to 280                   control pins down
+                                       channels, x 117 to 311                  control pins down
 source bank         4 x fakeram        east, 2 columns by 2 rows, 50 um wide   lower row R0, upper row MX, pins west
 coefficient rows    2 x fakeregfile    south centre, beside ``sgr_proj``       facing each other
 ==================  =================  ======================================  ==========================================
@@ -574,7 +580,13 @@ clock and address pins of both rows face that channel. Every macro has a
 placer leaves room for hold buffers at the macro inputs. The source bank is
 50 um wide, not the 39 um of two macros and a narrow gap, because the pins
 of its east column face the back of the west column, and a 5.6 um gap left
-too little room for their wires and hold buffers. Logic is guided,
+too little room for their wires and hold buffers. The pairs of the line
+bank stand back to back with only their halos between them, which leaves
+end channels of about 45 um towards the copy and source banks. The pin
+edges of the copy bank's upper row and of the source bank's west column
+face these channels, and the source pins enter through the eastern one.
+With 8 um channels there (run 05), global routing overflowed at both ends
+of the line bank. Logic is guided,
 not fenced. ``dbk_ingress``, ``dir_search`` and ``pixel_window`` sit east of
 the copy bank, the lanes in the centre, and restoration and record assembly
 east of the lanes. ``src_ingress`` sits below the source pins, and the

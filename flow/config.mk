@@ -32,11 +32,13 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 # ============================================================================
 
 # Slow corner for mapping; flops and clock buffers take the first Vt.
+# State machines keep their RTL encoding and register names, so that the
+# netlist's registers can be matched to the RTL.
 export SYNTH_HDL_FRONTEND     = slang
 export CORNER                 = WC
 export ASAP7_USE_VT           = LVT RVT SLVT
 export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc
+export SYNTH_ARGS             = -noabc -nofsm
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS, so the
@@ -55,11 +57,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # Floorplan
 # ============================================================================
 
-# The core is 1.6:1 wide at 52% utilization, counting cells and macros of the
-# synthesized netlist. It becomes a fixed DIE_AREA and CORE_AREA at RTL freeze.
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN       = 1.08
+# Outline fixed at RTL freeze: 940 rows by 7,521 sites, 1.6:1, which gives
+# 52% to the cells and macros of the first routed design (run 05, fill aside).
+export DIE_AREA          = 0 0 408.294 255.96
+export CORE_AREA         = 1.08 1.08 407.214 254.88
 
 export FOOTPRINT_TCL     = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
@@ -124,13 +125,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # routed database goes to the ECO stage.
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-
-# With the global-route overflow of the present floorplan, the detailed
-# router's first pass leaves about 115,000 violations and each later pass
-# takes about 20 minutes. The router stops after its passes 0 and 1, so that
-# a complete database reaches the final stages and sign-off. The floorplan
-# is fixed before the router is given more passes.
-export DETAILED_ROUTE_END_ITERATION = 1
 
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_prepare.tcl
 export GDS_ALLOW_EMPTY       = fake.*

@@ -45,11 +45,9 @@ set rf_w  [um [[[ord::get_db] findMaster fakeregfile_128x64] getWidth]]
 
 set copy_bank_width    72.0
 set source_bank_width  50.0
-set bank_gap           8.0
 set row_channel        21.0
-set line_bank_x0       [expr {$copy_bank_width + $bank_gap}]
-set line_bank_x1       [expr {$core_w - $source_bank_width - $bank_gap}]
 set line_channel       12.0
+set line_pair_gap      4.0
 set coeff_channel      12.0
 set coeff_centre_x     [expr {0.6 * $core_w}]
 set narrow_channel     25.0
@@ -124,9 +122,18 @@ foreach inst [dict get $bank_members copy] {
 # Line bank: north, four facing pairs, control pins down
 # ----------------------------------------------------------------------------
 
-set pair_width [expr {2 * $ram_w + $line_channel}]
-set pair_gap   [expr {($line_bank_x1 - $line_bank_x0 - 4 * $pair_width) / 3.0}]
-set line_y     [expr {$core_h - $ram_h}]
+# The copy bank's upper row and the source bank reach up beside the line
+# bank, so their pin edges need wide channels at both ends of it. The pairs
+# stand back to back, where no pins are, with only their halos between them,
+# and the rest of the width goes to the two end channels.
+set pair_width   [expr {2 * $ram_w + $line_channel}]
+set line_width   [expr {4 * $pair_width + 3 * $line_pair_gap}]
+set end_channel  [expr {($core_w - $copy_bank_width - $source_bank_width - $line_width) / 2.0}]
+set line_bank_x0 [expr {$copy_bank_width + $end_channel}]
+set pair_gap     $line_pair_gap
+set line_y       [expr {$core_h - $ram_h}]
+utl::info FLW 905 [format "Line bank x %.1f to %.1f um, end channels %.1f um" \
+  $line_bank_x0 [expr {$line_bank_x0 + $line_width}] $end_channel]
 
 set index 0
 foreach inst [dict get $bank_members line] {

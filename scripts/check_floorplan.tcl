@@ -23,14 +23,16 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 # ============================================================================
 
 set target_utilization   52.0
-set placement_growth     10.0
+set placed_band          {44.0 54.0}
+set routed_band          {50.0 54.0}
+set outline              {406.134 253.800}
 set target_aspect        1.6
 set aspect_band          0.02
 set halo                 2.0
 set narrow_channel       25.0
 set copy_bank_width      72.0
 set source_bank_width    50.0
-set bank_gap             8.0
+set end_channel          40.0
 set north_pin_spill      5.0
 set centre_pin_band      2.0
 set chain_count          16
@@ -121,16 +123,26 @@ set aspect      [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
 puts [format "Utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), aspect %.3f" \
   $utilization $cell_area $macro_area $core_area $aspect]
 
-# The outline gives 52% to the synthesized netlist. Scan flip-flops and the
-# buffers of placement may add up to placement_growth points.
-set faults {}
-if {$utilization < $target_utilization - 0.5 ||
-    $utilization > $target_utilization + $placement_growth} {
-  lappend faults [format "utilization %.1f%%, expected %.0f%% to %.0f%%" $utilization \
-    $target_utilization [expr {$target_utilization + $placement_growth}]]
+# The outline was fixed at RTL freeze so that the routed design fills 52% of
+# it. Before routing, the clock tree, hold buffers and repair are still to
+# come, so a placed design may lie up to eight points lower.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
 }
-if {[setting CORE_UTILIZATION] ne "unset" && [setting CORE_UTILIZATION] != $target_utilization} {
-  lappend faults "CORE_UTILIZATION is [setting CORE_UTILIZATION]"
+lassign [expr {$routed ? $routed_band : $placed_band}] low high
+set faults {}
+if {$utilization < $low || $utilization > $high} {
+  lappend faults [format "utilization %.1f%% of a %s design, expected %.0f%% to %.0f%%" \
+    $utilization [expr {$routed ? "routed" : "placed"}] $low $high]
+}
+lassign $outline outline_w outline_h
+if {abs(($core_x1 - $core_x0) - $outline_w) > 0.001 || abs(($core_y1 - $core_y0) - $outline_h) > 0.001} {
+  lappend faults [format "core %.3f x %.3f um, the frozen outline is %.3f x %.3f um" \
+    [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $outline_w $outline_h]
 }
 if {abs($aspect - $target_aspect) > $aspect_band} {
   lappend faults [format "aspect ratio %.3f, target %.2f" $aspect $target_aspect]
@@ -206,8 +218,8 @@ dict for {bank members} $banks {
         if {[control_side $orient] ne "bottom"} {
           lappend faults "$name ($bank) has its control pins up ($orient)"
         }
-        set line_x0 [expr {$core_x0 + $copy_bank_width + $bank_gap}]
-        set line_x1 [expr {$core_x1 - $source_bank_width - $bank_gap}]
+        set line_x0 [expr {$core_x0 + $copy_bank_width + $end_channel}]
+        set line_x1 [expr {$core_x1 - $source_bank_width - $end_channel}]
         if {$y1 < $core_y1 - 0.5 || $x0 < $line_x0 - 0.5 || $x1 > $line_x1 + 0.5} {
           lappend faults "$name lies outside the line bank's place on the north edge"
         }

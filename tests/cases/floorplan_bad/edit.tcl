@@ -20,6 +20,22 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
+# The westernmost line-bank macro moved into the end channel
+# ============================================================================
+
+set west_line ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {^u_line_bank[./]} [$inst getName]]} {
+    if {$west_line eq "" || [[$inst getBBox] xMin] < [[$west_line getBBox] xMin]} {
+      set west_line $inst
+    }
+  }
+}
+lassign [$west_line getLocation] line_x line_y
+$west_line setPlacementStatus PLACED
+$west_line setLocation [expr {$line_x - 30000}] $line_y
+
+# ============================================================================
 # A deblocked pin moved to the north edge
 # ============================================================================
 
