@@ -270,14 +270,21 @@ Sign-off
 
 ``make signoff`` started the whole sign-off run (``signoff run
 signoff/amasya_cdef.toml -j 14 --record``) on the final database beside the
-own checks. The checks below had finished when this record was written.
-The rest (routing, LVS, static IR drop, clocks, the constraint checks, rtl
-and the project checks) were still running, so the run has no verdict
-and ``runs/signoff.csv`` was not written.
+own checks, but the session ended before it finished. The whole run was
+then made again on the same checkout and database (``signoff run
+signoff/amasya_cdef.toml -j 6 --record``, 81 minutes, with the locked
+limits beside the checkout). It ended::
+
+   SIGNOFF FAIL amasya_cdef (not signed off): 20 passed; failed: routing, lvs, clocks; open: rtl, drc, slack, electrical, sdc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds its figures. The checks of that run are listed
+below. Routing, LVS and clocks failed because their misses were not yet in
+``signoff/pending``. They are listed now.
 
 ============  =========================================================================
 check         result
 ============  =========================================================================
+lock          pass, 2 of 2
 design        pass, 14 of 14
 bench         pass, 16 of 16 (12 runs in 41 s, over the 40 s that sign-off asks for)
 coverage      pass, 3 of 3
@@ -286,15 +293,25 @@ gatesim       pass, 24 of 24 (synthesized and final netlist, three random starts
 size          pass, 2 of 2
 structure     pass, 7 of 7
 equiv         pass, 6 of 6 (functional mode)
+rtl           fail, 4 of 6 (registers and macro inputs, see below)
 crossings     pass, 7 of 7
 placement     pass, 4 of 4
+macros        pass, 11 of 11
 grid          pass, 7 of 7
+routing       fail, 4 of 42 (47,171 rule violations, 13,348 shorts)
+lvs           fail, 6 of 7 (556 shorts, VDD to VSS among them)
+drc           fail, 3 of 22 (deck on 188 of 936 windows)
+ir            pass, 2 of 2
 power         pass, 4 of 4 (estimate: typical-only macro views)
 parasitics    pass, 3 of 3
 corners       pass, 11 of 11
 slack         fail, 30 of 42
 electrical    fail, 1 of 13
-drc           fail, 3 of 22 (deck on 188 of 936 windows)
+clocks        fail, 11 of 16 (port skew and clock slew)
+sdc           fail, 22 of 23 (the hresetn budget, see the pending list)
+constrained   pass, 19 of 19
+exceptions    pass, 3 of 3
+goals         pass, 1 of 1 (12,430 cycles a superblock)
 antenna       not applicable: the kit has no antenna rules
 ============  =========================================================================
 
@@ -306,6 +323,11 @@ The failing items, in the tool's own words::
    fail pulse_width/func/SS: -0.437 ns (at least 0), u_line_bank.g_stage[2].luma_q[14]$_DFF_P_/CLK; 9 of 28954 endpoints miss, by 2.179 ns in all
    fail slew/func/SS: 3634 pins over; worst clone_2_u_line_bank.g_hold[3].u_gate.u_icg/SE 2.387 ns (at most 0.32)
    fail capacitance/func/SS: 5 pins over; worst u_src_ingress.g_luma[12].row_q[12]$_DFF_P_/QN 64.94 fF (at most 46.08)
+   fail port_skew/func/SS/clk: 0.082411 ns (at most 0.04705), u_src_ingress.entry[41]$_DFF_P_/CLK at 0.6906, mean 0.6082; 90 of 265 port registers over
+   fail slew/func/TT: 857.28 ps (at most 60), u_line_bank.g_stage[2].luma_q[14]$_DFF_P_/CLK; 525 of 28954 pins over
+   fail shorts: 556 shorts: VDD to VSS to _000117_ to _000899_, _003480_ to _003500_ to _005792_, _013347_ to net28363, _015809_ to net28524, _016204_ to _027780_ and 551 more
+   fail registers: 5000 of 29843 registers' next states differ from the RTL
+   note: 730 registers of the RTL have no partner: u_stat_egress.section[4], u_stat_egress.section[3], u_stat_egress.section[2], u_stat_egress.section[1], u_stat_egress.section[0] and 725 more
 
 DRC found the detailed router's leftovers in the two congested corners
 at the top of the core (x 39 to 48 um and 361 to 368 um, y 218 to 231 um),
@@ -316,7 +338,10 @@ hold path is a scan hop between a register of the direction search and a
 line-bank register, whose clocks arrive 354 ps apart after routing. Both
 come from the top of the core. No timing repair ran after global routing,
 so slew and capacitance misses on detoured wires were left as they are.
-Every miss is listed in ``signoff/pending``.
+The routing and LVS shorts are the unfinished detailed route. The RTL
+registers without a partner are state machines that synthesis re-encoded,
+and the registers that read them count as different. Every miss is listed
+in ``signoff/pending``.
 
 The scan shift simulation of the final netlist passed every chain
 (15 chains of 1,903 to 1,904 flip-flops on ``clk``, 405 on ``hclk``; build

@@ -54,7 +54,10 @@ measurement and names the run behind it.
 | M7 reservation | every third track free, no wide rule | pass, 28,447 M7 signal shapes, none on a reserved track | run 05, `make check-m7` |
 | scan shift | all 16 chains | pass on the final netlist | run 05, `make scan-shift` |
 | DRC | clean | 19 of 22 items fail, router leftovers in the two congested top corners | run 05, `signoff` drc |
-| routing, LVS, sign-off IR drop, clocks, constraint checks | clean | still running when run 05 was recorded, no figure | run 05 |
+| routing and LVS | clean | 47,171 router rule violations and 13,348 shorts; LVS 556 shorts (the unfinished route) | run 05, whole `signoff` run |
+| sign-off IR drop | 3% per rail | pass | run 05, whole `signoff` run |
+| clock slew and port skew | Liberty's limits, 5% of the period | 857 ps clock slew at TT on 525 pins; port skew 82.4 ps against 47.05 ps | run 05, whole `signoff` run |
+| constraint checks (sdc, constrained, exceptions) | clean | pass, except the open `hresetn` item | run 05, whole `signoff` run |
 
 ## Status
 
@@ -89,10 +92,9 @@ Open:
   cones with free inputs. Flip-flops that keep their names in synthesis are
   the planned fix. The `equiv` check between the final and the synthesized
   netlist passes.
-- The whole sign-off run of run 05 had not finished when it was recorded
-  (routing, LVS, IR drop, clocks and the constraint checks were still
-  running), so `runs/signoff.csv` has not been written. Every miss that it
-  had reported stands in `signoff/pending`.
+- The whole sign-off run of run 05 (`runs/signoff.csv`) ended SIGNOFF
+  FAIL with 20 checks passed. Every miss that it reported now stands in
+  `signoff/pending`.
 - The locked limits give `hresetn` no input budget, while the constraints
   time it as data on `hclk` with the 1.1 ns AHB budget. The item stands in
   `signoff/pending`.
