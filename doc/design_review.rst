@@ -117,7 +117,8 @@ them are listed below.
        M7, the M7 via pads are single-track pads on free tracks, and the
        straps follow the 0.192 um period of the reserved tracks.
      - routed run with the M7 track check and the sign-off routing check
-     - not run yet
+     - passes in run 06 (``make check-m7`` 7 of 7, sign-off routing 6 of 6);
+       the M5 to M8 stacks still leave tall M6 pads, a DRC miss of run 06
 
    * - 9
      - A 40 ps lead of the macro clock over its flip-flops leaves 40 ps for
@@ -222,9 +223,10 @@ them are listed below.
        253.800 um) adds room. The floorplan check holds the end channels to
        at least 40 um.
      - ``make check-floorplan``, global route of run 06 with no overflow
-     - open
+     - partly: overflow fell from 20,531 to 498 (M6 over the western
+       line-bank pairs) and the detailed route of run 06 is clean
 
 The status column gives the result of the bench runs in
 ``signoff run signoff/amasya_cdef.toml --only lock,design,bench`` and of
-``make sim-lanes`` on the RTL of this revision, and of run 05 where it is
-named. Fault 8 waits for the first routed run.
+``make sim-lanes`` on the RTL of this revision, and of runs 05 and 06
+where they are named.

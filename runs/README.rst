@@ -17,9 +17,16 @@ run    what                            stage reached      WNS        TNS        
 05     first full pass, frozen RTL     clock tree         -58.1 ps   -0.79 ns   (1)                          53,155 (cells and macros)
 05     same, global-route parasitics   global route       -801.9 ps  -80.1 ns              20,531            53,155
 05     same, final database, sign-off  GDS, 2 DRT passes  -914.5 ps  -113.3 ns  -317.9 ps  20,531    55,101  53,552
+06     end channels, frozen outline    clock tree         +0.4 ps    0          (2)                          52,517 (cells and macros)
+06     same, global-route parasitics   global route       -207.5 ps  -6.0 ns              498                 52,517
+06     same, final database, sign-off  GDS, clean route   -260.8 ps  -4.5 ns    -194.8 ps  498       0       52,517
 =====  ==============================  =================  =========  =========  =========  ========  ======  =========================
 
 Run 02 gives the worst front-end path group after design repair, without
 timing repair. (1) After the tree, hold repair inserted 28,662 buffers and
 left some endpoints inside its 20 ps margin. The DRC column of run 05 gives
-the detailed router's violation count; sign-off's DRC had not finished.
+the detailed router's violation count at the point where it was stopped.
+(2) Hold repair after the tree of run 06 inserted 1,751 buffers and stopped
+at -57.1 ps against its 20 ps margin. Run 06's DRC column is the detailed
+router's count; sign-off's DRC found 787 markers from the power grid's via
+stacks (see its record).

@@ -13,56 +13,54 @@ fakeram_256x128 and 2 fakeregfile_128x64 macros, clocked at 1.0625 GHz
 
 ![Layout after the clock tree](doc/img/placed.png)
 
-The picture is run 05 after the clock tree and global routing
+The picture is run 06 after the clock tree and global routing
 (`make picture`): the copy bank on the west, the line bank as four facing
-pairs on the north, the source bank on the east and the two coefficient
-regfiles at the south centre. Red edges are the macros' signal pins,
+pairs on the north with wide channels at both ends, the source bank on the
+east and the two coefficient regfiles at the south centre. Red edges are the macros' signal pins,
 orange areas are the soft blockages of the channels, and black squares are
 the block's pins.
 
 ## Targets and results
 
-The design is not signed off. Run 05 took the frozen RTL through every
-stage to GDS as a dirty first pass: global routing left overflow in two
-places of the floorplan, and the detailed router was stopped after two
-passes with 55,101 violations.
-The table compares each target of the specification with the latest
-measurement and names the run behind it.
+The design is not signed off. Run 06 took the frozen RTL through every
+stage to GDS from a clean checkout with `make signoff`, on the floorplan
+with wide channels at both ends of the line bank and the outline fixed at
+RTL freeze. Its detailed route is clean, and the whole sign-off run ended
+SIGNOFF FAIL with 22 checks passed and the misses below, each listed in
+`signoff/pending`. The table compares each target of the specification
+with the latest measurement and names the run behind it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 941 ps, WNS >= 0 | -914.5 ps, 1,088 endpoints (-58.1 ps after the clock tree, placement parasitics) | run 05, `signoff` slack |
-| hold at SS and FF | >= 0 | -317.9 ps at SS, -294.5 ps at FF (scan hops across the routed tree's skew) | run 05, `signoff` slack |
-| throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload` in `signoff --only bench` |
+| core clock, setup at SS | 941 ps, WNS >= 0 | -260.8 ps, 112 endpoints in the line-bank read path (+0.4 ps after the clock tree, placement parasitics) | run 06, `signoff` slack |
+| hold at SS and FF | >= 0 | -194.0 ps at SS, -193.5 ps at FF (line-bank scan hops across 240 ps of clock skew) | run 06, `signoff` slack |
+| throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, run 06 `signoff` goals |
 | three and eight lanes | reported | 16,507 and 12,429 cycles | `make sim-lanes` on commit b7790c5 |
-| cells | about 50,000 (limit 150,000 without buffers) | 149,316 synthesized, 139,670 without buffers | run 05, `signoff --only size` |
-| utilization and outline | 52% at 1.6:1 | 59.8% at 1.600 on the final database (core 89,520 um2); 52% needs 406.134 x 253.800 um | run 05 |
-| SLVT share | at most 32% of cells | 12.0% | run 05, final database |
-| pin edges, macro orientation, halos, layers, chains | as planned | all pass, 15 chains of 1,903 to 1,904 flops on `clk`, 405 on `hclk` | run 05 |
-| skew, macro pins included | 80 ps at SS | 354.4 ps (169.5 ps after the tree, before routing) | run 05, clock report on the final SPEF |
-| insertion delay | 350 ps at SS | 910.4 ps (754.1 ps after the tree) | run 05, clock report on the final SPEF |
-| macro clock lead over its flops | 0 to 20 ps | 55.9 ps lead at most (line bank), 11.9 ps lag at most | run 05, clock report on the final SPEF |
-| hold-buffer area | under 10% of cell area | 7.6% (28,662 buffers) | run 05, clock report |
-| port budgets, uncertainty, derates, exceptions | the specification's | pass, except the open `hresetn` item | `signoff --early` in CI |
-| design, bench, coverage, mutants, gatesim, size, structure, equivalence, crossings | clean | pass on the final database (gatesim 24 of 24) | run 05, whole `signoff` run |
-| placement, grid, power, parasitics, corners | clean | pass | run 05, whole `signoff` run |
-| slew and capacitance | Liberty's and the SDC's limits | 3,634 slew and 5 capacitance misses at SS | run 05, `signoff` electrical |
-| netlist against the RTL | proved | fails: 4,998 of 29,841 registers not matched or proved | run 05, `signoff --only rtl` on the clock-tree database |
-| global route overflow | none | 20,531 in 9,537 gcells, at both ends of the line bank | run 05 |
-| detailed routing | no violation | 55,101 violations after two passes | run 05 |
-| static IR drop | 3% per rail | 12.9% in the flow's own estimate (default activity, 0.466 W) | run 05, final report |
-| M7 reservation | every third track free, no wide rule | pass, 28,447 M7 signal shapes, none on a reserved track | run 05, `make check-m7` |
-| scan shift | all 16 chains | pass on the final netlist | run 05, `make scan-shift` |
-| DRC | clean | 19 of 22 items fail, router leftovers in the two congested top corners | run 05, `signoff` drc |
-| routing and LVS | clean | 47,171 router rule violations and 13,348 shorts; LVS 556 shorts (the unfinished route) | run 05, whole `signoff` run |
-| sign-off IR drop | 3% per rail | pass | run 05, whole `signoff` run |
-| clock slew and port skew | Liberty's limits, 5% of the period | 857 ps clock slew at TT on 525 pins; port skew 82.4 ps against 47.05 ps | run 05, whole `signoff` run |
-| constraint checks (sdc, constrained, exceptions) | clean | pass, except the open `hresetn` item | run 05, whole `signoff` run |
+| cells | about 50,000 (limit 150,000 without buffers) | 148,506 synthesized | run 06, `signoff` size |
+| utilization and outline | 52% at 1.6:1, outline fixed at RTL freeze | 50.9% of 406.134 x 253.800 um at 1.600 on the final database | run 06, `make check-floorplan` |
+| SLVT share | at most 32% of cells | 10.3% | run 06, final database |
+| pin edges, macro orientation, halos, layers, chains | as planned | all pass, 15 chains of 1,902 to 1,903 flops on `clk`, 405 on `hclk` | run 06 |
+| skew, macro pins included | 80 ps at SS | 249.5 ps | run 06, clock report on the final SPEF |
+| insertion delay | 350 ps at SS | 736.9 ps | run 06, clock report on the final SPEF |
+| macro clock lead over its flops | 0 to 20 ps | 40.2 ps lead at most (line bank), 25.5 ps lag at most (copy bank) | run 06, clock report on the final SPEF |
+| hold-buffer area | under 10% of cell area | 7.8% | run 06, clock report |
+| port budgets, uncertainty, derates, exceptions | the specification's | pass, except the open `hresetn` item | run 06, `signoff` sdc, constrained, exceptions |
+| design, bench, coverage, mutants, gatesim, size, structure, equivalence, crossings | clean | pass (gatesim 24 of 24 on the synthesized and final netlist) | run 06, whole `signoff` run |
+| placement, macros, grid, power, parasitics, corners | clean | pass | run 06, whole `signoff` run |
+| slew and capacitance | Liberty's and the SDC's limits | 1,094 slew and 11 capacitance misses at SS; clock slew 427 ps at TT on 88 pins | run 06, `signoff` electrical and clocks |
+| netlist against the RTL | proved | fails: 3,541 of 29,870 registers not proved | run 06, `signoff` rtl |
+| global route overflow | none | 498 in 350 gcells, on M6 over the western line-bank pairs | run 06 |
+| routing and LVS | clean | pass | run 06, `signoff` routing and lvs |
+| DRC | clean | 741 M6.W.2 and 46 V7.M7.EN.1 markers from the power grid's via stacks | run 06, `signoff` drc |
+| static IR drop | 3% per rail | pass | run 06, `signoff` ir |
+| M7 reservation | every third track free, no wide rule | pass, 8,976 M7 signal shapes, none on a reserved track | run 06, `make check-m7` |
+| scan shift | all 16 chains | pass on the final netlist | run 06, `make scan-shift` |
 
 ## Status
 
-The RTL is frozen at commit cd67f34 (the last change to `rtl/`), and run 05
-is the first full pass on it.
+The RTL is frozen at commit cd67f34 (the last change to `rtl/`). Run 05
+was the first full pass on it, and run 06 the first with a clean detailed
+route.
 
 Closed:
 - The specification, interface, review table and reference model.
@@ -70,31 +68,35 @@ Closed:
   model, line and branch coverage of 99.8% and 99.2%, and the mutation run
   (30 of 30 mutants caught over all modules, 15 of 20 in control logic),
   all in CI.
-- Constraints for both modes, and the flow through global routing on the
-  designed floorplan with scan, clock gates, the clock tree with the macro
-  clock pins on the register tree, and delay chains that balance its
-  branches.
+- Constraints for both modes, and the flow to GDS on the designed
+  floorplan with scan, clock gates, the clock tree with the macro clock
+  pins on the register tree, delay chains that balance its branches, and a
+  clean detailed route. `make signoff` rebuilt run 06 from a clean
+  checkout and ran the own checks and the whole sign-off command on it.
 - The project's own checks, each seen to fail on its bad case: the
   floorplan and scan check, the clock report, the free M7 tracks, the scan
   shift simulation of the gate-level netlist (16 chains) and the
   four-state reset check in Icarus.
 
 Open:
-- Global routing leaves overflow at both ends of the line bank, where the
-  copy bank's upper row and the source bank's west column face the backs
-  of line-bank macros across 8 um gaps (run 05). The floorplan must change
-  before the detailed router is given more than its two passes.
-- The clock tree misses skew (354.4 ps) and insertion delay (910.4 ps) at
-  SS on the final database, and setup missed by 58.1 ps already after the
-  tree and by 802 ps with global-route parasitics (run 05).
-- Sign-off's `rtl` check cannot match 4,998 registers of the netlist to the
-  RTL. Synthesis renames and merges registers, and the check then compares
-  cones with free inputs. Flip-flops that keep their names in synthesis are
-  the planned fix. The `equiv` check between the final and the synthesized
-  netlist passes.
-- The whole sign-off run of run 05 (`runs/signoff.csv`) ended SIGNOFF
-  FAIL with 20 checks passed. Every miss that it reported now stands in
-  `signoff/pending`.
+- Setup (-260.8 ps), slew and capacitance misses lie in the line-bank read
+  path, where weak cells drive long wires. No timing repair runs after
+  global routing, because the stock repair took 51 minutes for
+  `repair_design` alone at that stage. An ECO stage on the routed database
+  is the planned fix (run 06).
+- The clock tree misses skew (249.5 ps), insertion delay (736.9 ps) and the
+  macro lead (40.2 ps) at SS, and the hold misses (-194 ps) follow from the
+  skew inside the gated line-bank branches (run 06).
+- Global routing leaves an overflow of 498 on M6 over the western
+  line-bank pairs. The detailed router still ended clean (run 06).
+- The power grid's via stacks from M5 to M8 leave M6 pads of 0.054 x
+  0.852 um, over the 0.64 um maximum width of M6, and some V7 cuts lack
+  M7 enclosure (sign-off DRC, run 06).
+- Sign-off's `rtl` check cannot prove 3,541 registers of the netlist
+  against the RTL. Synthesis keeps state machines as written since run 06,
+  but 727 RTL registers, such as the one-hot record section and some
+  unpacked arrays, still find no partner by name. The `equiv` check between
+  the final and the synthesized netlist passes.
 - The locked limits give `hresetn` no input budget, while the constraints
   time it as data on `hclk` with the 1.1 ns AHB budget. The item stands in
   `signoff/pending`.
@@ -106,10 +108,11 @@ Open:
   (`cfg_cdc` status capture during the core-reset hold) shows only with two
   core resets a few cycles apart, where the unmutated design gives the same
   result a few cycles later. The first three were probed, not proved.
-- The twelve bench runs take up to 54 s together on a loaded machine,
+- The twelve bench runs take 41 to 54 s together (45 s in run 06),
   against the 40 s that sign-off asks for.
 - The design is about three times the planned cell count (run 01), so the
-  outline is larger than the plan's 327 x 205 um.
+  outline fixed at RTL freeze (406.134 x 253.800 um) is larger than the
+  plan's 327 x 205 um.
 
 ## Use
 
