@@ -30,3 +30,8 @@ the detailed router's violation count at the point where it was stopped.
 at -57.1 ps against its 20 ps margin. Run 06's DRC column is the detailed
 router's count; sign-off's DRC found 787 markers from the power grid's via
 stacks (see its record).
+
+``signoff.csv`` is written by ``signoff run signoff/amasya_cdef.toml
+--record`` (here by ``make signoff``) and is not edited by hand. It holds
+the figures of the whole sign-off run of run 06, against which later runs
+are compared.
