@@ -180,8 +180,15 @@ goals         pass (12,430 cycles a superblock)                   pass
 
 The clock check failed on one item beyond its misses, a pending row under
 which nothing failed any more: the port skew of run 05 (82.4 ps) is within
-its limit now. The row has been removed. The failing items, in the tool's
-own words::
+its limit now. The row has been removed, and the DRC row now names the
+grid. With the pending list of commit 3de3610, ``signoff run
+signoff/amasya_cdef.toml --only clocks,drc -j 8`` on the same database
+gave::
+
+   OPEN  clocks       14 of 16 items passed, 1850 s
+   OPEN  drc          3 of 5 items passed, 1853 s
+
+The failing items of the whole run, in the tool's own words::
 
    fail setup/func/SS: -0.26082 ns (at least 0), u_line_bank.hold_q[462]$_SDFF_PN0_/QN to u_line_bank.lb_rd_data[222]$_DFF_P_/D; 112 of 60718 endpoints miss, by 4.535 ns in all
    fail setup/func/TT: -0.040227 ns (at least 0), u_line_bank.write_data_q[0]$_DFF_P_/QN to u_line_bank.g_macro[6].u_sram.u_macro/wd_in[0]; 2 of 60718 endpoints miss, by 0.08003 ns in all
