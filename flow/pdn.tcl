@@ -63,8 +63,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# One cut column per stack keeps the M7 pad to a single track.
-add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -cut_pitch {0.114 0.114}
+# One cut column keeps the M7 pad to one track, and eight rows at the V6 and
+# V7 rule pitch keep the M6 pad at 0.600 um, under the 0.64 um M6 width limit.
+# Equal rows let the M7 pad of V6 cover the end cuts of V7 by 0.011 um.
+add_pdn_connect -grid core -layers {M5 M8} -max_columns 1 -max_rows 8 -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ============================================================================
