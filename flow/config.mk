@@ -33,12 +33,14 @@ export ADDITIONAL_LIBS = $(MACRO_LIBS)
 
 # Slow corner for mapping; flops and clock buffers take the first Vt.
 # State machines keep their RTL encoding and register names, so that the
-# netlist's registers can be matched to the RTL.
+# netlist's registers can be matched to the RTL. Registers that address a
+# constant table stay ahead of it, because folding them into the table's
+# read port would move them behind it under the table's output name.
 export SYNTH_HDL_FRONTEND     = slang
 export CORNER                 = WC
 export ASAP7_USE_VT           = LVT RVT SLVT
 export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc -nofsm
+export SYNTH_ARGS             = -noabc -nofsm -nordff
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS, so the
@@ -52,6 +54,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# Wire model of every stage before extraction
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 
 # ============================================================================
 # Floorplan
@@ -88,14 +93,16 @@ export HOLD_SLACK_MARGIN     = 20
 # Clock tree
 # ============================================================================
 
-# SLVT buffers of one family, no non-default rule (a wider M7 rule would
-# reach the reserved tracks), and gated branches balanced by level. The
-# macro clock pins are hung on the register tree after the build, and the
-# constraints are read again before repair.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -balance_levels \
+# The leaf level (clustered gates, register and macro buffers) is placed by
+# its own script, and the builder makes the tree above it from SLVT buffers
+# of one family, with no non-default rule (a wider M7 rule would reach the
+# reserved tracks) and a buffer at most every 100 um. The macro buffers are
+# sized after the build, and the constraints are read again before repair.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
+                  -distance_between_buffers 100 \
                   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
                   -root_buf BUFx12_ASAP7_75t_SL
-export PRE_CTS_TCL            = $(FLOW_DIR)/cts_prepare.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_leaves.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
@@ -141,6 +148,6 @@ $(STAGE_RESULTS)/1_synth.odb: $(SDC_SOURCE)
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/banks.tcl $(POST_FLOORPLAN_TCL)
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
-$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/report_slack.tcl
+$(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/report_slack.tcl $(LAYER_PARASITICS_FILE)
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/report_slack.tcl
-$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/macro_clock.tcl $(FLOW_DIR)/clock_balance.tcl $(SDC_SOURCE)
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_macro_trim.tcl $(SDC_SOURCE)

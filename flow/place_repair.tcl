@@ -3,6 +3,9 @@
 # Setup repair after detailed placement, at both corners
 # ============================================================================
 
+# The stage reads the platform's wire model after the design is loaded.
+source $::env(LAYER_PARASITICS_FILE)
+
 estimate_parasitics -placement
 utl::report "Slack after detailed placement"
 source [file join $::env(FLOW_DIR) report_slack.tcl]

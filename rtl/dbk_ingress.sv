@@ -277,10 +277,13 @@ module dbk_ingress (
     else
       cw_en <= accept && beat[4];
     cw_copy <= wr_copy;
-    cw_odd  <= unit[0];
     cw_addr <= {unit[5:3], unit[2:1], word};
     cw_data <= {head.samples, luma[{word, 1'b1}], luma[{word, 1'b0}]};
   end
+
+  // The copy write and the direction search take the same unit and samples
+  // in the same cycle, so each value has one register and both ports read it.
+  assign cw_odd = dir_unit[0];
 
   // ==========================================================================
   // Direction search feed
@@ -294,10 +297,11 @@ module dbk_ingress (
       dir_valid <= accept;
       dir_abort <= abandon;
     end
-    dir_samples <= head.samples;
     dir_beat    <= beat;
     dir_unit    <= unit;
     dir_parity  <= wr_parity;
   end
+
+  assign dir_samples = cw_data[119:80];
 
 endmodule

@@ -106,12 +106,9 @@ module dir_search (
     first_row   <= in_first_row;
     beat_unit   <= dir_unit;
     beat_parity <= dir_parity;
-    for (int i = 0; i < 4; i++) begin
-      pixel[i] <= 11'(in_pixel[i]);
-    end
-    pair[0] <= 11'(in_pair[0]);
-    pair[1] <= 11'(in_pair[1]);
-    quad    <= 11'(in_pair[0]) + 11'(in_pair[1]);
+    pixel       <= '{11'(in_pixel[0]), 11'(in_pixel[1]), 11'(in_pixel[2]), 11'(in_pixel[3])};
+    pair        <= '{11'(in_pair[0]), 11'(in_pair[1])};
+    quad        <= 11'(in_pair[0]) + 11'(in_pair[1]);
   end
 
   // ==========================================================================
@@ -354,21 +351,11 @@ module dir_search (
   );
 
   always_ff @(posedge chain_clk) begin
-    for (int k = 0; k < 8; k++) begin
-      for (int c = 0; c < 3; c++) begin
-        rise[c][k] <= rise_next[c][k];
-      end
-      for (int c = 0; c < 2; c++) begin
-        fall[c][k] <= fall_next[c][k];
-      end
-    end
-    for (int k = 0; k < 4; k++) begin
-      up_pair[k] <= up_pair_next[k];
-    end
-    for (int k = 0; k < 5; k++) begin
-      down_pair[k] <= down_pair_next[k];
-    end
-    row_sum <= row_sum_next;
+    rise      <= rise_next;
+    fall      <= fall_next;
+    up_pair   <= up_pair_next;
+    down_pair <= down_pair_next;
+    row_sum   <= row_sum_next;
   end
 
   // ==========================================================================
@@ -458,14 +445,14 @@ module dir_search (
 
   // pipeline: magnitude, square parts, square, weighted square as two
   // carry-save rows, cost low half, cost high half
-  logic        magnitude_valid  [SQUARERS];
-  logic        part_valid       [SQUARERS];
-  logic        square_valid     [SQUARERS];
-  logic        weight_valid     [SQUARERS];
-  logic [10:0] magnitude        [SQUARERS];
-  logic [2:0]  magnitude_length [SQUARERS];
-  logic        magnitude_first  [SQUARERS];
-  logic        magnitude_second [SQUARERS];
+  logic [SQUARERS-1:0]       magnitude_valid;
+  logic [SQUARERS-1:0]       part_valid;
+  logic [SQUARERS-1:0]       square_valid;
+  logic [SQUARERS-1:0]       weight_valid;
+  logic [SQUARERS-1:0][10:0] magnitude;
+  logic [SQUARERS-1:0][2:0]  magnitude_length;
+  logic [SQUARERS-1:0]       magnitude_first;
+  logic [SQUARERS-1:0]       magnitude_second;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -496,12 +483,12 @@ module dir_search (
 
   // The square of m = 64 h + l is (h^2 << 12 | l^2) + (h l << 7). The first
   // stage forms the three small products, the second adds them.
-  logic [9:0]  part_high   [SQUARERS];
-  logic [10:0] part_cross  [SQUARERS];
-  logic [11:0] part_low    [SQUARERS];
-  logic [2:0]  part_length [SQUARERS];
-  logic        part_first  [SQUARERS];
-  logic        part_second [SQUARERS];
+  logic [SQUARERS-1:0][9:0]  part_high;
+  logic [SQUARERS-1:0][10:0] part_cross;
+  logic [SQUARERS-1:0][11:0] part_low;
+  logic [SQUARERS-1:0][2:0]  part_length;
+  logic [SQUARERS-1:0]       part_first;
+  logic [SQUARERS-1:0]       part_second;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SQUARERS; s++) begin
@@ -519,10 +506,10 @@ module dir_search (
   end
 
   // a line sum is at most 1,024 in magnitude, so the square fits 21 bits
-  logic [20:0] square_value  [SQUARERS];
-  logic [2:0]  square_length [SQUARERS];
-  logic        square_first  [SQUARERS];
-  logic        square_second [SQUARERS];
+  logic [SQUARERS-1:0][20:0] square_value;
+  logic [SQUARERS-1:0][2:0]  square_length;
+  logic [SQUARERS-1:0]       square_first;
+  logic [SQUARERS-1:0]       square_second;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SQUARERS; s++) begin
@@ -562,10 +549,10 @@ module dir_search (
     endcase
   endfunction
 
-  logic [29:0] weight_sum    [SQUARERS];
-  logic [29:0] weight_carry  [SQUARERS];
-  logic        weight_first  [SQUARERS];
-  logic        weight_second [SQUARERS];
+  logic [SQUARERS-1:0][29:0] weight_sum;
+  logic [SQUARERS-1:0][29:0] weight_carry;
+  logic [SQUARERS-1:0]       weight_first;
+  logic [SQUARERS-1:0]       weight_second;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SQUARERS; s++) begin
@@ -589,11 +576,11 @@ module dir_search (
   // was cut remains.
   localparam int SPLIT = 15;
 
-  logic [29:SPLIT] upper_sum    [SQUARERS];
-  logic [29:SPLIT] upper_carry  [SQUARERS];
-  logic            upper_valid  [SQUARERS];
-  logic            upper_first  [SQUARERS];
-  logic            upper_second [SQUARERS];
+  logic [SQUARERS-1:0][29:SPLIT] upper_sum;
+  logic [SQUARERS-1:0][29:SPLIT] upper_carry;
+  logic [SQUARERS-1:0]           upper_valid;
+  logic [SQUARERS-1:0]           upper_first;
+  logic [SQUARERS-1:0]           upper_second;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -680,12 +667,12 @@ module dir_search (
   // direction is found one cost every two cycles, first on ties: a cost is
   // read into a register, its halves are compared with the best so far, and
   // the best is taken over in the next cycle.
-  logic [29:0] held [8];
-  logic        held_clk;
-  logic [5:0]  held_unit;
-  logic        held_parity;
-  logic [5:0]  write_unit;
-  logic        write_parity;
+  logic [7:0][29:0] held;
+  logic             held_clk;
+  logic [5:0]       held_unit;
+  logic             held_parity;
+  logic [5:0]       write_unit;
+  logic             write_parity;
 
   clock_gate u_cg_held (
     .clk         (clk),

@@ -1,0 +1,103 @@
+# ============================================================================
+# clock_macro_trim.tcl
+# Macro clock buffers sized for a small lead
+# ============================================================================
+
+# The macro clock pins load their leaf buffers with 25 fF, the registers that
+# drive a macro sit on leaves of their own, and the tree arrives at each leaf
+# a little differently. Each macro's buffer is therefore sized once the tree
+# exists, so that the pin leads the mean of its launching registers by the
+# target below, lags them as little as the sizes allow, and stays within the
+# specification's 20 ps.
+
+set lead_target 8e-12
+set sizes {BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+           BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+estimate_parasitics -placement
+sta::find_timing_cmd 1
+
+# ============================================================================
+# Helpers
+# ============================================================================
+
+# Latest rising arrival of the clock at a pin
+proc clock_arrival {pin} {
+  set times {}
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {clock prop} [$path tag]]} {
+      lappend times [$path arrival]
+    }
+  }
+  $paths finish
+  return [expr {[llength $times] ? [tcl::mathfunc::max {*}$times] : ""}]
+}
+
+# Clock pins of the registers that launch into the data inputs timed
+# against one macro clock pin
+proc launch_clock_pins {clock_pin} {
+  set inputs {}
+  set edges [[lindex [$clock_pin vertices] 0] out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "setup"} {
+      lappend inputs [$edge to_pin]
+    }
+  }
+  $edges finish
+  if {![llength $inputs]} {
+    return {}
+  }
+  return [get_fanin -to $inputs -startpoints_only -flat]
+}
+
+proc macro_pin_of {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return ""
+}
+
+# ============================================================================
+# Sizing
+# ============================================================================
+
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match clock_macro_* [$inst getName]]} {
+    continue
+  }
+  set macro_pin [macro_pin_of $inst]
+  set launch {}
+  foreach pin [launch_clock_pins $macro_pin] {
+    set time [clock_arrival $pin]
+    if {$time ne ""} {
+      lappend launch $time
+    }
+  }
+  if {![llength $launch]} {
+    utl::warn FLW 935 "No launching registers found for [get_full_name $macro_pin]; its buffer keeps its size."
+    continue
+  }
+  set mean   [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
+  set target [expr {$mean - $lead_target}]
+
+  # Smallest size whose arrival is not later than the target
+  set chosen [lindex $sizes end]
+  foreach size $sizes {
+    $inst swapMaster [[ord::get_db] findMaster $size]
+    set time [clock_arrival $macro_pin]
+    if {$time ne "" && $time <= $target} {
+      set chosen $size
+      break
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $chosen]
+  set time [clock_arrival $macro_pin]
+  set lead [expr {$time eq "" ? "unknown" : [format %.1f [expr {($mean - $time) * 1e12}]]}]
+  utl::info FLW 936 "[get_full_name $macro_pin]: $chosen, lead $lead ps over [llength $launch] registers."
+}
