@@ -14,6 +14,7 @@ set leaf_span    [expr {30 * $dbu}]
 set gate_master  [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
 set leaf_master  [[ord::get_db] findMaster BUFx3_ASAP7_75t_SL]
 set macro_master [[ord::get_db] findMaster BUFx10_ASAP7_75t_SL]
+set root_master  [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set clock_net    [[$block findBTerm clk] getNet]
 
 # ============================================================================
@@ -195,6 +196,28 @@ foreach pin $macro_pins {
   place_at_centroid $buffer [list $pin]
   lappend clock_leaf_nets [$net getName]
 }
+
+# ============================================================================
+# Root buffer
+# ============================================================================
+
+# A buffer at the pin drives the trunk, so that the port sees one short wire
+# and the tree starts from a sharp edge.
+set clock_port [$block findBTerm clk]
+set pin_box    [$clock_port getBBox]
+set core       [$block getCoreArea]
+set root       [odb::dbInst_create $block $root_master clock_root]
+set root_net   [odb::dbNet_create $block clock_root]
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+}
+[$root findITerm A] connect $clock_net
+[$root findITerm Y] connect $root_net
+$root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$core yMin]
+$root setPlacementStatus PLACED
 
 global_connect
 utl::info FLW 931 "Leaf level: [expr {[llength $gates] + $clones}] gates ($clones clones), $index register buffers, [llength $macro_pins] macro buffers."
