@@ -119,13 +119,17 @@ foreach inst [dict get $bank_members copy] {
 }
 
 # ----------------------------------------------------------------------------
-# Line bank: north, four facing pairs, control pins down
+# Line bank: north, four facing pairs, read data pins down
 # ----------------------------------------------------------------------------
 
 # The copy bank's upper row and the source bank reach up beside the line
 # bank, so their pin edges need wide channels at both ends of it. The pairs
 # stand back to back, where no pins are, with only their halos between them,
 # and the rest of the width goes to the two end channels.
+# A fakeram's read data pins lie at the end opposite its control pins. They
+# face down here, so that the read registers and the gather of all four pairs
+# sit at the bank's south edge. With them at the top, the read data crossed
+# the neighbouring macros on M6 and overflowed global routing (run 06).
 set pair_width   [expr {2 * $ram_w + $line_channel}]
 set line_width   [expr {4 * $pair_width + 3 * $line_pair_gap}]
 set end_channel  [expr {($core_w - $copy_bank_width - $source_bank_width - $line_width) / 2.0}]
@@ -140,9 +144,9 @@ foreach inst [dict get $bank_members line] {
   set pair [expr {$index / 2}]
   set x    [expr {$line_bank_x0 + $pair * ($pair_width + $pair_gap)}]
   if {$index % 2 == 0} {
-    place_bank_macro $inst $x $line_y R180
+    place_bank_macro $inst $x $line_y MY
   } else {
-    place_bank_macro $inst [expr {$x + $ram_w + $line_channel}] $line_y MX
+    place_bank_macro $inst [expr {$x + $ram_w + $line_channel}] $line_y R0
   }
   incr index
 }
@@ -204,7 +208,14 @@ foreach inst [concat {*}[dict values $bank_members]] {
 
 # Channels narrower than narrow_channel get a soft blockage, so that global
 # placement leaves them to the hold and port buffers of the macros beside them.
-set macros [concat {*}[dict values $bank_members]]
+# The channel of a line pair also takes the read registers of both macros,
+# whose read data pins face it. Its blockage admits cells up to
+# line_channel_density percent, because read registers pushed out to the end
+# channels carry the read data across the neighbouring macros on M6, the
+# only horizontal layer above them.
+set line_channel_density 50.0
+set macros      [concat {*}[dict values $bank_members]]
+set line_macros [dict get $bank_members line]
 foreach a $macros {
   set box_a [$a getBBox]
   foreach b $macros {
@@ -218,6 +229,10 @@ foreach a $macros {
     if {$gap_x > 0 && $gap_x < [dbu $narrow_channel] && $top_y > $low_y} {
       set blockage [odb::dbBlockage_create $block [$box_a xMax] $low_y [$box_b xMin] $top_y]
       $blockage setSoft
+      set facing [expr {[$a getOrient] in {R180 MY} && [$b getOrient] in {R0 MX}}]
+      if {$facing && $a in $line_macros && $b in $line_macros} {
+        $blockage setMaxDensity $line_channel_density
+      }
     }
     set gap_y [expr {[$box_b yMin] - [$box_a yMax]}]
     set low_x [expr {max([$box_a xMin], [$box_b xMin])}]

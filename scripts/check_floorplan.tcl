@@ -215,8 +215,9 @@ dict for {bank members} $banks {
         }
       }
       line {
-        if {[control_side $orient] ne "bottom"} {
-          lappend faults "$name ($bank) has its control pins up ($orient)"
+        # Read data pins down towards the logic, so control pins up.
+        if {[control_side $orient] ne "top"} {
+          lappend faults "$name ($bank) has its control pins down ($orient)"
         }
         set line_x0 [expr {$core_x0 + $copy_bank_width + $end_channel}]
         set line_x1 [expr {$core_x1 - $source_bank_width - $end_channel}]
