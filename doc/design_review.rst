@@ -8,7 +8,9 @@ worked concrete cases through it step by step, recomputed its budgets and
 reported only faults that they could show with a failing case. The plan was
 fixed for each fault. A second reading of the corrected plan found faults
 10 to 15. Fault 16 came up in the RTL and fault 17 in the first global
-route. Any later change to the architecture is reviewed in the same way
+route. The clock tree of section 9 of the specification was read in the
+same way, with a tree built on run 06's placement to measure against, and
+gave faults 18 to 26. Any later change to the architecture is reviewed in the same way
 and added here. The faults, their fixes and the tests or runs that cover
 them are listed below.
 
@@ -226,7 +228,92 @@ them are listed below.
      - partly: overflow fell from 20,531 to 498 (M6 over the western
        line-bank pairs) and the detailed route of run 06 is clean
 
+   * - 18
+     - The level table left out the port's driving cell, which the clock
+       report counts. It drove 26 fF and 130 um of wire to a root at the core
+       centre, 82 ps, and the latest sink arrived at 386 ps against 350 ps.
+     - serious
+     - A root buffer stands at the pin and drives the trunk, and the table
+       counts from the port (specification 9.1).
+     - clock report of run 07
+     - open
+   * - 19
+     - Skew of the trial tree was 126 ps with the fitted wire model (87 ps
+       with M5 wires), both extremes in line-bank hold registers spread from
+       x 151 to 384 um, and the upper tree reached its cluster buffers over
+       98 ps against a 30 ps budget.
+     - serious
+     - Small clusters are no longer split below six sinks, and the read
+       registers are drawn into the line-bank pair channels (floorplan).
+       The upper tree's balance is left to the builder, which is the
+       remaining risk.
+     - clock report of run 07
+     - open
+   * - 20
+     - 16 of 22 macro pins lagged their launching registers, by up to 45 ps
+       at SS and 39 ps at FF, because each macro buffer stood at its pin in
+       the bank and the builder reached it by a branch of its own. The sizes
+       spanned only 26 ps.
+     - serious
+     - Each macro buffer stands halfway between its pin and its launching
+       registers, so that the tree reaches it among their leaves, and is
+       then sized (specification 9.1). Lead is reported at both corners.
+     - clock report of run 07
+     - open
+   * - 21
+     - The scan-shift claim was wrong. At FF, 358 shift hops failed hold
+       between leaves of different level-3 branches, 6 um apart and 51 ps
+       apart in clock arrival.
+     - moderate
+     - The claim is removed, and such hops are repaired with hold buffers
+       within the 10% budget (specification 9.3).
+     - hold and hold-buffer share of run 07
+     - open
+   * - 22
+     - Cloned gates spread an enable net to 54 pins over 290 um, with
+       -726 ps of enable setup before repair, and 125 of 1,870 enables
+       negative.
+     - moderate
+     - Design repair runs after the build and before timing repair
+       (specification 9.1).
+     - setup after the clock-tree stage of run 07
+     - open
+   * - 23
+     - The skew budget added to exactly 80 ps with no margin for routing
+       and on-chip variation, and assumed an FF/SS skew ratio of 0.7
+       where 0.88 was measured.
+     - moderate
+     - The budget has a 10 ps margin line, and hold is planned with the
+       skew at FF (specification 9.2).
+     - clock report of run 07
+     - fixed in the plan
+   * - 24
+     - The clock report estimated unrouted clock wires as M5 (19.3 ohm/um)
+       where the fitted model gives 31.6 ohm/um, and the floorplan section
+       still named a wide M5 rule for trunks that no script applies.
+     - moderate
+     - The report uses the flow's wire model, and the routing section says
+       that clock nets use no non-default rule (specification 8.4).
+     - clock report of run 07
+     - fixed in the plan
+   * - 25
+     - 207 leaves drove 1 to 3 sinks, below the load range in which the
+       gate and buffer delays match.
+     - minor
+     - Clusters are halved only down to six sinks.
+     - clock report of run 07
+     - fixed in the plan
+   * - 26
+     - The hold-buffer budget counted macro inputs only, while at FF 1,631
+       register endpoints also failed hold, some at the deblocked input
+       ports.
+     - minor
+     - The budget names register paths and ports and gives them the rest of
+       the 10% (specification 9.3).
+     - hold-buffer share of run 07
+     - fixed in the plan
+
 The status column gives the result of the bench runs in
 ``signoff run signoff/amasya_cdef.toml --only lock,design,bench`` and of
-``make sim-lanes`` on the RTL of this revision, and of runs 05 and 06
+``make sim-lanes`` on the RTL of this revision, and of runs 05 to 07
 where they are named.

@@ -620,8 +620,8 @@ those tracks.
 
 No non-default rule is used on M7. The next legal M7 width is 0.160 um, and
 any wire wider than 0.032 um needs 0.072 um spacing, so a wide or spaced M7
-wire would reach a reserved track. Clock trunks run on M5 at a wider rule or
-on single-width M7.
+wire would reach a reserved track. The clock tree uses no non-default rule
+on any layer, and its nets are routed on M4 to M7 like the others.
 
 8.5 Power grid
 --------------
@@ -650,13 +650,8 @@ The macros alone draw about 149 mA at 0.63 V.
 
 One tree from ``clk`` reaches every core flip-flop and all 22 macro clock
 pins (``clk`` of the 18 fakerams, ``rclk`` and ``wclk`` of each
-fakeregfile). A trunk runs north from the pin at the centre of the south
-edge to the middle of the core, on M5 at a wider rule or on single-width M7,
-and branches to the three fakeram banks and the coefficient rows. The stock
-clock tree builder forms the gated branches under the trunk taps, and the
-clock gates sit near their sinks. ``hclk`` has its own small tree for the
-registers at the south edge. Both trees must meet the limits below at the
-slow corner.
+fakeregfile). ``hclk`` has its own small tree for the 405 registers at the
+south edge. Both trees must meet the limits below at the slow corner.
 
 =========================================================  ===================================
 item                                                       limit
@@ -664,40 +659,94 @@ item                                                       limit
 skew, macro clock pins included                            80 ps
 insertion delay from the clock pin                         350 ps
 lead of a macro clock pin over its launching flip-flops    0 to 20 ps
+clock slew at a register or macro clock pin, typical       60 ps
 hold buffers                                               under 10% of standard-cell area
 SLVT cells                                                 at most 32% of cells
 =========================================================  ===================================
 
-The tree is built in four steps, each a script of the flow.
+9.1 Structure
+-------------
 
-1. The 22 macro clock pins are taken off ``clk`` before the build, because
-   the stock builder would give them a tree of their own.
-2. The stock builder makes the tree with SLVT buffers and no non-default
-   rule. It puts the clock gates on a tree of their own, builds each gated
-   branch under its gate, and balances the gates' tree against the
-   register tree by levels.
-3. Each macro clock pin gets a buffer of its own, a copy of the nearest leaf
-   buffer of the ungated register tree, driven from the same net.
-4. The builder's balance is coarse. Each gated branch is tight, but the
-   branch means spread by about 150 ps, and the leaves of the register tree
-   by about 75 ps. Chains of delay buffers go in front of the early
-   branches: first in front of the whole register tree and each clock
-   gate's clock pin, against the latest branch, and then in front of each
-   leaf, each gate and each macro's buffer, against the 98th percentile of
-   the branch means. A chain in front of the gate, not behind it, keeps the
-   gate's enable check as late as the branch allows.
+The tree is designed from its leaves up. Every sink hangs on a leaf driver,
+and every leaf driver stands at the same depth, so the tree needs no delay
+chains to balance gated against ungated branches.
 
-The balance costs insertion delay. Step 4 moves the mean arrival from
-about 500 ps to about 670 ps at SS, so the tree misses the 350 ps limit
-by a wide margin, and a shorter tree is the first item of timing closure.
+* Gated leaves. The RTL has 384 clock gates on ``clk``, and many of them
+  enable registers spread over a bank or a row of windows. Before the tree
+  is built, the sinks of each gate are split by placement into clusters of
+  at most 14 sinks, and clusters wider than 30 um (half perimeter) are
+  halved again down to six sinks. The gate is cloned once for each cluster
+  beyond the first. Each copy keeps the enable and test enable of the
+  original and is placed at its cluster's centroid, so a gate drives its
+  registers directly. Gates are ICGx3 SLVT cells.
+* Ungated leaves. The ungated registers are clustered the same way, and
+  each cluster gets a BUFx3 SLVT leaf buffer, whose delay matches the gate's
+  within 1 ps from 8 to 24 fF of load.
+* Macro leaves. Each macro clock pin gets a leaf buffer of its own, placed
+  halfway between the pin and the registers that drive the macro inputs.
+  After the build the buffer is sized (BUFx3 to BUFx16f) so that the pin
+  leads the mean arrival of those registers by about 8 ps.
+* Root and upper tree. A BUFx12 SLVT root buffer stands at the ``clk`` pin
+  at the centre of the south edge. The tree builder makes an H-tree from it
+  to the leaf drivers only, with BUFx4, BUFx8 and BUFx12 SLVT buffers, a
+  buffer at least every 100 um and no non-default rule. The leaf nets are
+  excluded from its build.
 
-The macro clock pins hang on the register tree and have no tree of their
-own. A lead of the macro clock over the flip-flops that drive the macro
-inputs eases hold at those inputs, but more than 20 ps would eat into the
-skew budget of the flip-flops, and at the fast corner the lead shrinks to
-about half. The macro views ask for 50 ps of input hold, so hold is closed
-with buffers. Up to three small hold buffers per macro input are
-budgeted, as derived below.
+Cloning spreads each gate's enable net over its clusters (the gate of the
+next window's registers has about 50 copies over 290 um of half
+perimeter). Design repair after the build buffers these nets, and the
+enable check of every copy is a setup path that sign-off times like any
+other.
+
+The levels and their delays at SS are given below. Insertion delay is
+counted from the ``clk`` port and includes the delay of the port's driving
+cell into the root buffer.
+
+=====  ===================================  ===========================  ============
+level  cell                                 load                         delay, SS
+=====  ===================================  ===========================  ============
+0      port driver into the root buffer     short wire at the pin        about 25 ps
+1      root buffer, BUFx12, at the pin      trunk to the core centre     about 60 ps
+2      H-tree buffer, BUFx12                2 to 4 branches, 60 um       50 to 70 ps
+3      H-tree buffer, BUFx12                8 branches, 35 um            45 to 70 ps
+4      branch buffer, BUFx12                5 to 29 clusters, 20 um      35 to 90 ps
+5      cluster buffer, BUFx8                2 or 3 leaf drivers          25 to 40 ps
+6      leaf driver, ICGx3 or BUFx3          up to 14 sinks, 30 um        15 to 40 ps
+=====  ===================================  ===========================  ============
+
+The design target is 300 ps from the port, which leaves 50 ps for routing
+and on-chip variation. The levels above add to about 250 to 395 ps, so the
+target holds only where the upper levels stay near the low end. Most of
+each upper level's delay is wire, because the long clock nets run partly on
+M2 to M4.
+
+9.2 Skew budget
+---------------
+
+The 80 ps budget is divided by source as below. The macro lead counts in
+full, because the macro clock pins are sinks of the skew figure.
+
+=============================================  ============
+source of skew                                 budget
+=============================================  ============
+H-tree, unequal branch loads and wires         25 ps
+cluster and leaf buffers, load spread          15 ps
+leaf nets, sink wire spread                    10 ps
+macro lead, 0 to 20 ps                         20 ps
+routing and on-chip variation                  10 ps
+=============================================  ============
+
+The fast corner keeps most of the skew of the slow corner (about 0.9 of
+it), so hold is planned with the skew at FF, not a scaled-down figure.
+
+9.3 Macro clock pins and hold
+-----------------------------
+
+A lead of the macro clock over the flip-flops that drive the macro inputs
+eases hold at those inputs, but more than 20 ps would eat into the skew
+budget of the flip-flops. The lead is measured at both corners. The macro
+views ask for 50 ps of input hold, so hold is closed with buffers. Up to
+three small hold buffers per macro input are budgeted, as derived below.
 
 =====================================================================  ============
 item                                                                   value
@@ -707,11 +756,17 @@ inputs of one fakeregfile (2 enables, 14 address, 64 data, 64 mask)    144
 macro inputs, 18 fakerams and 2 fakeregfiles                           2,772
 hold buffers at three per input                                        8,316
 area at 0.27 x 0.27 um each                                            606 um2
-share of about 9,000 um2 of standard cells                             about 7%
+share of about 23,000 um2 of standard cells                            about 3%
 =====================================================================  ============
 
-This leaves about 3% of cell area (about 295 um2) for hold repair elsewhere.
-Inputs tied to a constant need no buffer, so the figure is an upper bound.
+Register-to-register hold paths need buffers too. Scan hops between
+neighbouring flip-flops on leaves of different branches see the skew
+between those branches, and inputs from the ports see the port budgets.
+The remaining 7% of cell area (about 1,600 um2, some 22,000 small buffers)
+covers them.
+
+9.4 Reports
+-----------
 
 Every full run reports the figures below, and the clock report is handed
 over with the block.
@@ -720,6 +775,7 @@ over with the block.
   launch into and capture from that macro, at both corners
 * the lead of each macro clock pin over its launching flip-flops
 * skew and insertion delay, macro clock pins included
+* clock slew at the sinks
 * the number and area of hold buffers, and their share of cell area
 * the share of SLVT cells
 

@@ -54,7 +54,8 @@ proc split_sinks {sinks parts} {
                  [split_sinks [lrange $ordered $cut end] [expr {$parts - $low_parts}]]]
 }
 
-# Clusters wider than the span, sinks of sparse logic, are halved again.
+# Clusters wider than the span, sinks of sparse logic, are halved again,
+# down to six sinks.
 proc split_wide {clusters span} {
   set result {}
   foreach cluster $clusters {
@@ -67,7 +68,7 @@ proc split_wide {clusters span} {
     }
     set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$extent > $span && [llength $cluster] > 1} {
+    if {$extent > $span && [llength $cluster] > 6} {
       set result [concat $result [split_wide [split_sinks $cluster 2] $span]]
     } else {
       lappend result $cluster
@@ -89,6 +90,24 @@ proc place_at_centroid {inst sinks} {
   set y [expr {$sum_y / [llength $sinks]}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+}
+
+# Clock pins of the registers that launch into the data inputs timed
+# against one macro clock pin
+proc launch_clock_pins {clock_pin} {
+  set inputs {}
+  set edges [[lindex [$clock_pin vertices] 0] out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "setup"} {
+      lappend inputs [$edge to_pin]
+    }
+  }
+  $edges finish
+  if {![llength $inputs]} {
+    return {}
+  }
+  return [get_fanin -to $inputs -startpoints_only -flat]
 }
 
 proc move_sinks {sinks net} {
@@ -183,17 +202,37 @@ foreach cluster [split_wide [split_sinks $registers $parts] $leaf_span] {
 # Macro leaves
 # ============================================================================
 
-# Each macro clock pin has its own leaf buffer at the pin, sized after the
-# build for a small lead over the registers that drive the macro.
+# Each macro clock pin has a leaf buffer of its own, sized after the build
+# for a small lead over the registers that drive the macro. The buffer stands
+# halfway between the pin and those registers, so that the tree reaches it
+# among their leaves rather than by a branch of its own into the bank.
 foreach pin $macro_pins {
   set macro  [$pin getInst]
   set name   "clock_macro_[string map {. _} [$macro getName]]_[[$pin getMTerm] getName]"
+  set launch {}
+  foreach start [launch_clock_pins [get_pins "[$macro getName]/[[$pin getMTerm] getName]"]] {
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $start]]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [lindex [split [get_full_name $start] /] end]]
+    if {$iterm ne "NULL"} {
+      lappend launch $iterm
+    }
+  }
   set buffer [odb::dbInst_create $block $macro_master $name]
   set net    [odb::dbNet_create $block $name]
   [$buffer findITerm A] connect $clock_net
   [$buffer findITerm Y] connect $net
   move_sinks [list $pin] $net
-  place_at_centroid $buffer [list $pin]
+  lassign [iterm_xy $pin] pin_x pin_y
+  if {[llength $launch]} {
+    place_at_centroid $buffer $launch
+    lassign [$buffer getLocation] x y
+    $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+  } else {
+    place_at_centroid $buffer [list $pin]
+  }
   lappend clock_leaf_nets [$net getName]
 }
 

@@ -35,23 +35,7 @@ proc clock_arrival {pin} {
   return [expr {[llength $times] ? [tcl::mathfunc::max {*}$times] : ""}]
 }
 
-# Clock pins of the registers that launch into the data inputs timed
-# against one macro clock pin
-proc launch_clock_pins {clock_pin} {
-  set inputs {}
-  set edges [[lindex [$clock_pin vertices] 0] out_edge_iterator]
-  while {[$edges has_next]} {
-    set edge [$edges next]
-    if {[$edge role] eq "setup"} {
-      lappend inputs [$edge to_pin]
-    }
-  }
-  $edges finish
-  if {![llength $inputs]} {
-    return {}
-  }
-  return [get_fanin -to $inputs -startpoints_only -flat]
-}
+# launch_clock_pins comes from clock_leaves.tcl, read earlier in the stage.
 
 proc macro_pin_of {inst} {
   foreach iterm [[[$inst findITerm Y] getNet] getITerms] {

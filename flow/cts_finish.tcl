@@ -22,6 +22,11 @@ source [file join $::env(FLOW_DIR) clock_macro_trim.tcl]
 
 detailed_placement
 estimate_parasitics -placement
+
+# The cloned gates spread each enable net over its clusters.
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
 report_tns
 report_wns
 report_worst_slack -min

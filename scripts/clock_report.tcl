@@ -75,11 +75,11 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     estimate_parasitics -global_routing
     puts "MEASURE parasitics estimated from global routing"
   } else {
-    # Clock wires are taken as M5, as in the clock-tree stage, because the
-    # tree is routed on M5 and above.
-    set_wire_rc -clock -layer M5
+    # The flow's wire model, fitted to the extraction of a routed run
+    set ::env(PLATFORM_DIR) [file join $::env(FLOW_HOME) platforms asap7]
+    source [file join $project_dir flow wire_rc.tcl]
     estimate_parasitics -placement
-    puts "MEASURE parasitics estimated from placement, clock wires as M5"
+    puts "MEASURE parasitics estimated from placement with the flow's wire model"
   }
   sta::find_timing_cmd 1
 

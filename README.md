@@ -58,9 +58,12 @@ with the latest measurement and names the run behind it.
 
 ## Status
 
-The RTL is frozen at commit cd67f34 (the last change to `rtl/`). Run 05
-was the first full pass on it, and run 06 the first with a clean detailed
-route.
+The RTL was frozen at commit cd67f34. Two changes followed, each with a
+report as its reason: `dir_search` arrays are packed and `dbk_ingress`
+keeps one register per value, so that sign-off's `rtl` check can pair the
+netlist's registers with the RTL by name. Run 05 was the first full pass,
+run 06 the first with a clean detailed route, and run 07 the first with the
+designed clock tree.
 
 Closed:
 - The specification, interface, review table and reference model.
@@ -69,10 +72,13 @@ Closed:
   (30 of 30 mutants caught over all modules, 15 of 20 in control logic),
   all in CI.
 - Constraints for both modes, and the flow to GDS on the designed
-  floorplan with scan, clock gates, the clock tree with the macro clock
-  pins on the register tree, delay chains that balance its branches, and a
-  clean detailed route. `make signoff` rebuilt run 06 from a clean
-  checkout and ran the own checks and the whole sign-off command on it.
+  floorplan with scan, clock gates and a clean detailed route. `make
+  signoff` rebuilt run 06 from a clean checkout and ran the own checks and
+  the whole sign-off command on it.
+- The clock tree is designed from its leaves (specification section 9):
+  clock gates cloned per placement cluster, ungated and macro leaf buffers
+  at the same depth, a root buffer at the pin and the builder's H-tree
+  above the leaves, with no delay chains.
 - The project's own checks, each seen to fail on its bad case: the
   floorplan and scan check, the clock report, the free M7 tracks, the scan
   shift simulation of the gate-level netlist (16 chains) and the
