@@ -205,7 +205,9 @@ foreach cluster [split_wide [split_sinks $registers $parts] $leaf_span] {
 # Each macro clock pin has a leaf buffer of its own, sized after the build
 # for a small lead over the registers that drive the macro. The buffer stands
 # halfway between the pin and those registers, so that the tree reaches it
-# among their leaves rather than by a branch of its own into the bank.
+# among their leaves, but no further than macro_reach from the pin, because
+# a longer leaf wire into the 25 fF pin would exceed the clock slew limit.
+set macro_reach [expr {20 * $dbu}]
 foreach pin $macro_pins {
   set macro  [$pin getInst]
   set name   "clock_macro_[string map {. _} [$macro getName]]_[[$pin getMTerm] getName]"
@@ -229,7 +231,14 @@ foreach pin $macro_pins {
   if {[llength $launch]} {
     place_at_centroid $buffer $launch
     lassign [$buffer getLocation] x y
-    $buffer setLocation [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]
+    set dx   [expr {($x - $pin_x) / 2.0}]
+    set dy   [expr {($y - $pin_y) / 2.0}]
+    set span [expr {hypot($dx, $dy)}]
+    if {$span > $macro_reach} {
+      set dx [expr {$dx * $macro_reach / $span}]
+      set dy [expr {$dy * $macro_reach / $span}]
+    }
+    $buffer setLocation [expr {round($pin_x + $dx)}] [expr {round($pin_y + $dy)}]
   } else {
     place_at_centroid $buffer [list $pin]
   }

@@ -209,11 +209,12 @@ foreach inst [concat {*}[dict values $bank_members]] {
 # Channels narrower than narrow_channel get a soft blockage, so that global
 # placement leaves them to the hold and port buffers of the macros beside them.
 # The channel of a line pair also takes the read registers of both macros,
-# whose read data pins face it. Its blockage admits cells up to
-# line_channel_density percent, because read registers pushed out to the end
-# channels carry the read data across the neighbouring macros on M6, the
-# only horizontal layer above them.
-set line_channel_density 50.0
+# whose read data pins face it, so its blockage admits cells at the full
+# placement density. Read registers pushed out to the end channels carry the
+# read data across the neighbouring macros on M6, the only horizontal layer
+# above them. The placer scales a blockage's density by its own target, so
+# 50% here left room for only about 80% of the read registers.
+set line_channel_density 100.0
 set macros      [concat {*}[dict values $bank_members]]
 set line_macros [dict get $bank_members line]
 foreach a $macros {
