@@ -10,7 +10,8 @@ fixed for each fault. A second reading of the corrected plan found faults
 10 to 15. Fault 16 came up in the RTL and fault 17 in the first global
 route. The clock tree of section 9 of the specification was read in the
 same way, with a tree built on run 06's placement to measure against, and
-gave faults 18 to 26. Any later change to the architecture is reviewed in the same way
+gave faults 18 to 26. The turned line bank of run 07 (fault 17) was read
+once more and gave faults 27 to 30. Any later change to the architecture is reviewed in the same way
 and added here. The faults, their fixes and the tests or runs that cover
 them are listed below.
 
@@ -224,9 +225,11 @@ them are listed below.
        lie over the eastern one. The outline fixed at RTL freeze (406.134 x
        253.800 um) adds room. The floorplan check holds the end channels to
        at least 40 um.
-     - ``make check-floorplan``, global route of run 06 with no overflow
-     - partly: overflow fell from 20,531 to 498 (M6 over the western
-       line-bank pairs) and the detailed route of run 06 is clean
+     - ``make check-floorplan``, global route of run 07 with no overflow
+     - partly: overflow fell from 20,531 to 498 in run 06 (M6 over the
+       western line-bank pairs, where the read data left the top of the
+       bank). The line macros are turned so that their read data pins face
+       down (specification 8.2), which gave no overflow on a trial placement.
 
    * - 18
      - The level table left out the port's driving cell, which the clock
@@ -311,6 +314,46 @@ them are listed below.
      - The budget names register paths and ports and gives them the rest of
        the 10% (specification 9.3).
      - hold-buffer share of run 07
+     - fixed in the plan
+   * - 27
+     - After the turn, every line macro's clock buffer was placed halfway to
+       the registers that launch into it, whose centroid lies in the west
+       end channel. All eight points fell inside macros, and the leaf wires
+       to the clock pins at the closed ends of the channels came to 50 to
+       112 um, 74 to 196 ps of slew against 60 ps and a lag of 20 to 60 ps.
+     - serious
+     - A macro clock buffer stays within 20 um of its pin
+       (specification 9.1).
+     - clock report of run 07
+     - open
+   * - 28
+     - The pair channels admitted cells at 50%, which the placer scaled by
+       its own 51% target to about 26%. The 240 read registers of a pair
+       need 88 um2 of the 277 um2 beside the read pins, and 374 of 960 read
+       registers ended outside their own channel, 120 of macro 1's up to
+       105 um away beside macros 2 and 3.
+     - serious
+     - The pair channels admit cells at the full placement density
+       (specification 8.2).
+     - global route of run 07 with no overflow
+     - open
+   * - 29
+     - With fault 27 the far line macros needed 70 to 100 ps more input hold
+       at FF than three buffers give, and the hold table counted 138 inputs
+       per fakeram where 130 are driven.
+     - moderate
+     - Fault 27's fix, and the table counts driven inputs
+       (specification 9.3).
+     - hold at FF of run 07
+     - open
+   * - 30
+     - The plan said the line macros' control wires run up the channels.
+       The write data, address and enables lie 39 to 84 um up the pin edge,
+       and 130 write nets of the far macro cross its neighbours on M6.
+     - minor
+     - The text is corrected, and the write nets' setup margin (over 500 ps)
+       and overflow are checked in the run.
+     - global route of run 07
      - fixed in the plan
 
 The status column gives the result of the bench runs in

@@ -568,8 +568,8 @@ pins in the top 6 um.
 bank                macros             place                                   orientation and pins
 ==================  =================  ======================================  ==========================================
 copy bank           6 x fakeram        west, 3 columns by 2 rows, x 0 to 72    lower row MY, upper row R180, pins east
-line bank           8 x fakeram        north, four facing pairs with 12 um     left of each pair R180, right MX,
-                                       channels, x 117 to 311                  control pins down
+line bank           8 x fakeram        north, four facing pairs with 12 um     left of each pair MY, right R0,
+                                       channels, x 117 to 311                  read data pins down
 source bank         4 x fakeram        east, 2 columns by 2 rows, 50 um wide   lower row R0, upper row MX, pins west
 coefficient rows    2 x fakeregfile    south centre, beside ``sgr_proj``       facing each other
 ==================  =================  ======================================  ==========================================
@@ -586,8 +586,25 @@ end channels of about 45 um towards the copy and source banks. The pin
 edges of the copy bank's upper row and of the source bank's west column
 face these channels, and the source pins enter through the eastern one.
 With 8 um channels there (run 05), global routing overflowed at both ends
-of the line bank. Logic is guided,
-not fenced. ``dbk_ingress``, ``dir_search`` and ``pixel_window`` sit east of
+of the line bank.
+
+A fakeram's read data pins lie at the end of its pin edge opposite the
+control pins. In the line bank they face down, so that the read registers
+and the gather of all four pairs sit at the bank's south edge, next to the
+window logic that takes the gathered word. The pair channels carry a soft
+blockage that admits cells at the full placement density, which lets the
+240 read registers of a pair stand beside their pins (88 um2 of the
+277 um2 in the lower 35 um of an 8 um wide channel). With the read data at the
+top (run 06), the read registers were pushed into the end channels, all 960
+read bits crossed the neighbouring macros on M6, the only horizontal layer
+above them, and global routing overflowed there. The write data, address,
+enable and clock pins of the line macros now sit 39 to 84 um up each pin
+edge, so the 130 write nets of a macro cross the macros beside it on M6,
+as the read data did before, but with a sixth of the read data's count.
+Their setup has more than 500 ps of margin. The clock pin is at the closed
+north end of each channel, and its leaf buffer stays within 20 um of it.
+
+Logic is guided, not fenced. ``dbk_ingress``, ``dir_search`` and ``pixel_window`` sit east of
 the copy bank, the lanes in the centre, and restoration and record assembly
 east of the lanes. ``src_ingress`` sits below the source pins, and the
 registers and the crossings are at the south edge.
@@ -751,11 +768,11 @@ three small hold buffers per macro input are budgeted, as derived below.
 =====================================================================  ============
 item                                                                   value
 =====================================================================  ============
-inputs of one fakeram (enable, write, 8 address, 128 data)             138
+driven inputs of one fakeram (enable, write, 8 address, 120 data)      130
 inputs of one fakeregfile (2 enables, 14 address, 64 data, 64 mask)    144
-macro inputs, 18 fakerams and 2 fakeregfiles                           2,772
-hold buffers at three per input                                        8,316
-area at 0.27 x 0.27 um each                                            606 um2
+macro inputs, 18 fakerams and 2 fakeregfiles                           2,628
+hold buffers at three per input                                        7,884
+area at 0.27 x 0.27 um each                                            575 um2
 share of about 23,000 um2 of standard cells                            about 3%
 =====================================================================  ============
 
