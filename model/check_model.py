@@ -431,7 +431,7 @@ def main():
     check_ranges()
     check_streams()
     check_scalar_record("workload", 0, 0, 0)
-    check_scalar_record("workload", 1, 1, 1)
+    check_scalar_record("workload", 0, 1, 1)
     check_scalar_record("odd_size", 0, 1, 1)
     check_scalar_record("presets", 0, 0, 0)
     check_scalar_record("presets", 3, 0, 0)

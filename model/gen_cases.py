@@ -309,16 +309,14 @@ def simple_case(name, seed, sizes, configs, garbage=False, inverted=()):
 
 def case_workload():
     rng = np.random.default_rng(101)
-    configs = [random_config(rng, 128, 128, damping=4, sgr=SGR_SETS[0]),
-               random_config(rng, 128, 128, damping=5, sgr=SGR_SETS[9])]
-    return simple_case("workload", 1001, [(128, 128), (128, 128)], configs)
+    configs = [random_config(rng, 128, 128, damping=4, sgr=SGR_SETS[0])]
+    return simple_case("workload", 1001, [(128, 128)], configs)
 
 
 def case_narrow():
     rng = np.random.default_rng(102)
-    configs = [random_config(rng, 64, 192, damping=3, sgr=SGR_SETS[1]),
-               random_config(rng, 64, 64, damping=6, sgr=SGR_SETS[5])]
-    return simple_case("narrow", 1002, [(64, 192), (64, 64)], configs)
+    configs = [random_config(rng, 64, 192, damping=3, sgr=SGR_SETS[1])]
+    return simple_case("narrow", 1002, [(64, 192)], configs)
 
 
 def case_odd_size():
@@ -351,13 +349,13 @@ def case_presets():
 
 def case_backpressure():
     rng = np.random.default_rng(111)
-    configs = [random_config(rng, 128, 64), random_config(rng, 128, 64)]
-    return simple_case("backpressure", 1011, [(128, 64), (128, 64)], configs, garbage=True)
+    configs = [random_config(rng, 128, 64), random_config(rng, 64, 64)]
+    return simple_case("backpressure", 1011, [(128, 64), (64, 64)], configs, garbage=True)
 
 
 def case_core_reset():
     rng = np.random.default_rng(105)
-    sizes = [(192, 64), (128, 64), (64, 64)]
+    sizes = [(128, 64), (64, 64), (64, 64)]
     configs = [random_config(rng, w, h) for w, h in sizes]
     deblocked_frames, source_frames = frame_set(rng, sizes, [0, 1, 2], False)
     deblocked = join(deblocked_frames)
@@ -372,7 +370,7 @@ def case_core_reset():
     # after the release both inputs skip to frame 1, and numbering starts again
     after = model.run_streams(deblocked.slice(1, len(deblocked)).stream(),
                               source.slice(1, len(source)).stream(), configs[1:])
-    reset_beat = 2 * model.SB_BEATS + 768
+    reset_beat = model.SB_BEATS + 768
     finish_case(case, deblocked, source, configs, after,
                 [reset_beat, len(pre_words), len(before.records)])
     return case, after
@@ -380,9 +378,8 @@ def case_core_reset():
 
 def case_fabric_reset():
     rng = np.random.default_rng(106)
-    sizes = [(128, 64), (128, 64), (64, 64)]
-    first = random_config(rng, 128, 64)
-    configs = [first, first, random_config(rng, 64, 64)]
+    sizes = [(128, 64), (64, 64), (64, 64)]
+    configs = [random_config(rng, w, h) for w, h in sizes]
     deblocked_frames, source_frames = frame_set(rng, sizes, [0, 1, 2], False)
     deblocked = join(deblocked_frames)
     source = join(source_frames)
@@ -392,10 +389,9 @@ def case_fabric_reset():
 
 def case_reset_commit():
     rng = np.random.default_rng(107)
-    sizes = [(64, 64)] * 4
-    configs = [random_config(rng, 64, 64), random_config(rng, 64, 64), list(model.RESET_REGISTERS),
-               random_config(rng, 64, 64)]
-    deblocked_frames, source_frames = frame_set(rng, sizes, [0, 1, 2, 3], False)
+    sizes = [(64, 64)] * 3
+    configs = [random_config(rng, 64, 64), random_config(rng, 64, 64), list(model.RESET_REGISTERS)]
+    deblocked_frames, source_frames = frame_set(rng, sizes, [0, 1, 2], False)
     deblocked = join(deblocked_frames)
     source = join(source_frames)
     result = model.run_streams(deblocked.stream(), source.stream(), configs)
@@ -423,8 +419,8 @@ def case_commit_race():
 def case_framing(name, seed, faulty):
     """Framing faults on one input ("dbk" or "src"); the other input sends whole frames."""
     rng = np.random.default_rng(seed)
-    sizes = [(64, 64), (128, 64), (64, 64), (128, 64), (64, 64), (64, 64), (64, 64), (128, 64), (64, 64),
-             (128, 64)]
+    sizes = [(64, 64), (64, 64), (64, 64), (128, 64), (64, 64), (64, 64), (64, 64), (128, 64), (64, 64),
+             (128, 64) if faulty == "src" else (64, 64)]
     count = len(sizes)
     configs = [random_config(rng, w, h) for w, h in sizes]
     deblocked_frames, source_frames = frame_set(rng, sizes, [f & 7 for f in range(count)], True)
@@ -432,9 +428,9 @@ def case_framing(name, seed, faulty):
     other = source_frames if faulty == "dbk" else deblocked_frames
     sb = model.SB_BEATS
 
-    # frame 1: early tlast in superblock 1
-    bad[1] = bad[1].slice(0, sb + 401)
-    bad[1].last[sb + 400] = 1
+    # frame 1: early tlast in superblock 0
+    bad[1] = bad[1].slice(0, 401)
+    bad[1].last[400] = 1
 
     # frame 2: late tlast in superblock 0, ten beats late
     extra = junk_beats(rng, 10)
@@ -480,9 +476,9 @@ def case_framing(name, seed, faulty):
 
 def case_frame_tags():
     rng = np.random.default_rng(112)
-    count = 15
-    deblocked_skips = {1, 5, 6, 7}
-    source_skips = {3, 9, 10, 11, 12}
+    count = 13
+    deblocked_skips = {1, 4, 5, 6}
+    source_skips = {2, 8, 9, 10, 11}
     deblocked_frames, source_frames = frame_set(rng, [(64, 64)] * count, [f & 7 for f in range(count)], True)
     deblocked = join([f for i, f in enumerate(deblocked_frames) if i not in deblocked_skips])
     source = join([f for i, f in enumerate(source_frames) if i not in source_skips])

@@ -28,6 +28,10 @@ module amasya_cdef_tb;
   localparam real HCLK_NS      = 2.5;
   localparam int MAX_STARTS    = 64;
   localparam int HOLD_DEPTH    = 2;
+  localparam int RESET_CYCLES  = 48;
+  localparam int RESET_GAP     = 3;
+  localparam int RESET_REACH   = 4;
+  localparam int HELD_READS    = 56;
 
 `ifdef BENCH_LANES
   localparam int LANES = `BENCH_LANES;
@@ -130,7 +134,6 @@ module amasya_cdef_tb;
   real         period_ns;
   real         clk_high_ns;
   real         clk_low_ns;
-  real         clk_drive_ns;
   real         hclk_drive_ns;
   bit          setup_done = 0;
   bit          run_finished = 0;
@@ -179,6 +182,10 @@ module amasya_cdef_tb;
   bit          rst_hold;
   bit          core_reset_trigger;
   int          core_reset_left;
+  bit          second_reset_armed;
+  longint      second_reset_cycle;
+  longint      reset_fall [2];
+  longint      reset_rise [2];
   bit          first_cycle_after_release;
   bit          powered_up;
   int          epoch;
@@ -247,6 +254,7 @@ module amasya_cdef_tb;
   logic [2:0]  xfer_size  [64];
   logic [31:0] xfer_wdata [64];
   logic [31:0] xfer_rdata [64];
+  longint      xfer_cycle [64];
   logic [31:0] last_mismatches;
   int          last_mismatch_epoch;
 
@@ -562,7 +570,6 @@ module amasya_cdef_tb;
     units = int'(period_ns * 10000.0 + 0.5);
     clk_high_ns = real'((units / 20) * 10) / 10000.0;
     clk_low_ns = real'(units - (units / 20) * 10) / 10000.0;
-    clk_drive_ns = 0.1;
     hclk_drive_ns = 0.2;
 
     fork
@@ -581,17 +588,19 @@ module amasya_cdef_tb;
   endtask
 
   // ==========================================================================
-  // Core domain: sample before the edge, drive after it
+  // Core domain: drive and sample at the falling edge
   // ==========================================================================
 
+  // The design takes its inputs only on rising edges of clk. Each falling
+  // edge first applies the transfers of the rising edge before it and then
+  // samples what the next rising edge will see, which saves the simulator
+  // one event per cycle.
   initial begin : core_domain
     wait (setup_done);
     forever begin
       @(negedge clk);
-      core_sample();
-      @(posedge clk);
-      #(clk_drive_ns);
       core_drive();
+      core_sample();
     end
   end
 
@@ -736,7 +745,11 @@ module amasya_cdef_tb;
     // core reset pin
     if (core_reset_trigger) begin
       core_reset_trigger = 0;
-      core_reset_left = 48;
+      core_reset_left = RESET_CYCLES;
+    end
+    if (second_reset_armed && core_cycle >= second_reset_cycle) begin
+      second_reset_armed = 0;
+      core_reset_left = RESET_CYCLES;
     end
     next_rst_n = !(rst_hold || core_reset_left > 0);
     if (core_reset_left > 0)
@@ -845,12 +858,22 @@ module amasya_cdef_tb;
   // Beats may still pass in the cycles before the reset reaches the logic, so the
   // record and counter bookkeeping moves to the release.
   task automatic core_reset_asserted();
+    if (epoch / 2 < 2)
+      reset_fall[epoch / 2] = core_cycle;
     epoch++;
     stat_hold = 0;
   endtask
 
+  // The core_reset run asserts the core reset a second time a few cycles after
+  // the first release, while the fabric side still answers the first reset.
   task automatic core_reset_released();
     epoch++;
+    if (epoch / 2 - 1 < 2)
+      reset_rise[epoch / 2 - 1] = core_cycle;
+    if (test_name == "core_reset" && epoch == 2) begin
+      second_reset_armed = 1;
+      second_reset_cycle = core_cycle + RESET_GAP;
+    end
     if (collecting)
       record_cut = 1;
     if (exp_ptr > n_optional)
@@ -1021,6 +1044,7 @@ module amasya_cdef_tb;
     xfer_wdata[xfer_count] = wdata;
     xfer_sel[xfer_count] = sel;
     xfer_rdata[xfer_count] = '0;
+    xfer_cycle[xfer_count] = 0;
     xfer_count++;
   endtask
 
@@ -1056,8 +1080,10 @@ module amasya_cdef_tb;
       if (c > 0 && xfer_write[c - 1])
         ahb_hwdata = xfer_wdata[c - 1];
       @(negedge hclk);
-      if (c > 0 && !xfer_write[c - 1])
+      if (c > 0 && !xfer_write[c - 1]) begin
         xfer_rdata[c - 1] = ahb_hrdata;
+        xfer_cycle[c - 1] = core_cycle;
+      end
     end
   endtask
 
@@ -1236,6 +1262,48 @@ module amasya_cdef_tb;
     expect_read(0, 32'h1, '1, {"STATUS.BUSY during core reset, ", what});
     expect_read(2, 32'h1, '1, {"ERRORS.REFUSED after a commit during core reset, ", what});
     expect_read(4, 32'h0, '1, {"ERRORS after clearing REFUSED, ", what});
+  endtask
+
+  // The counter copies are read back to back across both core resets of the
+  // core_reset run. Once a reset has reached the logic and until rst_n rises,
+  // every read of a copy must return the value of its first read in that
+  // time, because the copies are not refreshed while the core is in reset.
+  task automatic copies_held_in_reset();
+    int          first [2][4];
+    int          held [2];
+    logic [11:0] addr;
+
+    xfer_clear();
+    for (int k = 0; k < HELD_READS; k++)
+      xfer_read(COMMIT_FRAME_ADDR + 12'(4 * (k % 4)));
+    xfer_run();
+    if (epoch < 4 || second_reset_armed) begin
+      fail("bench: the second core reset was not over when the reads ended");
+      return;
+    end
+
+    for (int r = 0; r < 2; r++) begin
+      held[r] = 0;
+      for (int j = 0; j < 4; j++)
+        first[r][j] = -1;
+    end
+    for (int k = 0; k < HELD_READS; k++)
+      for (int r = 0; r < 2; r++) begin
+        if (xfer_cycle[k] <= reset_fall[r] + RESET_REACH || xfer_cycle[k] > reset_rise[r])
+          continue;
+        held[r]++;
+        addr = xfer_addr[k];
+        if (first[r][k % 4] < 0)
+          first[r][k % 4] = k;
+        else if (xfer_rdata[k] !== xfer_rdata[first[r][k % 4]])
+          fail($sformatf("copy at 0x%03h changed from %h to %h in core reset %0d (core cycle %0d, reset from %0d to %0d)",
+                         addr, xfer_rdata[first[r][k % 4]], xfer_rdata[k], r + 1, xfer_cycle[k],
+                         reset_fall[r], reset_rise[r]));
+      end
+    if (held[1] < 8)
+      fail($sformatf("bench: only %0d counter reads fell inside the second core reset", held[1]));
+    $display("core resets at cycles %0d to %0d and %0d to %0d, %0d and %0d counter reads inside", reset_fall[0],
+             reset_rise[0], reset_fall[1], reset_rise[1], held[0], held[1]);
   endtask
 
   task automatic wait_not_busy(input string what, output int polls);
@@ -1644,6 +1712,7 @@ module amasya_cdef_tb;
       if (test_name == "core_reset" && i == 2) begin
         wait (epoch >= 1);
         busy_in_core_reset("in traffic");
+        copies_held_in_reset();
       end
       wait_frame_start(i - 1, commit_value);
       check_commit_frame(i - 1, commit_value);
@@ -1792,6 +1861,12 @@ module amasya_cdef_tb;
     rst_hold = 1;
     core_reset_trigger = 0;
     core_reset_left = 0;
+    second_reset_armed = 0;
+    second_reset_cycle = 0;
+    for (int r = 0; r < 2; r++) begin
+      reset_fall[r] = 0;
+      reset_rise[r] = 0;
+    end
     first_cycle_after_release = 0;
     powered_up = 0;
     epoch = 0;
