@@ -69,7 +69,7 @@ Closed:
 - The specification, interface, review table and reference model.
 - The RTL of every unit at full size, the twelve-run bench against the
   model, line and branch coverage of 99.8% and 99.2%, and the mutation run
-  (30 of 30 mutants caught over all modules, 15 of 20 in control logic),
+  (30 of 30 mutants caught over all modules, 17 of 20 in control logic),
   all in CI.
 - Constraints for both modes, and the flow to GDS on the designed
   floorplan with scan, clock gates and a clean detailed route. `make
@@ -103,16 +103,12 @@ Open:
   but 727 RTL registers, such as the one-hot record section and some
   unpacked arrays, still find no partner by name. The `equiv` check between
   the final and the synthesized netlist passes.
-- Five control mutants survive. Three change no output under any legal
-  input (`pixel_window` step advance, `sb_sched` record pointer, the frame
-  descriptor's slot-0 error), one (a lost reset of a `dir_search` valid
-  flop) takes the reset value of the flop before it one cycle into the
-  reset, and every core reset lasts longer than that, and one
-  (`cfg_cdc` status capture during the core-reset hold) shows only with two
-  core resets a few cycles apart, where the unmutated design gives the same
-  result a few cycles later. The first three were probed, not proved.
-- The twelve bench runs take 41 to 54 s together (45 s in run 06),
-  against the 40 s that sign-off asks for.
+- Three control mutants survive: the `pixel_window` step advance, the
+  `sb_sched` record rows and the frame descriptor's slot-0 error. None
+  changes an output in any bench run, but none is proved. The `core_reset`
+  run catches the `cfg_cdc` status-capture mutant with a second core reset
+  three cycles after the first, and `make mutant-proof` proves that the
+  lost reset of a `dir_search` valid flop changes no output.
 - The design is about three times the planned cell count (run 01), so the
   outline fixed at RTL freeze (406.134 x 253.800 um) is larger than the
   plan's 327 x 205 um.
@@ -137,6 +133,7 @@ placed database. Other targets:
 |---|---|
 | `make sim` | the twelve bench runs with Verilator |
 | `make sim-lanes` | the workload run at three and eight lanes |
+| `make mutant-proof`, `make mutant-proof-bad` | the equivalence proof of the lost `dir_search` valid reset, and its bad case that must fail |
 | `make xcheck`, `make xcheck-bad` | the four-state reset check, and its bad case that must fail |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan check, and its bad case |
 | `make clock-report`, `make clock-report-bad` | the clock report of a database (default the final one), and its bad case |
