@@ -60,8 +60,9 @@ gds:
 # checks on the final database, each with its bad case, beside the sign-off
 # command. It takes hours and runs outside CI. Every check runs even after
 # another one failed, and the target fails if any of them did.
-OWN_CHECKS    = check-floorplan check-floorplan-bad clock-report clock-report-bad \
-                check-m7 check-m7-bad scan-shift scan-shift-bad xcheck xcheck-bad
+OWN_CHECKS    = check-floorplan check-floorplan-bad clock-report clock-report-doc-bad \
+                clock-report-bad check-m7 check-m7-bad scan-shift scan-shift-bad \
+                xcheck xcheck-bad views-check views-check-bad
 SIGNOFF_OUT  ?= build/signoff/amasya_cdef
 
 .PHONY: signoff own-checks
@@ -210,6 +211,42 @@ clock-report-bad:
 	grep '^CLOCK FAIL' $(CHECK_LOGS)/clock_report_bad.log
 	echo "clock_report rejected the bad case for every listed figure"
 
+# Clock report datasheet from the log of one run's clock report. The run
+# and its commit are named on the command line, for example
+# make clock-report-doc CLOCK_DOC_RUN='run 07' CLOCK_DOC_COMMIT=abc1234.
+.PHONY: clock-report-doc clock-report-doc-bad
+
+CLOCK_DOC_LOG    ?= $(CHECK_LOGS)/clock_report.log
+CLOCK_DOC        ?= doc/clock_report.rst
+CLOCK_DOC_RUN    ?=
+CLOCK_DOC_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+clock-report-doc:
+	python3 scripts/clock_report_doc.py --run '$(CLOCK_DOC_RUN)' --commit '$(CLOCK_DOC_COMMIT)' \
+	  $(CLOCK_DOC_LOG) $(CLOCK_DOC)
+
+# The bad case damages the run's own clock report log: a macro row loses a
+# field, a line is cut and two sections go missing. The generator must fail,
+# write nothing and name every fault that the case lists.
+CLOCK_DOC_BAD = $(CHECK_LOGS)/clock_report_doc_bad
+
+clock-report-doc-bad:
+	mkdir -p $(CHECK_LOGS)
+	rm -f $(CLOCK_DOC_BAD).rst
+	sed -f tests/cases/clock_report_doc_bad/damage.sed $(CLOCK_DOC_LOG) > $(CLOCK_DOC_BAD).in
+	if cmp -s $(CLOCK_DOC_LOG) $(CLOCK_DOC_BAD).in; then echo "the damage changed nothing"; exit 1; fi
+	if python3 scripts/clock_report_doc.py --run 'bad case' --commit 0000000 \
+	   $(CLOCK_DOC_BAD).in $(CLOCK_DOC_BAD).rst > $(CLOCK_DOC_BAD).log 2>&1; then \
+	  echo "clock_report_doc accepted the bad case"; exit 1; \
+	fi
+	[ ! -e $(CLOCK_DOC_BAD).rst ] || { echo "clock_report_doc wrote a datasheet from the bad case"; exit 1; }
+	while read -r fault; do \
+	  grep -q -F -- "$$fault" $(CLOCK_DOC_BAD).log || \
+	    { echo "clock_report_doc missed '$$fault' in the bad case"; exit 1; }; \
+	done < tests/cases/clock_report_doc_bad/expected.txt
+	cat $(CLOCK_DOC_BAD).log
+	echo "clock_report_doc rejected the bad case for every listed fault"
+
 check-m7:
 	mkdir -p $(CHECK_LOGS)
 	M7_ODB=$(M7_ODB) openroad -no_init -exit scripts/check_m7.tcl 2>&1 | tee $(CHECK_LOGS)/check_m7.log
@@ -255,3 +292,170 @@ scan-shift-bad:
 	[ -n "$$failed" ] && [ "$$failed" = "$$expected" ] || \
 	  { echo "scan_shift failed chains '$$failed' in the bad case, expected '$$expected'"; exit 1; }
 	echo "scan_shift rejected the bad case"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+.PHONY: views views-check views-check-bad
+
+# The views are built from the final database in VIEWS_DB into VIEWS_OUT.
+# Each timing session runs on one thread, so make -j2 runs two of them.
+VIEWS_DB   ?= $(RESULTS)
+VIEWS_OUT  ?= build/views
+VIEWS_BASE  = $(VIEWS_OUT)/amasya_cdef
+VIEWS_LOGS  = $(VIEWS_OUT)/logs
+VIEWS_CHECK = $(VIEWS_OUT)/check
+SDC_SOURCE_FILE = constraints/amasya_cdef.sdc
+
+# Timing models and constraints by mode and corner, and the corners of the
+# netlist check
+VIEWS_MODELS    = func_SS func_TT func_FF shift_SS shift_FF
+VIEWS_NETLISTS  = func_SS func_FF shift_SS shift_FF
+VIEWS_LIBRARIES = $(VIEWS_MODELS:%=$(VIEWS_BASE)_%.lib) $(VIEWS_MODELS:%=$(VIEWS_BASE)_%_early.lib)
+VIEWS_SDCS      = $(VIEWS_MODELS:%=$(VIEWS_BASE)_%.sdc)
+
+# Mode and corner of a stem such as func_SS
+views_mode   = $(word 1,$(subst _, ,$(1)))
+views_corner = $(word 2,$(subst _, ,$(1)))
+
+# The kit's single extraction model serves the typical corner too.
+views_spef = $(VIEWS_BASE)_$(if $(filter FF,$(1)),FF,SS).spef
+
+# Liberty files of each corner and the kit's files, as the flow reads them,
+# with the sequential Liberty taken from VIEWS_LIBERTY (see below)
+VIEWS_LIBERTY = $(VIEWS_OUT)/liberty
+views_print = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p')
+views_libs  = $$($(ORFS) print-$(1) | sed -n 's/^$(1): //p' | sed 's|[^ ]*/\([^ /]*_SEQ_[^ ]*\)|$(VIEWS_LIBERTY)/\1|g')
+VIEWS_RUN = VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_OUT) \
+            VIEWS_LIBS_SS="$(call views_libs,SLOW_LIB_FILES)" \
+            VIEWS_LIBS_FF="$(call views_libs,FAST_LIB_FILES)" \
+            VIEWS_LIBS_TT="$(call views_libs,TC_NLDM_LIB_FILES) $(call views_print,MACRO_LIBS)"
+VIEWS_KIT = VIEWS_RULES="$(call views_print,RCX_RULES)" \
+            VIEWS_TECH_LEF="$(call views_print,TECH_LEF)" \
+            VIEWS_SITE_LEF="$(call views_print,SC_LEF)"
+OPENROAD_VIEWS = openroad -no_init -threads 1 -exit
+STA_VIEWS      = sta -no_init -threads 1 -exit
+
+# The kit's clock gates lose their falling clock arc in shift mode, so every
+# timing session reads sequential Liberty with that arc's condition removed.
+$(VIEWS_LIBERTY)/done: flow/views/clock_gates.tcl
+	mkdir -p $(VIEWS_LIBERTY)
+	tclsh flow/views/clock_gates.tcl $(VIEWS_LIBERTY) $$(echo $(call views_print,SLOW_LIB_FILES) \
+	  $(call views_print,FAST_LIB_FILES) $(call views_print,TC_NLDM_LIB_FILES) | tr ' ' '\n' | grep _SEQ_)
+	touch $@
+
+views: $(VIEWS_BASE).gds $(VIEWS_BASE).v $(VIEWS_BASE).lef $(VIEWS_LIBRARIES) $(VIEWS_SDCS)
+	ls -l $^ $(VIEWS_BASE)_SS.spef $(VIEWS_BASE)_FF.spef
+
+$(VIEWS_BASE).gds: $(VIEWS_DB)/6_final.gds
+	mkdir -p $(VIEWS_OUT)
+	cp $< $@
+
+$(VIEWS_BASE).v $(VIEWS_BASE)_SS.spef $(VIEWS_BASE)_FF.spef &: $(VIEWS_DB)/6_final.odb flow/views/netlist.tcl
+	mkdir -p $(VIEWS_LOGS)
+	$(VIEWS_RUN) $(VIEWS_KIT) $(OPENROAD_VIEWS) flow/views/netlist.tcl > $(VIEWS_LOGS)/netlist.log 2>&1 || \
+	  { tail -n 20 $(VIEWS_LOGS)/netlist.log; exit 1; }
+
+$(VIEWS_BASE).lef: $(VIEWS_DB)/6_final.odb flow/views/lef.tcl
+	mkdir -p $(VIEWS_LOGS)
+	$(VIEWS_RUN) $(OPENROAD_VIEWS) flow/views/lef.tcl > $(VIEWS_LOGS)/lef.log 2>&1 || \
+	  { tail -n 20 $(VIEWS_LOGS)/lef.log; exit 1; }
+
+$(VIEWS_BASE)_%.lib $(VIEWS_BASE)_%_early.lib &: $(VIEWS_DB)/6_final.odb $(VIEWS_BASE)_SS.spef \
+                                                 $(VIEWS_LIBERTY)/done flow/views/liberty.tcl $(SDC_SOURCE_FILE)
+	mkdir -p $(VIEWS_LOGS)
+	$(VIEWS_RUN) VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) \
+	  VIEWS_LIBS="$$VIEWS_LIBS_$(call views_corner,$*)" VIEWS_SPEF=$(call views_spef,$(call views_corner,$*)) \
+	  $(OPENROAD_VIEWS) flow/views/liberty.tcl > $(VIEWS_LOGS)/liberty_$*.log 2>&1 || \
+	  { tail -n 20 $(VIEWS_LOGS)/liberty_$*.log; exit 1; }
+
+$(VIEWS_BASE)_%.sdc: $(VIEWS_DB)/6_final.odb $(VIEWS_BASE)_SS.spef $(VIEWS_LIBERTY)/done flow/views/sdc.tcl \
+                     $(SDC_SOURCE_FILE)
+	mkdir -p $(VIEWS_LOGS)
+	$(VIEWS_RUN) VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) \
+	  VIEWS_LIBS="$$VIEWS_LIBS_$(call views_corner,$*)" VIEWS_SPEF=$(call views_spef,$(call views_corner,$*)) \
+	  $(OPENROAD_VIEWS) flow/views/sdc.tcl > $(VIEWS_LOGS)/sdc_$*.log 2>&1 || \
+	  { tail -n 20 $(VIEWS_LOGS)/sdc_$*.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Views read back
+# ----------------------------------------------------------------------------
+
+# Flat figures of the final database at each mode and corner, kept for the
+# bad cases
+.PRECIOUS: $(VIEWS_CHECK)/flat_%.tcl
+
+$(VIEWS_CHECK)/flat_%.tcl: $(VIEWS_DB)/6_final.odb $(VIEWS_DB)/6_final.spef $(VIEWS_LIBERTY)/done \
+                           flow/views/check_flat.tcl $(SDC_SOURCE_FILE)
+	mkdir -p $(VIEWS_CHECK)
+	$(VIEWS_RUN) VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) \
+	  VIEWS_LIBS="$$VIEWS_LIBS_$(call views_corner,$*)" VIEWS_FLAT=$@.part \
+	  $(OPENROAD_VIEWS) flow/views/check_flat.tcl > $(VIEWS_CHECK)/flat_$*.log 2>&1 || \
+	  { tail -n 20 $(VIEWS_CHECK)/flat_$*.log; exit 1; }
+	mv $@.part $@
+
+# The LEF against the database, each timing model in a top of its own, and
+# the netlist, parasitics and constraints in OpenSTA, each against the flat
+# figures. Each check leaves its exit status in a .done file, so that every
+# check runs even after another one failed.
+VIEWS_CHECKS = lef $(VIEWS_MODELS:%=top_%) $(VIEWS_NETLISTS:%=netlist_%)
+
+$(VIEWS_CHECK)/lef.done: views flow/views/check_lef.tcl
+	mkdir -p $(VIEWS_CHECK)
+	$(VIEWS_RUN) VIEWS_LEF=$(VIEWS_BASE).lef \
+	  $(OPENROAD_VIEWS) flow/views/check_lef.tcl > $(VIEWS_CHECK)/lef.log 2>&1; echo $$? > $@
+
+$(VIEWS_CHECK)/top_%.done: views $(VIEWS_CHECK)/flat_%.tcl flow/views/check_top.tcl
+	mkdir -p $(VIEWS_CHECK)/top_$*
+	$(VIEWS_RUN) $(VIEWS_KIT) VIEWS_LEF=$(VIEWS_BASE).lef VIEWS_LIB=$(VIEWS_BASE)_$*.lib \
+	  VIEWS_LIB_EARLY=$(VIEWS_BASE)_$*_early.lib VIEWS_SDC=$(VIEWS_BASE)_$*.sdc \
+	  VIEWS_FLAT=$(VIEWS_CHECK)/flat_$*.tcl VIEWS_WORK=$(VIEWS_CHECK)/top_$* \
+	  $(OPENROAD_VIEWS) flow/views/check_top.tcl > $(VIEWS_CHECK)/top_$*.log 2>&1; echo $$? > $@
+
+$(VIEWS_CHECK)/netlist_%.done: views $(VIEWS_CHECK)/flat_%.tcl flow/views/check_netlist.tcl
+	$(VIEWS_RUN) VIEWS_LIBS="$$VIEWS_LIBS_$(call views_corner,$*)" VIEWS_NETLIST=$(VIEWS_BASE).v \
+	  VIEWS_SPEF=$(call views_spef,$(call views_corner,$*)) VIEWS_SDC=$(VIEWS_BASE)_$*.sdc \
+	  VIEWS_FLAT=$(VIEWS_CHECK)/flat_$*.tcl \
+	  $(STA_VIEWS) flow/views/check_netlist.tcl > $(VIEWS_CHECK)/netlist_$*.log 2>&1; echo $$? > $@
+
+views-check: $(VIEWS_CHECKS:%=$(VIEWS_CHECK)/%.done)
+	failed=""; \
+	for check in $(VIEWS_CHECKS); do \
+	  grep -h -E '^(PASS|FAIL|Worst|Flat|check_)' $(VIEWS_CHECK)/$$check.log || true; \
+	  [ "$$(cat $(VIEWS_CHECK)/$$check.done)" = 0 ] || failed="$$failed $$check"; \
+	done; \
+	rm -f $(VIEWS_CHECK)/*.done; \
+	if [ -n "$$failed" ]; then echo "View checks failed:$$failed"; exit 1; fi; \
+	echo "View checks passed: $(VIEWS_CHECKS)"
+
+# The bad cases are damaged copies of the views: a LEF with a closed M7
+# track moved onto a reserved one and a pin deleted, a timing model with one
+# pin deleted and one with an output arc 10% slower, and the functional
+# constraints with a faster core clock. Each check must fail, for every
+# reason that tests/cases/views_bad/expected.txt lists against its case.
+VIEWS_BAD = $(VIEWS_OUT)/bad
+
+views-check-bad: views $(VIEWS_CHECK)/flat_func_SS.tcl
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)/liberty_pin $(VIEWS_BAD)/liberty_arc
+	tclsh tests/cases/views_bad/damage.tcl $(VIEWS_OUT) $(VIEWS_BAD)
+	$(VIEWS_RUN) VIEWS_LEF=$(VIEWS_BAD)/lef.lef \
+	  $(OPENROAD_VIEWS) flow/views/check_lef.tcl > $(VIEWS_BAD)/lef.log 2>&1; echo $$? > $(VIEWS_BAD)/lef.done
+	for case in liberty_pin liberty_arc; do \
+	  $(VIEWS_RUN) $(VIEWS_KIT) VIEWS_LEF=$(VIEWS_BASE).lef VIEWS_LIB=$(VIEWS_BAD)/$$case.lib \
+	    VIEWS_LIB_EARLY=$(VIEWS_BASE)_func_SS_early.lib \
+	    VIEWS_SDC=$(VIEWS_BASE)_func_SS.sdc VIEWS_FLAT=$(VIEWS_CHECK)/flat_func_SS.tcl VIEWS_WORK=$(VIEWS_BAD)/$$case \
+	    $(OPENROAD_VIEWS) flow/views/check_top.tcl > $(VIEWS_BAD)/$$case.log 2>&1; echo $$? > $(VIEWS_BAD)/$$case.done; \
+	done
+	$(VIEWS_RUN) VIEWS_LIBS="$$VIEWS_LIBS_SS" VIEWS_NETLIST=$(VIEWS_BASE).v VIEWS_SPEF=$(VIEWS_BASE)_SS.spef \
+	  VIEWS_SDC=$(VIEWS_BAD)/sdc.sdc VIEWS_FLAT=$(VIEWS_CHECK)/flat_func_SS.tcl \
+	  $(STA_VIEWS) flow/views/check_netlist.tcl > $(VIEWS_BAD)/sdc.log 2>&1; echo $$? > $(VIEWS_BAD)/sdc.done
+	missed=""; \
+	while read -r case reason; do \
+	  [ "$$(cat $(VIEWS_BAD)/$$case.done)" != 0 ] || missed="$$missed $$case(accepted)"; \
+	  grep -q -F -- "$$reason" $(VIEWS_BAD)/$$case.log || missed="$$missed $$case($$reason)"; \
+	done < tests/cases/views_bad/expected.txt; \
+	grep -h -E '^(FAIL|Error)|^  [a-z_]+\[?[0-9]*\]? (max|min):' $(VIEWS_BAD)/*.log || true; \
+	if [ -n "$$missed" ]; then echo "View checks missed in the bad cases:$$missed"; exit 1; fi; \
+	echo "View checks rejected every bad case for every listed reason"

@@ -281,6 +281,98 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     puts "MEASURE slvt $slvt_cells $cells"
   }
 
+  # --------------------------------------------------------------------------
+  # Clock slew at the sinks
+  # --------------------------------------------------------------------------
+
+  # Worst transition at each register and macro clock pin, in ps, with the
+  # sinks taken as for the skew above
+  foreach clock $clocks {
+    set slews {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      if {![dict exists $macro_masters $cell] && ![string match ICG* $cell]} {
+        lappend slews [list [get_full_name $pin] [get_property $pin slew_max]]
+      }
+    }
+    if {$clock eq "clk"} {
+      foreach name [dict keys $macro_sinks] {
+        set cell_name [file dirname $name]
+        set pin [get_pins -quiet -of_objects [get_cells -quiet $cell_name] -filter "name == [file tail $name]"]
+        if {$pin ne ""} {
+          lappend slews [list $name [get_property $pin slew_max]]
+        }
+      }
+    }
+    if {[llength $slews]} {
+      set ranked [lsort -real -index 1 $slews]
+      set mean   [expr {[tcl::mathop::+ {*}[lmap entry $slews {lindex $entry 1}]] / double([llength $slews])}]
+      lassign [lindex $ranked end] worst_pin worst
+      puts "MEASURE slew $clock [llength $slews] $mean $worst $worst_pin"
+    } else {
+      puts "MEASURE slew $clock 0 - - -"
+    }
+  }
+
+  # --------------------------------------------------------------------------
+  # Clock tree cells by level and master
+  # --------------------------------------------------------------------------
+
+  # The tree is walked from the clock port through buffers, inverters and
+  # clock gates. Level 1 is driven by the port. A cell whose output drives
+  # nothing is a load that the tree builder added for balance. Every other
+  # load of a clock net is a sink, and its depth is the number of cells above
+  # it.
+  if {$corner eq "SLOW"} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach clock $clocks {
+      set tree_cells [dict create]
+      set tree_sinks [dict create]
+      set port  [$block findBTerm $clock]
+      set nets  [expr {$port eq "NULL" || [$port getNet] eq "NULL" ? {} : [list [$port getNet]]}]
+      set level 0
+      while {[llength $nets]} {
+        incr level
+        set next {}
+        foreach net $nets {
+          foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+              continue
+            }
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            if {![regexp {^(BUF|HB|INV|CKINV|ICG)} [$master getName] -> family]} {
+              dict incr tree_sinks $level
+              continue
+            }
+            set outputs {}
+            foreach output [$inst getITerms] {
+              if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend outputs [$output getNet]
+              }
+            }
+            set kind [dict get {BUF buffer HB buffer INV inverter CKINV inverter ICG gate} $family]
+            if {![llength $outputs]} {
+              set kind load
+            }
+            set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+            set key  [list $level $kind [$master getName]]
+            lassign [expr {[dict exists $tree_cells $key] ? [dict get $tree_cells $key] : {0 0.0}}] count total
+            dict set tree_cells $key [list [incr count] [expr {$total + $area}]]
+            lappend next {*}$outputs
+          }
+        }
+        set nets $next
+      }
+      dict for {key entry} $tree_cells {
+        puts "MEASURE tree_cells $clock [join $key] [join $entry]"
+      }
+      dict for {depth count} $tree_sinks {
+        puts "MEASURE tree_sinks $clock [expr {$depth - 1}] $count"
+      }
+    }
+  }
+
   puts "MEASURE done"
   exit 0
 }
@@ -436,6 +528,76 @@ foreach {corner key} $corners {
 }
 
 # ----------------------------------------------------------------------------
+# Clock tree cells
+# ----------------------------------------------------------------------------
+
+set tree_totals [dict create]
+foreach clock $clocks {
+  set levels  [dict create]
+  set masters [dict create]
+  foreach fields [lines_of SS tree_cells] {
+    lassign $fields name level kind master count area
+    if {$name ne $clock} {
+      continue
+    }
+    dict update levels $level row {
+      if {![info exists row]} {
+        set row [dict create buffer 0 inverter 0 gate 0 load 0 sinks 0]
+      }
+      dict incr row $kind $count
+    }
+    if {![dict exists $masters $master]} {
+      dict set masters $master [list 0 0 0.0]
+    }
+    lassign [dict get $masters $master] cells loads total
+    incr cells $count
+    if {$kind eq "load"} {
+      incr loads $count
+    }
+    dict set masters $master [list $cells $loads [expr {$total + $area}]]
+  }
+  set deepest 0
+  foreach fields [lines_of SS tree_sinks] {
+    lassign $fields name depth count
+    if {$name ne $clock} {
+      continue
+    }
+    set deepest [expr {max($deepest, $depth)}]
+    dict update levels $depth row {
+      if {![info exists row]} {
+        set row [dict create buffer 0 inverter 0 gate 0 load 0 sinks 0]
+      }
+      dict incr row sinks $count
+    }
+  }
+
+  puts "Clock tree of $clock at SS by level. Level 1 is driven by the clock port, a load drives nothing,"
+  puts "and a sink is counted at its depth, the number of cells above it."
+  puts [format "%-6s %8s %10s %6s %6s %7s" level buffers inverters gates loads sinks]
+  foreach level [lsort -integer [dict keys $levels]] {
+    set row [dict get $levels $level]
+    puts [format "%-6s %8s %10s %6s %6s %7s" $level [dict get $row buffer] [dict get $row inverter] \
+      [dict get $row gate] [dict get $row load] [dict get $row sinks]]
+  }
+  puts ""
+
+  puts "Clock tree cells of $clock at SS by master (area in um2)"
+  puts [format "%-28s %6s %6s %9s" master cells loads area]
+  set tree_cells 0
+  set tree_loads 0
+  set tree_area  0.0
+  foreach master [lsort [dict keys $masters]] {
+    lassign [dict get $masters $master] cells loads area
+    puts [format "%-28s %6d %6d %9.3f" $master $cells $loads $area]
+    incr tree_cells $cells
+    incr tree_loads $loads
+    set tree_area [expr {$tree_area + $area}]
+  }
+  puts ""
+  dict set tree_totals $clock [list $tree_cells $tree_loads $tree_area $deepest]
+}
+
+# ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
 
@@ -525,6 +687,27 @@ if {$cells eq "" || $cells == 0} {
   figure FAIL slvt_share none % limit $slvt_share_limit "no standard cells counted"
 } else {
   judge slvt_share [expr {100.0 * $slvt_cells / $cells}] % $slvt_share_limit "$slvt_cells of $cells cells"
+}
+
+# The slew limit of the specification applies at the typical corner, which
+# this report does not time, so the slow and fast figures are given only.
+foreach {corner key} $corners {
+  foreach clock $clocks {
+    set slew [lsearch -inline -index 0 [lines_of $key slew] $clock]
+    lassign $slew name count mean worst worst_pin
+    if {$slew eq "" || $count == 0} {
+      figure INFO ${clock}_slew_[string tolower $key] none ps "" "" "no sinks measured"
+    } else {
+      figure INFO ${clock}_slew_[string tolower $key] $worst ps "" "" \
+        [format "%d sinks, mean %.1f, at %s" $count $mean $worst_pin]
+    }
+  }
+}
+
+dict for {clock totals} $tree_totals {
+  lassign $totals tree_cells tree_loads tree_area deepest
+  figure INFO ${clock}_tree_cells $tree_cells cells "" "" \
+    [format "%.3f um2, %d loads, sinks down to depth %d" $tree_area $tree_loads $deepest]
 }
 
 # ----------------------------------------------------------------------------
