@@ -137,6 +137,8 @@ placed database. Other targets:
 | `make xcheck`, `make xcheck-bad` | the four-state reset check, and its bad case that must fail |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan check, and its bad case |
 | `make clock-report`, `make clock-report-bad` | the clock report of a database (default the final one), and its bad case |
+| `make clock-report-doc`, `make clock-report-doc-bad` | `doc/clock_report.rst` generated from a clock report log (`CLOCK_DOC_RUN` names the run), and its bad case |
+| `make views`, `make views-check`, `make views-check-bad` | the hand-off views in `build/views` (GDS, netlist, SPEF, abstract LEF, Liberty and SDC by mode and corner), their read-back against the flat timing, and its bad case |
 | `make check-m7`, `make check-m7-bad` | the free M7 tracks of the routed database, and its bad case |
 | `make scan-shift`, `make scan-shift-bad` | the scan shift simulation of the final netlist through all 16 chains, and its bad case |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each saving its database |
@@ -153,4 +155,6 @@ placed database. Other targets:
   outcomes of meeting requests.
 - `doc/design_review.rst`: faults found in the plan and their fixes.
 - `doc/integration.rst`: notes for chip integration.
+- `doc/clock_report.rst`: the clock report handed over with the block,
+  generated from a run by `scripts/clock_report_doc.py`.
 - `runs/`: the table of runs and a record of each run that decided something.
