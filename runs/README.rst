@@ -20,6 +20,8 @@ run    what                            stage reached      WNS        TNS        
 06     end channels, frozen outline    clock tree         +0.4 ps    0          (2)                          52,517 (cells and macros)
 06     same, global-route parasitics   global route       -207.5 ps  -6.0 ns              498                 52,517
 06     same, final database, sign-off  GDS, clean route   -260.8 ps  -4.5 ns    -194.8 ps  498       0       52,517
+07     leaf-level tree, turned bank    clock tree         +0.6 ps    0          (3)                          49,630 (cells and macros)
+07     same, global-route parasitics   global route       -190.1 ps  -13.5 ns   -62.3 ps   0                   51,423
 =====  ==============================  =================  =========  =========  =========  ========  ======  =========================
 
 Run 02 gives the worst front-end path group after design repair, without
@@ -29,7 +31,9 @@ the detailed router's violation count at the point where it was stopped.
 (2) Hold repair after the tree of run 06 inserted 1,751 buffers and stopped
 at -57.1 ps against its 20 ps margin. Run 06's DRC column is the detailed
 router's count; sign-off's DRC found 787 markers from the power grid's via
-stacks (see its record).
+stacks (see its record). (3) Hold repair after the tree of run 07 inserted
+14,781 buffers (7.0% of cell area) and left some endpoints inside its 20 ps
+margin.
 
 ``signoff.csv`` is written by ``signoff run signoff/amasya_cdef.toml
 --record`` (here by ``make signoff``) and is not edited by hand. It holds
