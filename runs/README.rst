@@ -21,7 +21,7 @@ run    what                            stage reached      WNS        TNS        
 06     same, global-route parasitics   global route       -207.5 ps  -6.0 ns              498                 52,517
 06     same, final database, sign-off  GDS, clean route   -260.8 ps  -4.5 ns    -194.8 ps  498       0       52,517
 07     leaf-level tree, turned bank    clock tree         +0.6 ps    0          (3)                          49,630 (cells and macros)
-07     same, global-route parasitics   global route       -190.1 ps  -13.5 ns   -62.3 ps   0                   51,423
+07     same, global-route parasitics   global route       -190.1 ps  -13.5 ns   -62.3 ps   0                 51,423
 =====  ==============================  =================  =========  =========  =========  ========  ======  =========================
 
 Run 02 gives the worst front-end path group after design repair, without
