@@ -18,7 +18,7 @@ run    what                            stage reached      WNS        TNS        
 05     same, global-route parasitics   global route       -801.9 ps  -80.1 ns              20,531            53,155
 05     same, final database, sign-off  GDS, 2 DRT passes  -914.5 ps  -113.3 ns  -317.9 ps  20,531    55,101  53,552
 06     end channels, frozen outline    clock tree         +0.4 ps    0          (2)                          52,517 (cells and macros)
-06     same, global-route parasitics   global route       -207.5 ps  -6.0 ns              498                 52,517
+06     same, global-route parasitics   global route       -207.5 ps  -6.0 ns               498               52,517
 06     same, final database, sign-off  GDS, clean route   -260.8 ps  -4.5 ns    -194.8 ps  498       0       52,517
 07     leaf-level tree, turned bank    clock tree         +0.6 ps    0          (3)                          49,630 (cells and macros)
 07     same, global-route parasitics   global route       -190.1 ps  -13.5 ns   -62.3 ps   0                 51,423
