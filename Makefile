@@ -21,7 +21,7 @@ RESULTS   = $(WORK_HOME)/results/asap7/amasya_cdef/base
 PLACED_GP = $(RESULTS)/3_3_place_gp.odb
 CHECK_ODB ?= $(PLACED_GP)
 
-.PHONY: synth floorplan place-gp place cts route finish gds
+.PHONY: synth floorplan place-gp place cts grt route finish gds
 .PHONY: check-floorplan check-floorplan-bad signoff-ci early ci clean
 
 # ============================================================================
@@ -42,6 +42,9 @@ place:
 
 cts:
 	$(ORFS) cts
+
+grt:
+	$(ORFS) grt
 
 route:
 	$(ORFS) route

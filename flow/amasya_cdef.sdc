@@ -19,3 +19,7 @@ if {[regexp -line {^.*(not found|no valid objects).*$} $sdc_messages unmatched]}
 # clock. Their own paths are bounded to that period, as sign-off holds both
 # constant in each mode.
 set_max_delay 5000 -from [get_ports {scan_en test_mode}]
+
+# Fanout bound for repair before routing only. Run 07 lost 190 ps at global
+# route on a register driving 85 loads, which placement had left unbuffered.
+set_max_fanout 32 [current_design]

@@ -86,8 +86,13 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY         = 0.50
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
-export SETUP_SLACK_MARGIN    = 0
+# Repairs before routing keep margin for what global routing adds: run 07
+# went from +3.8 ps after placement to -190.1 ps and 534 slew misses at
+# global route with no margin. Fanout is bounded in the flow constraints.
+export SETUP_SLACK_MARGIN    = 30
 export HOLD_SLACK_MARGIN     = 20
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 
 # ============================================================================
 # Clock tree
