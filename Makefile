@@ -55,6 +55,24 @@ finish:
 gds:
 	$(ORFS) gds
 
+# Timing repair on the routed database, with a reroute of the nets that it
+# changes. It reads the router's own result and writes 5_route.odb, which
+# the finishing stages read, so it runs again whenever route or the script
+# changes.
+ECO_DONE = $(RESULTS)/5_4_eco.done
+
+.PHONY: eco
+
+eco:
+	$(ORFS) route
+	$(MAKE) --no-print-directory $(ECO_DONE)
+
+$(ECO_DONE): $(wildcard $(RESULTS)/5_3_fillcell.odb) flow/eco.tcl
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test $(RESULTS)/5_route.odb -nt $(RESULTS)/5_3_fillcell.odb
+	touch $@
+
 # ============================================================================
 # Whole sign-off
 # ============================================================================
@@ -81,6 +99,7 @@ own-checks:
 	echo "Own checks passed: $(OWN_CHECKS)"
 
 signoff:
+	$(MAKE) --no-print-directory eco
 	$(ORFS) finish
 	mkdir -p $(CHECK_LOGS)
 	status=0; \

@@ -105,10 +105,17 @@ Open:
   the final and the synthesized netlist passes.
 - Three control mutants survive: the `pixel_window` step advance, the
   `sb_sched` record rows and the frame descriptor's slot-0 error. None
-  changes an output in any bench run, but none is proved. The `core_reset`
-  run catches the `cfg_cdc` status-capture mutant with a second core reset
-  three cycles after the first, and `make mutant-proof` proves that the
-  lost reset of a `dir_search` valid flop changes no output.
+  changes an output in any bench run, and each acts only in a state that
+  the design does not reach: the step generator is not ready only in a
+  step's first cycle, when the step cannot advance anyway; the row pointer
+  moves only after the record has started; and a slot-1 frame cannot start
+  or wait at the error's position in the cycle of a slot-0 error. Bounded
+  equivalence runs of the mutated control against the original found no
+  difference in 100 cycles, but the unbounded runs ended undecided after
+  up to 20 minutes, so none is proved. The `core_reset` run catches the
+  `cfg_cdc` status-capture mutant with a second core reset three cycles
+  after the first, and `make mutant-proof` proves that the lost reset of a
+  `dir_search` valid flop changes no output.
 - The design is about three times the planned cell count (run 01), so the
   outline fixed at RTL freeze (406.134 x 253.800 um) is larger than the
   plan's 327 x 205 um.
