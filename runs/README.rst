@@ -22,6 +22,8 @@ run    what                            stage reached      WNS        TNS        
 06     same, final database, sign-off  GDS, clean route   -260.8 ps  -4.5 ns    -194.8 ps  498       0       52,517
 07     leaf-level tree, turned bank    clock tree         +0.6 ps    0          (3)                          49,630 (cells and macros)
 07     same, global-route parasitics   global route       -190.1 ps  -13.5 ns   -62.3 ps   0                 51,423
+08     repair margins, fanout bound    clock tree         +29.3 ps   0          (4)                          51,469
+08     same, global-route parasitics   global route       -142.3 ps  -2.3 ns    -21.4 ps   0                 51,469
 =====  ==============================  =================  =========  =========  =========  ========  ======  =========================
 
 Run 02 gives the worst front-end path group after design repair, without
@@ -33,7 +35,8 @@ at -57.1 ps against its 20 ps margin. Run 06's DRC column is the detailed
 router's count; sign-off's DRC found 787 markers from the power grid's via
 stacks (see its record). (3) Hold repair after the tree of run 07 inserted
 14,781 buffers (7.0% of cell area) and left some endpoints inside its 20 ps
-margin.
+margin. (4) Hold repair after the tree of run 08 inserted 8,526 buffers and
+stopped at -33.9 ps, under a setup margin of 30 ps.
 
 ``signoff.csv`` is written by ``signoff run signoff/amasya_cdef.toml
 --record`` (here by ``make signoff``) and is not edited by hand. It holds

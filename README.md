@@ -11,14 +11,14 @@ a 64-bit AXI4-Stream output. Configuration is written over AHB-Lite on a
 fakeram_256x128 and 2 fakeregfile_128x64 macros, clocked at 1.0625 GHz
 (941 ps).
 
-![Layout after the clock tree](doc/img/placed.png)
+![Layout at global route](doc/img/placed.png)
 
-The picture is run 06 after the clock tree and global routing
-(`make picture`): the copy bank on the west, the line bank as four facing
-pairs on the north with wide channels at both ends, the source bank on the
-east and the two coefficient regfiles at the south centre. Red edges are the macros' signal pins,
-orange areas are the soft blockages of the channels, and black squares are
-the block's pins.
+The picture is run 08 at global route (`make picture`): the copy bank on
+the west, the line bank as four facing pairs on the north with their read
+data pins turned down, the source bank on the east and the two coefficient
+regfiles at the south centre. Red edges are the macros' signal pins, orange
+areas are the soft blockages of the channels, and black squares are the
+block's pins.
 
 ## Targets and results
 
