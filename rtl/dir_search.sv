@@ -106,8 +106,11 @@ module dir_search (
     first_row   <= in_first_row;
     beat_unit   <= dir_unit;
     beat_parity <= dir_parity;
-    pixel       <= '{11'(in_pixel[0]), 11'(in_pixel[1]), 11'(in_pixel[2]), 11'(in_pixel[3])};
-    pair        <= '{11'(in_pair[0]), 11'(in_pair[1])};
+    for (int i = 0; i < 4; i++) begin
+      pixel[i] <= 11'(in_pixel[i]);
+    end
+    pair[0]     <= 11'(in_pair[0]);
+    pair[1]     <= 11'(in_pair[1]);
     quad        <= 11'(in_pair[0]) + 11'(in_pair[1]);
   end
 
@@ -351,11 +354,21 @@ module dir_search (
   );
 
   always_ff @(posedge chain_clk) begin
-    rise      <= rise_next;
-    fall      <= fall_next;
-    up_pair   <= up_pair_next;
-    down_pair <= down_pair_next;
-    row_sum   <= row_sum_next;
+    for (int k = 0; k < 8; k++) begin
+      for (int c = 0; c < 3; c++) begin
+        rise[c][k] <= rise_next[c][k];
+      end
+      for (int c = 0; c < 2; c++) begin
+        fall[c][k] <= fall_next[c][k];
+      end
+    end
+    for (int k = 0; k < 4; k++) begin
+      up_pair[k] <= up_pair_next[k];
+    end
+    for (int k = 0; k < 5; k++) begin
+      down_pair[k] <= down_pair_next[k];
+    end
+    row_sum <= row_sum_next;
   end
 
   // ==========================================================================
@@ -492,10 +505,12 @@ module dir_search (
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SQUARERS; s++) begin
-      logic [4:0] high;
-      logic [5:0] low;
-      high = magnitude[s][10:6];
-      low  = magnitude[s][5:0];
+      logic [10:0] value;
+      logic [4:0]  high;
+      logic [5:0]  low;
+      value = magnitude[s];
+      high  = value[10:6];
+      low   = value[5:0];
       part_high[s]   <= {5'd0, high} * {5'd0, high};
       part_cross[s]  <= {6'd0, high} * {5'd0, low};
       part_low[s]    <= {6'd0, low} * {6'd0, low};
@@ -596,8 +611,12 @@ module dir_search (
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SQUARERS; s++) begin
-      upper_sum[s]    <= weight_sum[s][29:SPLIT];
-      upper_carry[s]  <= weight_carry[s][29:SPLIT];
+      logic [29:0] sum_word;
+      logic [29:0] carry_word;
+      sum_word        = weight_sum[s];
+      carry_word      = weight_carry[s];
+      upper_sum[s]    <= sum_word[29:SPLIT];
+      upper_carry[s]  <= carry_word[29:SPLIT];
       upper_first[s]  <= weight_first[s];
       upper_second[s] <= weight_second[s];
     end
