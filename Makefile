@@ -58,7 +58,7 @@ gds:
 # Timing repair on the routed database, with a reroute of the nets that it
 # changes. It reads the router's own result and writes 5_route.odb, which
 # the finishing stages read, so it runs again whenever route or the script
-# changes.
+# changes. It joins make signoff once a run has taken it to a clean route.
 ECO_DONE = $(RESULTS)/5_4_eco.done
 
 .PHONY: eco
@@ -99,7 +99,6 @@ own-checks:
 	echo "Own checks passed: $(OWN_CHECKS)"
 
 signoff:
-	$(MAKE) --no-print-directory eco
 	$(ORFS) finish
 	mkdir -p $(CHECK_LOGS)
 	status=0; \

@@ -158,3 +158,47 @@ faults that stay open: the macro size loop of runs 07 and 08 reads the
 arrival from before each swap, so every macro buffer ends at the largest
 size, and the sizes are chosen on a clock wire model that global routing
 does not confirm.
+
+Detailed route
+==============
+
+The router ended clean after 8 passes, in 2 h 16 min on 8 threads with a
+peak of 22.1 GB (run 06: 29 passes, 1 h 25 min)::
+
+   [INFO DRT-0199]   Number of violations = 45794.     (pass 0; run 06: 53193)
+   ... 5459, 3183, 66, 1, 1, 4
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 1248898 um.                      (run 06: 1,587,097 um)
+   Total number of vias = 1763449.                      (run 06: 1.91 million)
+
+Final database
+==============
+
+The flow's final report, with the extracted parasitics of the routed
+design, gave at SS (hold at FF)::
+
+   tns max -1191.14                                      (run 06: -4535.10)
+   wns max -130.99                                       (run 06: -260.82)
+   setup violation count 36
+   hold violation count 76
+   max slew violation count 96                           (run 06 sign-off: 1,094)
+   max cap violation count 0                             (run 06 sign-off: 11)
+   Design area 51469 um^2 50% utilization.
+
+The worst setup path is the ``u_sgr_proj.column_shift`` carry chain of
+global route. The worst hold path runs from ``u_line_bank.hold_q[691]`` to
+``u_line_bank.lb_rd_data[211]`` at FF (-14.2 ps).
+
+ECO stage
+=========
+
+The ECO stage was run once on a copy of the routed database, on 4 threads,
+beside the final stage of the run. With its own extraction it reported
+before any repair::
+
+   ECO before slow setup WNS   -131.0 ps  TNS    -1191.1 ps  endpoints    36
+   ECO before slow hold  WNS     13.9 ps  TNS        0.0 ps  endpoints     0
+   ECO before fast setup WNS    164.6 ps  TNS        0.0 ps  endpoints     0
+   ECO before fast hold  WNS    -14.8 ps  TNS     -324.0 ps  endpoints    69
+   ECO before slew 96  capacitance 0

@@ -24,6 +24,7 @@ run    what                            stage reached      WNS        TNS        
 07     same, global-route parasitics   global route       -190.1 ps  -13.5 ns   -62.3 ps   0                 51,423
 08     repair margins, fanout bound    clock tree         +29.3 ps   0          (4)                          51,469
 08     same, global-route parasitics   global route       -142.3 ps  -2.3 ns    -21.4 ps   0                 51,469
+08     same, final database            GDS, clean route   -131.0 ps  -1.2 ns    -14.2 ps   0         0       51,469
 =====  ==============================  =================  =========  =========  =========  ========  ======  =========================
 
 Run 02 gives the worst front-end path group after design repair, without

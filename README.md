@@ -58,12 +58,18 @@ with the latest measurement and names the run behind it.
 
 ## Status
 
-The RTL was frozen at commit cd67f34. Two changes followed, each with a
-report as its reason: `dir_search` arrays are packed and `dbk_ingress`
-keeps one register per value, so that sign-off's `rtl` check can pair the
-netlist's registers with the RTL by name. Run 05 was the first full pass,
-run 06 the first with a clean detailed route, and run 07 the first with the
-designed clock tree.
+The RTL was frozen at commit cd67f34. Three changes followed, each with a
+report or a failing check as its reason: `dir_search` arrays are packed and
+`dbk_ingress` keeps one register per value, so that sign-off's `rtl` check
+can pair the netlist's registers with the RTL by name, and the `dir_search`
+register updates went back to an element-wise form (commit f9536ef),
+because Icarus could not compile the whole-array form in the four-state
+reset check. The last change keeps the register names, and a Yosys
+equivalence run (`equiv_make`, `equiv_simple`, `equiv_induct`) proved the
+module equal to the one before it on all 7,218 points; that run is not
+kept as a target. Run 08 was built from the RTL before the change. Run 05 was the first full pass, run 06
+the first with a clean detailed route, run 07 the first with the designed
+clock tree, and run 08 the first with repair margins before routing.
 
 Closed:
 - The specification, interface, review table and reference model.
