@@ -202,3 +202,57 @@ before any repair::
    ECO before fast setup WNS    164.6 ps  TNS        0.0 ps  endpoints     0
    ECO before fast hold  WNS    -14.8 ps  TNS     -324.0 ps  endpoints    69
    ECO before slew 96  capacitance 0
+
+Its repairs then gave::
+
+   repair_design -slew_margin 5 -cap_margin 5    Found 19 slew violations, inserted 28 buffers in 19 nets (92 s)
+   repair_timing -setup -setup_margin 10         43 endpoints, WNS -131.0 to -16.8 ps (129 s)
+   repair_timing -hold -hold_margin 5            193 endpoints, 204 hold buffers, hold WNS +5.0 ps (41 s)
+   ECO cells added 236
+   ECO nets changed 557
+   ECO nets to route 561
+
+The repairs took under five minutes. The setup repair stopped on the same
+``u_sgr_proj.f0_beta_2`` carry chain, which needs more than sizing. The
+incremental detailed route of the 561 nets spent about 40 minutes in pin
+access on 4 threads and was still in its first pass when this record was
+written, so the stage has not yet produced a routed database, and it stays
+out of ``make signoff`` until it has.
+
+Sign-off checks
+===============
+
+The sign-off checks were run on the final database in three groups with
+``signoff run --only``, not as one whole run:
+
+- ``size``, ``structure``, ``equiv``, ``crossings``: pass.
+- ``rtl``: fails on 2,295 of 30,025 registers (run 06: 3,541 of 29,870),
+  with 564 RTL registers without a partner (run 06: 727). Macro inputs
+  pass, so their pending row was removed.
+- ``slack``, ``clocks``, ``electrical`` and the constraint checks: the
+  group had not ended when this record was written. Its timing reports of
+  the functional mode give -131.0 ps of setup at SS, -14.8 ps of hold at FF
+  and -0.8 ps at TT, 96 slew misses at SS (worst 404 ps against 320 ps),
+  none of capacitance and none of pulse width.
+- ``drc``: had not ended when this record was written.
+
+The clock report (``make clock-report``) on the final database with its
+SPEF gave the figures below, and ``doc/clock_report.rst`` is generated from
+it.
+
+======================================  ==================  ==================  ========
+figure                                  run 06, final       run 08, final       limit
+======================================  ==================  ==================  ========
+skew at SS, macro pins included         249.5 ps            80.2 ps             80 ps
+insertion delay at SS                   736.9 ps            333.8 ps            350 ps
+macro lead at SS (largest)              40.2 ps             4.4 ps              20 ps
+macro lag at SS (largest)               25.5 ps             55.8 ps             0 ps
+skew at FF                              not reported        71.0 ps
+worst clock slew at SS                  435.1 ps            119.1 ps
+hold-buffer share                       7.8%                6.8%                10%
+SLVT share                              10.3%               8.5%                32%
+======================================  ==================  ==================  ========
+
+Not run on run 08: the function checks (CI ran design, bench, coverage and
+mutants on commit f9536ef), gatesim, the layout checks, LVS, IR drop, the
+views and the own checks other than the clock report.

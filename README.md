@@ -22,36 +22,40 @@ block's pins.
 
 ## Targets and results
 
-The design is not signed off. Run 06 took the frozen RTL through every
-stage to GDS from a clean checkout with `make signoff`, on the floorplan
-with wide channels at both ends of the line bank and the outline fixed at
-RTL freeze. Its detailed route is clean, and the whole sign-off run ended
-SIGNOFF FAIL with 22 checks passed and the misses below, each listed in
-`signoff/pending`. The table compares each target of the specification
-with the latest measurement and names the run behind it.
+The design is not signed off. Run 08 took the design through every stage
+to GDS in a clean clone on 8 threads (commit 4a3df5f to global route,
+commit dc860a9 after it), with no global-route overflow and a clean detailed
+route. Its sign-off checks were run as groups with `signoff run --only`
+(timing, logic, DRC), not as one whole run, so there is no verdict for it
+yet; the ECO stage was not part of it. Figures that run 08 did not measure
+are those of run 06, the last whole sign-off run (SIGNOFF FAIL with 22
+checks passed), and name it. Every miss stands in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 941 ps, WNS >= 0 | -260.8 ps, 112 endpoints in the line-bank read path (+0.4 ps after the clock tree, placement parasitics) | run 06, `signoff` slack |
-| hold at SS and FF | >= 0 | -194.0 ps at SS, -193.5 ps at FF (line-bank scan hops across 240 ps of clock skew) | run 06, `signoff` slack |
-| throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, run 06 `signoff` goals |
+| core clock, setup at SS | 941 ps, WNS >= 0 | -131.0 ps in func, worst `u_sgr_proj.column_shift` through a carry chain (run 06: -260.8 ps) | run 08, `signoff` slack reports |
+| hold at SS and FF | >= 0 | +13.9 ps at SS, -14.8 ps at FF (line-bank `hold_q` to `lb_rd_data`), -0.8 ps at TT (run 06: -194.0 ps) | run 08, `signoff` slack reports, func |
+| throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, CI at commit f9536ef |
 | three and eight lanes | reported | 16,507 and 12,429 cycles | `make sim-lanes` on commit b7790c5 |
-| cells | about 150,000 (limit 300,000 without buffers) | 148,506 synthesized | run 06, `signoff` size |
+| cells | about 150,000 (limit 300,000 without buffers) | 148,560 synthesized | run 08, `signoff` size |
 | utilization and outline | 52% at 1.6:1, outline fixed at RTL freeze | 50.9% of 406.134 x 253.800 um at 1.600 on the final database | run 06, `make check-floorplan` |
-| SLVT share | at most 32% of cells | 10.3% | run 06, final database |
-| pin edges, macro orientation, halos, layers, chains | as planned | all pass, 15 chains of 1,902 to 1,903 flops on `clk`, 405 on `hclk` | run 06 |
-| skew, macro pins included | 80 ps at SS | 249.5 ps | run 06, clock report on the final SPEF |
-| insertion delay | 350 ps at SS | 736.9 ps | run 06, clock report on the final SPEF |
-| macro clock lead over its flops | 0 to 20 ps | 40.2 ps lead at most (line bank), 25.5 ps lag at most (copy bank) | run 06, clock report on the final SPEF |
-| hold-buffer area | under 10% of cell area | 7.8% | run 06, clock report |
+| SLVT share | at most 32% of cells | 8.5% | run 08, clock report |
+| pin edges, macro orientation, halos, layers, chains | as planned | all pass | CI placement at commit f9536ef, `make check-floorplan` |
+| skew, macro pins included | 80 ps at SS | 80.2 ps (run 06: 249.5 ps) | run 08, clock report on the final SPEF |
+| insertion delay | 350 ps at SS | 333.8 ps (run 06: 736.9 ps) | run 08, clock report on the final SPEF |
+| macro clock lead over its flops | 0 to 20 ps | 4.4 ps lead at most, 55.8 ps lag at most (line macro 3) | run 08, clock report on the final SPEF |
+| hold-buffer area | under 10% of cell area | 6.8% | run 08, clock report |
 | port budgets, uncertainty, derates, exceptions | the specification's | pass | run 06, `signoff` sdc, constrained, exceptions |
-| design, bench, coverage, mutants, gatesim, size, structure, equivalence, crossings | clean | pass (gatesim 24 of 24 on the synthesized and final netlist) | run 06, whole `signoff` run |
+| design, bench, coverage, mutants | clean | pass (mutants 30 of 30 over all modules, 17 of 20 in control logic) | CI at commit f9536ef |
+| gatesim | clean | pass (24 of 24 on the synthesized and final netlist) | run 06, whole `signoff` run |
+| size, structure, equivalence, crossings | clean | pass | run 08, `signoff` logic checks |
 | placement, macros, grid, power, parasitics, corners | clean | pass | run 06, whole `signoff` run |
-| slew and capacitance | Liberty's and the SDC's limits | 1,094 slew and 11 capacitance misses at SS; clock slew 427 ps at TT on 88 pins | run 06, `signoff` electrical and clocks |
-| netlist against the RTL | proved | fails: 3,541 of 29,870 registers not proved | run 06, `signoff` rtl |
-| global route overflow | none | 498 in 350 gcells, on M6 over the western line-bank pairs | run 06 |
+| slew and capacitance | Liberty's and the SDC's limits | 96 slew misses at SS, worst 404 ps against 320 ps; no capacitance miss (run 06: 1,094 and 11) | run 08, `signoff` slack reports |
+| clock slew | 60 ps at TT | 119.1 ps at SS and 89.0 ps at FF at the worst sink (TT not in the clock report) | run 08, clock report |
+| netlist against the RTL | proved | fails: 2,295 of 30,025 registers not proved (run 06: 3,541); macro inputs pass | run 08, `signoff` rtl |
+| global route overflow | none | 0 | run 08 |
 | routing and LVS | clean | pass | run 06, `signoff` routing and lvs |
-| DRC | clean | 741 M6.W.2 and 46 V7.M7.EN.1 markers from the power grid's via stacks | run 06, `signoff` drc |
+| DRC | clean | 741 M6.W.2 and 46 V7.M7.EN.1 markers from the power grid's via stacks; the grid change that removes them (run 07 trial) has no sign-off DRC yet | run 06, `signoff` drc |
 | static IR drop | 3% per rail | pass | run 06, `signoff` ir |
 | M7 reservation | every third track free, no wide rule | pass, 8,976 M7 signal shapes, none on a reserved track | run 06, `make check-m7` |
 | scan shift | all 16 chains | pass on the final netlist | run 06, `make scan-shift` |
@@ -84,47 +88,58 @@ Closed:
 - The clock tree is designed from its leaves (specification section 9):
   clock gates cloned per placement cluster, ungated and macro leaf buffers
   at the same depth, a root buffer at the pin and the builder's H-tree
-  above the leaves, with no delay chains.
+  above the leaves, with no delay chains. On run 08's final database it
+  meets insertion delay (333.8 ps), macro lead (4.4 ps at most) and
+  hold-buffer area (6.8%), and global routing has had no overflow since
+  run 07.
 - The project's own checks, each seen to fail on its bad case: the
   floorplan and scan check, the clock report, the free M7 tracks, the scan
   shift simulation of the gate-level netlist (16 chains) and the
   four-state reset check in Icarus.
 
 Open:
-- Setup (-260.8 ps), slew and capacitance misses lie in the line-bank read
-  path, where weak cells drive long wires. No timing repair runs after
-  global routing, because the stock repair took 51 minutes for
-  `repair_design` alone at that stage. An ECO stage on the routed database
-  is the planned fix (run 06).
-- The clock tree misses skew (249.5 ps), insertion delay (736.9 ps) and the
-  macro lead (40.2 ps) at SS, and the hold misses (-194 ps) follow from the
-  skew inside the gated line-bank branches (run 06).
-- Global routing leaves an overflow of 498 on M6 over the western
-  line-bank pairs. The detailed router still ended clean (run 06).
-- The power grid's via stacks from M5 to M8 leave M6 pads of 0.054 x
-  0.852 um, over the 0.64 um maximum width of M6, and some V7 cuts lack
-  M7 enclosure (sign-off DRC, run 06).
-- Sign-off's `rtl` check cannot prove 3,541 registers of the netlist
-  against the RTL. Synthesis keeps state machines as written since run 06,
-  but 727 RTL registers, such as the one-hot record section and some
-  unpacked arrays, still find no partner by name. The `equiv` check between
-  the final and the synthesized netlist passes.
+- Setup misses by 131.0 ps at SS on the `u_sgr_proj` carry chains, 96
+  pins exceed the slew limit, and hold misses by 14.8 ps at FF on the
+  line-bank gather (run 08). The ECO stage (`make eco`) repairs them on the
+  routed database: on a copy of run 08 it took setup to -16.8 ps and hold
+  to +5.0 ps before its reroute, which had not ended when this record was
+  written, so it is not yet part of `make signoff`.
+- The clock tree misses skew by 0.2 ps (80.2 ps) and lags the far line
+  macros by up to 55.8 ps behind their launching flip-flops (run 08). The
+  macro buffers' size loop read each arrival before the timer had taken the
+  swap, so every macro buffer ended at the largest size. A trial that fixed
+  the loop, put the buffers beside their pins and sized the trunk met the
+  lead on the placement model but not at global route, and was not taken.
+  Clock slew at the worst sink is 119.1 ps at SS.
+- Sign-off DRC has not been run on a database with the corrected grid via
+  stacks; run 06 had 741 M6.W.2 and 46 V7.M7.EN.1 markers from them.
+- Sign-off's `rtl` check cannot prove 2,295 registers of the netlist
+  against the RTL (run 08). 564 RTL registers, such as the one-hot record
+  section, still find no partner by name. The `equiv` check between the
+  final and the synthesized netlist passes.
 - Three control mutants survive: the `pixel_window` step advance, the
   `sb_sched` record rows and the frame descriptor's slot-0 error. None
   changes an output in any bench run, and each acts only in a state that
   the design does not reach: the step generator is not ready only in a
   step's first cycle, when the step cannot advance anyway; the row pointer
   moves only after the record has started; and a slot-1 frame cannot start
-  or wait at the error's position in the cycle of a slot-0 error. Bounded
-  equivalence runs of the mutated control against the original found no
-  difference in 100 cycles, but the unbounded runs ended undecided after
-  up to 20 minutes, so none is proved. The `core_reset` run catches the
+  or wait at the error's position in the cycle of a slot-0 error. A bounded
+  equivalence run of the record-rows mutant found no difference in 100
+  cycles, and unbounded runs of it and of the slot-0 mutant ended
+  undecided after up to 20 minutes. The step-advance mutant was not tried.
+  None is proved. The `core_reset` run catches the
   `cfg_cdc` status-capture mutant with a second core reset three cycles
   after the first, and `make mutant-proof` proves that the lost reset of a
   `dir_search` valid flop changes no output.
 - The design is about three times the planned cell count (run 01), so the
   outline fixed at RTL freeze (406.134 x 253.800 um) is larger than the
   plan's 327 x 205 um.
+
+## Release
+
+Release 1.0 has not been made. It needs one `make signoff` of a clean
+checkout that ends SIGNOFF PASS with nothing open, and the misses above
+stand. The hand-off views (`make views`) were last built from run 06.
 
 ## Use
 
