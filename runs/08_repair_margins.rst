@@ -229,11 +229,18 @@ The sign-off checks were run on the final database in three groups with
 - ``rtl``: fails on 2,295 of 30,025 registers (run 06: 3,541 of 29,870),
   with 564 RTL registers without a partner (run 06: 727). Macro inputs
   pass, so their pending row was removed.
-- ``slack``, ``clocks``, ``electrical`` and the constraint checks: the
-  group had not ended when this record was written. Its timing reports of
-  the functional mode give -131.0 ps of setup at SS, -14.8 ps of hold at FF
-  and -0.8 ps at TT, 96 slew misses at SS (worst 404 ps against 320 ps),
-  none of capacitance and none of pulse width.
+- ``slack``: fails. Setup -131.0 ps at SS in func on 36 of 62,093
+  endpoints (1.19 ns in all). Hold in func -14.8 ps at FF on 69 endpoints
+  and -0.8 ps at TT on 4; in shift -38.0 ps at SS, -34.2 ps at TT and
+  -32.8 ps at FF on 83 endpoints, worst from ``scan_in[6]`` to the scan
+  input of ``u_sgr_proj.f0_beta_1[9]``. No pulse-width miss, so its
+  pending row was removed.
+- ``electrical``: fails on slew, 96 pins at SS, 58 at TT and 65 at FF in
+  each mode (worst 404 ps against 320 ps). No capacitance miss, so its
+  pending row was removed.
+- ``parasitics`` and ``corners``: pass. ``clocks``, ``sdc``,
+  ``constrained`` and ``exceptions`` had not ended when this record was
+  written.
 - ``drc``: had not ended when this record was written.
 
 The clock report (``make clock-report``) on the final database with its

@@ -33,8 +33,8 @@ checks passed), and name it. Every miss stands in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 941 ps, WNS >= 0 | -131.0 ps in func, worst `u_sgr_proj.column_shift` through a carry chain (run 06: -260.8 ps) | run 08, `signoff` slack reports |
-| hold at SS and FF | >= 0 | +13.9 ps at SS, -14.8 ps at FF (line-bank `hold_q` to `lb_rd_data`), -0.8 ps at TT (run 06: -194.0 ps) | run 08, `signoff` slack reports, func |
+| core clock, setup at SS | 941 ps, WNS >= 0 | -131.0 ps in func on 36 endpoints, worst `u_sgr_proj.column_shift` through a carry chain (run 06: -260.8 ps) | run 08, `signoff` slack |
+| hold at SS and FF | >= 0 | func: -14.8 ps at FF (line-bank `hold_q` to `lb_rd_data`), -0.8 ps at TT; shift: -38.0 ps at SS from `scan_in[6]` (run 06: -194.0 ps) | run 08, `signoff` slack |
 | throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, CI at commit f9536ef |
 | three and eight lanes | reported | 16,507 and 12,429 cycles | `make sim-lanes` on commit b7790c5 |
 | cells | about 150,000 (limit 300,000 without buffers) | 148,560 synthesized | run 08, `signoff` size |
@@ -50,7 +50,7 @@ checks passed), and name it. Every miss stands in `signoff/pending`.
 | gatesim | clean | pass (24 of 24 on the synthesized and final netlist) | run 06, whole `signoff` run |
 | size, structure, equivalence, crossings | clean | pass | run 08, `signoff` logic checks |
 | placement, macros, grid, power, parasitics, corners | clean | pass | run 06, whole `signoff` run |
-| slew and capacitance | Liberty's and the SDC's limits | 96 slew misses at SS, worst 404 ps against 320 ps; no capacitance miss (run 06: 1,094 and 11) | run 08, `signoff` slack reports |
+| slew and capacitance | Liberty's and the SDC's limits | 96 slew misses at SS, worst 404 ps against 320 ps; no capacitance miss (run 06: 1,094 and 11) | run 08, `signoff` electrical |
 | clock slew | 60 ps at TT | 119.1 ps at SS and 89.0 ps at FF at the worst sink (TT not in the clock report) | run 08, clock report |
 | netlist against the RTL | proved | fails: 2,295 of 30,025 registers not proved (run 06: 3,541); macro inputs pass | run 08, `signoff` rtl |
 | global route overflow | none | 0 | run 08 |
@@ -100,7 +100,8 @@ Closed:
 Open:
 - Setup misses by 131.0 ps at SS on the `u_sgr_proj` carry chains, 96
   pins exceed the slew limit, and hold misses by 14.8 ps at FF on the
-  line-bank gather (run 08). The ECO stage (`make eco`) repairs them on the
+  line-bank gather in func and by 38.0 ps in shift from a scan input port
+  (run 08). The ECO stage (`make eco`) repairs them on the
   routed database: on a copy of run 08 it took setup to -16.8 ps and hold
   to +5.0 ps before its reroute, which had not ended when this record was
   written, so it is not yet part of `make signoff`.
