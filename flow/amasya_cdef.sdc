@@ -20,6 +20,12 @@ if {[regexp -line {^.*(not found|no valid objects).*$} $sdc_messages unmatched]}
 # constant in each mode.
 set_max_delay 5000 -from [get_ports {scan_en test_mode}]
 
+# Shift mode times the chain ports for hold at a minimum delay of 0, which
+# the functional constraints leave out. The flow repairs hold in one mode,
+# so it takes those two exceptions out again.
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
+
 # Fanout bound for repair before routing only. Run 07 lost 190 ps at global
 # route on a register driving 85 loads, which placement had left unbuffered.
 set_max_fanout 32 [current_design]

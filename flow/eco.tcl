@@ -16,6 +16,17 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# Shift mode times the chain ports for hold at a minimum delay of 0, but the
+# functional constraints that the database carries give them no hold check,
+# so that run 08 kept a hold miss of 38 ps at SS from scan_in[6] in shift.
+# The stage takes those two exceptions out, so that its hold repair covers
+# both modes. It stops if a chain port is still untimed for hold.
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
+if {![llength [find_timing_paths -path_delay min -from [get_ports {scan_in[0]}]]]} {
+  utl::error FLW 962 "The chain inputs are still without hold checks."
+}
+
 # Timing figures at both corners: worst and total slack and the number of
 # failing endpoints for setup and hold, and slew and capacitance misses
 proc report_eco {stage} {
@@ -110,13 +121,15 @@ log_cmd global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
 # Nets that the repairs leave alone keep their extracted parasitics, and
 # the resizer estimates the nets it changes from their global routes.
 est::set_parasitics_src global_routing
-log_cmd repair_design -slew_margin 5 -cap_margin 5 -verbose
+log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
 
-# Setup is repaired to 10 ps and hold to 5 ps, below the margins before
-# routing, because these parasitics are the extracted ones. Hold passes
-# stop once 2,000 endpoints have been tried.
-log_cmd repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-log_cmd repair_timing -hold -setup_margin 0 -hold_margin 5 -max_iterations 2000 -verbose
+# Setup is repaired to 15 ps and hold to 10 ps, below the margins before
+# routing, because these parasitics are the extracted ones; the margins
+# cover the new detailed route below. Hold passes stop once 2,000
+# endpoints have been tried.
+log_cmd repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+log_cmd repair_timing -hold -setup_margin 0 -hold_margin 10 -max_iterations 2000 -verbose
+report_eco repair
 
 # ============================================================================
 # Legalization
@@ -148,17 +161,21 @@ utl::report "ECO cells added [expr {[llength [$block getInsts]] - $cells_before}
 # Reroute
 # ============================================================================
 
+# On a copy of run 08, the router kept the wires of unchanged nets but read
+# the guides of every net and routed all of them again over those wires:
+# 2.1 million violations at 30% of its first pass. Every signal wire is
+# therefore removed, and the router routes the whole design again from the
+# guides, which are the first global route's except on the changed nets.
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $signatures_before $name]
-      && [dict get $signatures_before $name] eq [net_signature $net]} {
-    continue
+  if {!([dict exists $signatures_before $name]
+        && [dict get $signatures_before $name] eq [net_signature $net])} {
+    incr changed
   }
-  incr changed
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -169,20 +186,19 @@ utl::report "ECO nets changed $changed"
 log_cmd global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS) \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getTermCount] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-utl::report "ECO nets to route $unrouted"
+# Repaired and legalized, with guides and without signal wires: the router
+# can start again from here.
+log_cmd write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 
-# The detailed router keeps every net that still has wires and routes the
-# others, then repairs what it finds around them.
+# The router's options are the flow's own.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 log_cmd detailed_route {*}$route_args
 utl::report "ECO router violations [drt::detailed_route_num_drvs]"
