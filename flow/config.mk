@@ -41,6 +41,7 @@ export CORNER                 = WC
 export ASAP7_USE_VT           = LVT RVT SLVT
 export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc -nofsm -nordff
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_registers.tcl
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # DFFHQx4 has no scan twin. The platform overwrites DONT_USE_CELLS, so the
@@ -149,6 +150,7 @@ export GDS_ALLOW_EMPTY       = fake.*
 # restart its stage.
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/base
 
+$(STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SYNTH_CANONICALIZE_TCL)
 $(STAGE_RESULTS)/1_synth.odb: $(SDC_SOURCE)
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/banks.tcl $(POST_FLOORPLAN_TCL)
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
