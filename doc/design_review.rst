@@ -45,7 +45,7 @@ them are listed below.
        reads rows from two superblocks up or stale data.
      - serious
      - For n in column 0, n-1 is moved into the line bank before n starts.
-     - bench run ``narrow`` (64 x 192), checked against the model
+     - bench run ``narrow`` (64 x 128), checked against the model
      - passes
 
    * - 3

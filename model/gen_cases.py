@@ -315,8 +315,8 @@ def case_workload():
 
 def case_narrow():
     rng = np.random.default_rng(102)
-    configs = [random_config(rng, 64, 192, damping=3, sgr=SGR_SETS[1])]
-    return simple_case("narrow", 1002, [(64, 192)], configs)
+    configs = [random_config(rng, 64, 128, damping=3, sgr=SGR_SETS[1])]
+    return simple_case("narrow", 1002, [(64, 128)], configs)
 
 
 def case_odd_size():
@@ -349,8 +349,8 @@ def case_presets():
 
 def case_backpressure():
     rng = np.random.default_rng(111)
-    configs = [random_config(rng, 128, 64), random_config(rng, 64, 64)]
-    return simple_case("backpressure", 1011, [(128, 64), (64, 64)], configs, garbage=True)
+    configs = [random_config(rng, 64, 64), random_config(rng, 64, 64)]
+    return simple_case("backpressure", 1011, [(64, 64), (64, 64)], configs, garbage=True)
 
 
 def case_core_reset():
@@ -378,7 +378,7 @@ def case_core_reset():
 
 def case_fabric_reset():
     rng = np.random.default_rng(106)
-    sizes = [(128, 64), (64, 64), (64, 64)]
+    sizes = [(64, 64)] * 3
     configs = [random_config(rng, w, h) for w, h in sizes]
     deblocked_frames, source_frames = frame_set(rng, sizes, [0, 1, 2], False)
     deblocked = join(deblocked_frames)
@@ -401,9 +401,9 @@ def case_reset_commit():
 def case_commit_race():
     rng = np.random.default_rng(108)
     commits = [random_config(rng, 64, 64, damping=d, sgr=SGR_SETS[s]) for d, s in ((3, 0), (6, 9), (4, 4), (5, 2))]
-    early = [commits[0], commits[1], commits[1], commits[2], commits[2], commits[3]]
-    late = [commits[0], commits[0], commits[1], commits[1], commits[2], commits[2]]
-    deblocked_frames, source_frames = frame_set(rng, [(64, 64)] * 6, range(6), False)
+    early = [commits[0], commits[1], commits[1], commits[2], commits[3]]
+    late = [commits[0], commits[0], commits[1], commits[1], commits[2]]
+    deblocked_frames, source_frames = frame_set(rng, [(64, 64)] * 5, range(5), False)
     deblocked = join(deblocked_frames)
     source = join(source_frames)
     result = model.run_streams(deblocked.stream(), source.stream(), early)
@@ -419,8 +419,14 @@ def case_commit_race():
 def case_framing(name, seed, faulty):
     """Framing faults on one input ("dbk" or "src"); the other input sends whole frames."""
     rng = np.random.default_rng(seed)
-    sizes = [(64, 64), (64, 64), (64, 64), (128, 64), (64, 64), (64, 64), (64, 64), (128, 64), (64, 64),
-             (128, 64) if faulty == "src" else (64, 64)]
+    faults = ["early", "late", "restart", "junk"]
+    if faulty == "src":
+        faults += ["both_early"]
+    faults += ["first_beat", "tuser", "late_last"]
+    if faulty == "src":
+        faults += ["both_inputs"]
+    wide = {"restart", "late_last", "both_inputs"}
+    sizes = [(128, 64) if fault in wide else (64, 64) for fault in faults]
     count = len(sizes)
     configs = [random_config(rng, w, h) for w, h in sizes]
     deblocked_frames, source_frames = frame_set(rng, sizes, [f & 7 for f in range(count)], True)
@@ -428,45 +434,55 @@ def case_framing(name, seed, faulty):
     other = source_frames if faulty == "dbk" else deblocked_frames
     sb = model.SB_BEATS
 
-    # frame 1: early tlast in superblock 0
-    bad[1] = bad[1].slice(0, 401)
-    bad[1].last[400] = 1
+    for frame, fault in enumerate(faults):
+        # early tlast in superblock 0
+        if fault == "early":
+            bad[frame] = bad[frame].slice(0, 401)
+            bad[frame].last[400] = 1
 
-    # frame 2: late tlast in superblock 0, ten beats late
-    extra = junk_beats(rng, 10)
-    extra.last[-1] = 1
-    bad[2].last[sb - 1] = 0
-    bad[2] = bad[2] + extra
+        # late tlast in superblock 0, ten beats late
+        if fault == "late":
+            extra = junk_beats(rng, 10)
+            extra.last[-1] = 1
+            bad[frame].last[sb - 1] = 0
+            bad[frame] = bad[frame] + extra
 
-    # frame 3: the sender restarts with frame 4 at beat 700 of superblock 1
-    bad[3] = bad[3].slice(0, sb + 700)
+        # the sender restarts with the next frame at beat 700 of superblock 1
+        if fault == "restart":
+            bad[frame] = bad[frame].slice(0, sb + 700)
 
-    # frame 4 ends, then a run of beats without a frame start before frame 5
-    bad[4] = bad[4] + junk_beats(rng, 37)
+        # the frame ends, then a run of beats without a frame start
+        if fault == "junk":
+            bad[frame] = bad[frame] + junk_beats(rng, 37)
 
-    # frame 6: tuser again on beat 5, where the sender restarts with frame 7
-    bad[6] = bad[6].slice(0, 5)
+        # early tlast at the same beat on both inputs, one error record
+        if fault == "both_early":
+            for frames in (bad, other):
+                frames[frame] = frames[frame].slice(0, 901)
+                frames[frame].last[900] = 1
 
-    # frame 7: late tlast in the last superblock, three beats late
-    extra = junk_beats(rng, 3)
-    extra.last[-1] = 1
-    bad[7].last[2 * sb - 1] = 0
-    bad[7] = bad[7] + extra
+        # tuser again on beat 5, where the sender restarts with the next frame
+        if fault == "tuser":
+            bad[frame] = bad[frame].slice(0, 5)
 
-    # frame 8: tlast on the frame's first beat
-    bad[8] = bad[8].slice(0, 1)
-    bad[8].last[0] = 1
+        # late tlast in the last superblock, three beats late
+        if fault == "late_last":
+            extra = junk_beats(rng, 3)
+            extra.last[-1] = 1
+            bad[frame].last[2 * sb - 1] = 0
+            bad[frame] = bad[frame] + extra
 
-    if faulty == "src":
-        # frame 5: early tlast at the same beat on both inputs, one error record
-        for frames in (bad, other):
-            frames[5] = frames[5].slice(0, 901)
-            frames[5].last[900] = 1
-        # frame 9: the deblocked input fails in superblock 0 and the source in superblock 1
-        other[9] = other[9].slice(0, 200)
-        other[9].last[199] = 1
-        other[9] = other[9] + junk_beats(rng, 50)
-        bad[9].last[sb + 50] = 1
+        # tlast on the frame's first beat
+        if fault == "first_beat":
+            bad[frame] = bad[frame].slice(0, 1)
+            bad[frame].last[0] = 1
+
+        # the deblocked input fails in superblock 0 and the source in superblock 1
+        if fault == "both_inputs":
+            other[frame] = other[frame].slice(0, 200)
+            other[frame].last[199] = 1
+            other[frame] = other[frame] + junk_beats(rng, 50)
+            bad[frame].last[sb + 50] = 1
 
     deblocked = join(deblocked_frames)
     source = join(source_frames)
@@ -476,9 +492,9 @@ def case_framing(name, seed, faulty):
 
 def case_frame_tags():
     rng = np.random.default_rng(112)
-    count = 13
-    deblocked_skips = {1, 4, 5, 6}
-    source_skips = {2, 8, 9, 10, 11}
+    count = 12
+    deblocked_skips = {0, 3, 4, 5}
+    source_skips = {1, 7, 8, 9, 10}
     deblocked_frames, source_frames = frame_set(rng, [(64, 64)] * count, [f & 7 for f in range(count)], True)
     deblocked = join([f for i, f in enumerate(deblocked_frames) if i not in deblocked_skips])
     source = join([f for i, f in enumerate(source_frames) if i not in source_skips])

@@ -1654,7 +1654,7 @@ module amasya_cdef_tb;
   // BUSY has cleared, so it must apply to this frame. A boundary race drains the
   // design and offers the frame start a few core cycles after the commit edge,
   // where COMMIT_FRAME decides again.
-  task automatic race_commit(input int frame, input int mode);
+  task automatic race_commit(input int frame, input int mode, input int commit);
     int          polls;
     int          first_record;
     logic [31:0] value;
@@ -1662,7 +1662,7 @@ module amasya_cdef_tb;
     race_frame[frame] = 1;
     race_mode[frame] = mode;
     race_delta[frame] = RACE_DELTA;
-    write_config((frame + 1) / 2, COMMIT_PLAIN);
+    write_config(commit, COMMIT_PLAIN);
     wait_not_busy($sformatf("before race %0d", frame), polls);
 
     xfer_clear();
@@ -1731,10 +1731,12 @@ module amasya_cdef_tb;
           else
             commit_config(i, COMMIT_PLAIN);
         "commit_race":
-          if (i % 2 == 1)
-            race_commit(i, i == 1 ? RACE_ACCEPTED : i == 3 ? RACE_EARLY : RACE_BOUNDARY);
-          else
-            release_frame(i);
+          case (i)
+            1:       race_commit(i, RACE_ACCEPTED, 1);
+            2:       release_frame(i);
+            3:       race_commit(i, RACE_EARLY, 2);
+            default: race_commit(i, RACE_BOUNDARY, 3);
+          endcase
         default:
           commit_config(i, COMMIT_PLAIN);
       endcase
