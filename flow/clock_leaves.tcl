@@ -55,7 +55,8 @@ proc split_sinks {sinks parts} {
 }
 
 # Clusters wider than the span, sinks of sparse logic, are halved again,
-# down to six sinks.
+# down to single sinks: in run 08 a gate clone drove three registers spread
+# over 46 um from one end, and its clock slew was 98.5 ps at TT against 60.
 proc split_wide {clusters span} {
   set result {}
   foreach cluster $clusters {
@@ -68,7 +69,7 @@ proc split_wide {clusters span} {
     }
     set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$extent > $span && [llength $cluster] > 6} {
+    if {$extent > $span && [llength $cluster] > 1} {
       set result [concat $result [split_wide [split_sinks $cluster 2] $span]]
     } else {
       lappend result $cluster

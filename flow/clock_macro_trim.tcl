@@ -21,8 +21,12 @@ sta::find_timing_cmd 1
 # Helpers
 # ============================================================================
 
-# Latest rising arrival of the clock at a pin
+# Latest rising arrival of the clock at a pin. The arrivals are brought up
+# to date first: without that, each size of the loop below read the arrival
+# of the size before it, and in run 08 every macro buffer ended at the
+# largest size.
 proc clock_arrival {pin} {
+  sta::find_timing_cmd 0
   set times {}
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
   while {[$paths has_next]} {

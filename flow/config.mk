@@ -126,10 +126,12 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 10 -congestion_report_iter_
                               -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
 
-# Timing is repaired after the clock tree and again by ECO on the routed
-# database, not at global route, where each repair round reroutes the
-# design at this size.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired after the clock tree and again at global route, with
+# the margins that grt_prepare.tcl sets, so that one detailed route follows
+# the repairs: run 08 repaired only by an ECO on its routed database, whose
+# full reroute takes as long as the first one. The ECO stage (make eco)
+# stays for the last misses.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # The platform has no antenna diode cell, so antenna repair has nothing to
 # insert. At global route it found no violation and then lost the routes
@@ -158,3 +160,4 @@ $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/report_slack.tcl $(LAYER_PARASITICS_FILE)
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/report_slack.tcl
 $(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_macro_trim.tcl $(SDC_SOURCE)
+$(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)

@@ -1,20 +1,35 @@
 # ============================================================================
 # grt_prepare.tcl
-# Global routing that keeps its overflow
+# Repair margins at global route, and incremental routes kept only where
+# something changed
 # ============================================================================
 
 # The first global route keeps its overflow (-allow_congestion in
-# GLOBAL_ROUTE_ARGS), so that the congestion map can be read and the
-# detailed router can try the result. The stock stage then routes again
-# incrementally around its power recovery, and an incremental route that
-# ends with overflow drops every route, which stops the stage at its
-# parasitics. With repair and power recovery off, nothing changes between
-# the two incremental calls, so they are skipped.
-if {!$::env(SKIP_INCREMENTAL_REPAIR) || $::env(RECOVER_POWER) != 0} {
-  utl::error FLW 940 "grt_prepare.tcl skips incremental routes, which needs repair and power recovery off."
+# GLOBAL_ROUTE_ARGS), so that the congestion map can be read. The stock
+# stage then repairs design and timing on the global-route parasitics and
+# routes the changed nets again incrementally.
+#
+# Margins: the ECO stage on run 08's routed database repaired to +14.4 ps
+# setup at SS and +10.0 ps hold at FF with margins of 15 ps setup, 10 ps
+# hold and 10% slew and capacitance, and run 08's global-route estimate
+# (-142.3 ps) lay within 12 ps of its routed figure (-131.0 ps). The
+# placement margins (30 ps setup, 20 ps hold) stopped hold repair after the
+# tree at -33.9 ps, so the smaller margins are used here, where the wires
+# are known.
+if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
+  set ::env(SETUP_SLACK_MARGIN) 15
+  set ::env(HOLD_SLACK_MARGIN)  10
+  set ::env(SLEW_MARGIN)        10
+  set ::env(CAP_MARGIN)         10
+  utl::info FLW 942 "Repair at global route: setup margin 15 ps, hold margin 10 ps, slew and capacitance margin 10%."
 }
 
-if {[info commands global_route_stock] eq ""} {
+# With repair and power recovery off, nothing changes between the stock
+# stage's incremental calls, and an incremental route that ends with
+# overflow drops every route, which stops the stage at its parasitics: the
+# calls are then skipped.
+if {$::env(SKIP_INCREMENTAL_REPAIR) && $::env(RECOVER_POWER) == 0 &&
+    [info commands global_route_stock] eq ""} {
   rename global_route global_route_stock
   proc global_route {args} {
     if {"-start_incremental" in $args || "-end_incremental" in $args} {
