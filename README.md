@@ -118,29 +118,33 @@ Open:
   against the RTL (run 08). 564 RTL registers, such as the one-hot record
   section, still find no partner by name. The `equiv` check between the
   final and the synthesized netlist passes.
-- Three control mutants survive: `gen_ready` stuck at 1 in the
+- Three control mutants survive the bench: `gen_ready` stuck at 1 in the
   `pixel_window` step advance, `next_rows` in `sb_sched` loaded in every
   cycle, and the slot-1 frame descriptor taking a slot-0 error. None
-  changes an output in any bench run, and each acts only in a state that
-  the design is not expected to reach. The step advance differs only when
-  the generator is not ready after a step's first cycle, which needs a
-  fetch that falls behind the steps or a superblock presented while steps
-  of the previous one remain. The record rows differ only if the pointer
-  moves between `go` and the record start, and it moves only after the
-  fetch ends, which the four word slots hold back until the superblock is
-  presented. A slot-0 error reaches a slot-1 frame only after all of that
-  frame has been received, and the pointer then leaves each waiting
-  position in its first cycle, while the registered error compare is still
-  clear. `make mutant-proofs` states the three as proofs on the original
-  top level with the units that they do not read cut out, the step advance
-  as the mutated expression against the original one and both `sb_sched`
-  mutants as a copy run in lockstep. All three ended undecided (PDR, 600 s
-  each), and none is proved. `make mutant-proofs-bad` never loads
-  `next_rows`, and its proof fails at the record rows, as it must. The
-  `core_reset` run catches the `cfg_cdc` status-capture mutant with a
-  second core reset three cycles after the first, and `make mutant-proof`
-  proves that the lost reset of a `dir_search` valid flop changes no
-  output.
+  changes an output in any bench run. `make mutant-proofs` proves that the
+  `next_rows` mutant changes no output: `sb_sched` and `pixel_window` run
+  as on the top level with every other net that reaches them free, beside
+  a copy of the scheduler with the mutant, and induction over four cycles
+  closes in 17 s. Its lemmas are proved in the same run. The window fetch
+  cannot end before its superblock is presented, because the two-word
+  source queue holds back the new fetch until its own generator pops, and
+  the pointer and its frame slot stay in place while a record is pending.
+  The other two are believed to act only in states that the design does
+  not reach. The step advance differs only when the generator is not ready
+  after a step's first cycle, which needs a fetch that falls behind the
+  steps or a superblock presented while steps of the previous one remain.
+  A slot-0 error reaches a slot-1 frame only after all of that frame has
+  been received, and the pointer then leaves each waiting position in its
+  first cycle, while the registered error compare is still clear. Both are
+  stated as proofs on the original top level with the units that they do
+  not read cut out, the step advance as the mutated expression against the
+  original one and the slot mutant as a copy run in lockstep. Both ended
+  undecided (PDR, 600 s each) and are not proved. `make mutant-proofs-bad`
+  never loads `next_rows`, and its proof fails at the record rows, as it
+  must. The `core_reset` run catches the `cfg_cdc` status-capture mutant
+  with a second core reset three cycles after the first, and
+  `make mutant-proof` proves that the lost reset of a `dir_search` valid
+  flop changes no output.
 - The design is about three times the planned cell count (run 01), so the
   outline fixed at RTL freeze (406.134 x 253.800 um) is larger than the
   plan's 327 x 205 um.
