@@ -129,22 +129,33 @@ Open:
   cannot end before its superblock is presented, because the two-word
   source queue holds back the new fetch until its own generator pops, and
   the pointer and its frame slot stay in place while a record is pending.
-  The other two are believed to act only in states that the design does
-  not reach. The step advance differs only when the generator is not ready
+  `make mutant-proofs-bad` never loads `next_rows`, and its proof fails at
+  the record rows, as it must.
+- The slot mutant does change an output, so it is not equivalent and needs
+  a bench check that catches it. Once a slot-1 frame has ended with an
+  error at (1, 0) and the next slot-0 frame with an error on its frame
+  start, the mutant holds (0, 0) as the error position of slot 1, where
+  the original keeps (1, 0). When the next slot-1 frame is one superblock
+  that the source sends in full and the deblocked stream ends early, the
+  pointer waits at (0, 0) with the stale position already matched in its
+  registered compare, and the mutant starts that frame's error record a
+  cycle before the original. `make mutant-probe105` runs this sequence on
+  both ingress units, `sb_sched` with its mutant copy and `pixel_window`,
+  with line moves, record sums and the consumers modeled in the probe, and
+  sees `rec_start` of `sb_sched` one cycle early (cycle 32,071 against
+  32,072). `make mutant-probe105-bad` finds no difference with an unchanged
+  copy. The proof of this mutant stays in `make mutant-proofs`, where it
+  ended undecided (PDR, 600 s), and it cannot pass.
+- The step advance mutant is believed to act only in states that the
+  design does not reach. It differs only when the generator is not ready
   after a step's first cycle, which needs a fetch that falls behind the
   steps or a superblock presented while steps of the previous one remain.
-  A slot-0 error reaches a slot-1 frame only after all of that frame has
-  been received, and the pointer then leaves each waiting position in its
-  first cycle, while the registered error compare is still clear. Both are
-  stated as proofs on the original top level with the units that they do
-  not read cut out, the step advance as the mutated expression against the
-  original one and the slot mutant as a copy run in lockstep. Both ended
-  undecided (PDR, 600 s each) and are not proved. `make mutant-proofs-bad`
-  never loads `next_rows`, and its proof fails at the record rows, as it
-  must. The `core_reset` run catches the `cfg_cdc` status-capture mutant
-  with a second core reset three cycles after the first, and
-  `make mutant-proof` proves that the lost reset of a `dir_search` valid
-  flop changes no output.
+  Its proof states the mutated expression against the original one on the
+  top level with the units that it does not read cut out, and it ended
+  undecided (PDR, 600 s), so it is not proved. The `core_reset` run
+  catches the `cfg_cdc` status-capture mutant with a second core reset
+  three cycles after the first, and `make mutant-proof` proves that the
+  lost reset of a `dir_search` valid flop changes no output.
 - The design is about three times the planned cell count (run 01), so the
   outline fixed at RTL freeze (406.134 x 253.800 um) is larger than the
   plan's 327 x 205 um.
@@ -176,6 +187,8 @@ placed database. Other targets:
 | `make sim` | the twelve bench runs with Verilator |
 | `make sim-lanes` | the workload run at three and eight lanes |
 | `make mutant-proof`, `make mutant-proof-bad` | the equivalence proof of the lost `dir_search` valid reset, and its bad case that must fail |
+| `make mutant-proofs`, `make mutant-proofs-bad` | the proofs of the three control mutants (one passes, two stay open), and the bad case that must fail at the record rows |
+| `make mutant-probe105`, `make mutant-probe105-bad` | the frame sequence in which the slot-error mutant starts an error record a cycle early, and its run with an unchanged copy |
 | `make xcheck`, `make xcheck-bad` | the four-state reset check, and its bad case that must fail |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan check, and its bad case |
 | `make clock-report`, `make clock-report-bad` | the clock report of a database (default the final one), and its bad case |
