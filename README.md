@@ -152,10 +152,16 @@ Open:
   steps or a superblock presented while steps of the previous one remain.
   Its proof states the mutated expression against the original one on the
   top level with the units that it does not read cut out, and it ended
-  undecided (PDR, 600 s), so it is not proved. The `core_reset` run
-  catches the `cfg_cdc` status-capture mutant with a second core reset
-  three cycles after the first, and `make mutant-proof` proves that the
-  lost reset of a `dir_search` valid flop changes no output.
+  undecided (PDR, 600 s), so it is not proved. Induction would need two
+  lemmas that are not yet written. A superblock must be presented only
+  after the last step of the previous one has left the generator, which
+  rests on the record sums that `sgr_proj` and `stat_egress` release after
+  that step. The word slots and the source queue must also keep the
+  generator ready one cycle after every step, which needs an invariant
+  over the slot contents and the read jobs. The `core_reset` run catches
+  the `cfg_cdc` status-capture mutant with a second core reset three
+  cycles after the first, and `make mutant-proof` proves that the lost
+  reset of a `dir_search` valid flop changes no output.
 - The design is about three times the planned cell count (run 01), so the
   outline fixed at RTL freeze (406.134 x 253.800 um) is larger than the
   plan's 327 x 205 um.
