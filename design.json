@@ -51,7 +51,8 @@
       "+test=framing_dbk",
       "+test=framing_src",
       "+test=backpressure",
-      "+test=frame_tags"
+      "+test=frame_tags",
+      "+test=slot_errors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -504,6 +504,37 @@ def case_frame_tags():
     return finish_case(Case("frame_tags"), deblocked, source, configs, result)
 
 
+def case_slot_errors():
+    """Error records in both slots, so that slot 1 holds an old error position."""
+    rng = np.random.default_rng(113)
+    sizes = [(64, 64), (128, 64), (64, 64), (64, 64)]
+    configs = [random_config(rng, w, h) for w, h in sizes]
+    deblocked_frames, source_frames = frame_set(rng, sizes, [f & 7 for f in range(len(sizes))], True)
+    sb = model.SB_BEATS
+
+    # frames 0 (slot 0) and 2 (slot 0): tlast on the frame start of both inputs
+    for frame in (0, 2):
+        for frames in (deblocked_frames, source_frames):
+            frames[frame] = frames[frame].slice(0, 1)
+            frames[frame].last[0] = 1
+
+    # frame 1 (slot 1): early tlast at beat 100 of superblock 1 on both inputs
+    for frames in (deblocked_frames, source_frames):
+        frames[1] = frames[1].slice(0, sb + 101)
+        frames[1].last[sb + 100] = 1
+
+    # frame 3 (slot 1): the source is whole and the deblocked tlast ten beats late
+    extra = junk_beats(rng, 10)
+    extra.last[-1] = 1
+    deblocked_frames[3].last[sb - 1] = 0
+    deblocked_frames[3] = deblocked_frames[3] + extra
+
+    deblocked = join(deblocked_frames)
+    source = join(source_frames)
+    result = model.run_streams(deblocked.stream(), source.stream(), configs)
+    return finish_case(Case("slot_errors"), deblocked, source, configs, result)
+
+
 CASES = {
     "workload": case_workload,
     "narrow": case_narrow,
@@ -517,6 +548,7 @@ CASES = {
     "framing_src": lambda: case_framing("framing_src", 1010, "src"),
     "backpressure": case_backpressure,
     "frame_tags": case_frame_tags,
+    "slot_errors": case_slot_errors,
 }
 
 

@@ -536,6 +536,9 @@ module amasya_cdef_tb;
         input_rate[0] = 85;
         input_rate[1] = 70;
       end
+      // the deblocked input falls behind, so its late tlast comes after the whole source superblock
+      "slot_errors":
+        input_rate[0] = 80;
       "backpressure": begin
         input_rate[0] = 90;
         input_rate[1] = 80;

@@ -77,7 +77,7 @@ clock tree, and run 08 the first with repair margins before routing.
 
 Closed:
 - The specification, interface, review table and reference model.
-- The RTL of every unit at full size, the twelve-run bench against the
+- The RTL of every unit at full size, the thirteen-run bench against the
   model, line and branch coverage of 99.8% and 99.2%, and the mutation run
   (30 of 30 mutants caught over all modules, 17 of 20 in control logic),
   all in CI.
@@ -190,7 +190,7 @@ placed database. Other targets:
 
 | target | what it does |
 |---|---|
-| `make sim` | the twelve bench runs with Verilator |
+| `make sim` | the thirteen bench runs with Verilator |
 | `make sim-lanes` | the workload run at three and eight lanes |
 | `make mutant-proof`, `make mutant-proof-bad` | the equivalence proof of the lost `dir_search` valid reset, and its bad case that must fail |
 | `make mutant-proofs`, `make mutant-proofs-bad` | the proofs of the three control mutants (one passes, two stay open), and the bad case that must fail at the record rows |
