@@ -120,8 +120,9 @@ Open:
   final and the synthesized netlist passes.
 - Three control mutants survive the bench: `gen_ready` stuck at 1 in the
   `pixel_window` step advance, `next_rows` in `sb_sched` loaded in every
-  cycle, and the slot-1 frame descriptor taking a slot-0 error. None
-  changes an output in any bench run. `make mutant-proofs` proves that the
+  cycle, and the slot-1 frame descriptor taking a slot-0 error. The first
+  two change no output in any bench run, and the third moves one error
+  record by a cycle (below). `make mutant-proofs` proves that the
   `next_rows` mutant changes no output: `sb_sched` and `pixel_window` run
   as on the top level with every other net that reaches them free, beside
   a copy of the scheduler with the mutant, and induction over four cycles
@@ -131,21 +132,37 @@ Open:
   the pointer and its frame slot stay in place while a record is pending.
   `make mutant-proofs-bad` never loads `next_rows`, and its proof fails at
   the record rows, as it must.
-- The slot mutant does change an output, so it is not equivalent and needs
-  a bench check that catches it. Once a slot-1 frame has ended with an
-  error at (1, 0) and the next slot-0 frame with an error on its frame
-  start, the mutant holds (0, 0) as the error position of slot 1, where
-  the original keeps (1, 0). When the next slot-1 frame is one superblock
-  that the source sends in full and the deblocked stream ends early, the
-  pointer waits at (0, 0) with the stale position already matched in its
-  registered compare, and the mutant starts that frame's error record a
-  cycle before the original. `make mutant-probe105` runs this sequence on
-  both ingress units, `sb_sched` with its mutant copy and `pixel_window`,
-  with line moves, record sums and the consumers modeled in the probe, and
-  sees `rec_start` of `sb_sched` one cycle early (cycle 32,071 against
-  32,072). `make mutant-probe105-bad` finds no difference with an unchanged
-  copy. The proof of this mutant stays in `make mutant-proofs`, where it
-  ended undecided (PDR, 600 s), and it cannot pass.
+- The slot mutant changes an output only in the cycle of one error
+  record. The specification sets no cycle for an error record, so no
+  check that rests on it can catch this mutant, and it stays a survivor.
+  Once a slot-1 frame has ended with an error at (1, 0) and the next
+  slot-0 frame with an error on its frame start, the mutant holds (0, 0)
+  as the error position of slot 1, where the original keeps (1, 0). When
+  the next slot-1 frame is one superblock that the source sends in full
+  and the deblocked stream ends with a late `tlast`, the pointer waits at
+  (0, 0) with the old position already matched in its registered compare,
+  and the mutant sends that frame's error record a cycle before the
+  original. The bench run `slot_errors` drives this sequence through the
+  ports in 17,825 cycles. `make mutant-top105` runs it on the whole design
+  with the mutant, where it passes. All five records equal the original's
+  beat for beat and in order, and only the last error record leaves one
+  cycle earlier (cycle 17,099 against 17,100). The interface gives an
+  error record's header, its superblock e and its place among the records
+  (sections 2.2 and 4.3), and the run checks all three against the model,
+  but it gives no cycle or latency for the record, so both designs meet
+  it. `make mutant-top105-bad` puts the original build in place of the
+  mutant and finds no early record. By reasoning, not by proof, no other
+  stimulus gives more than this cycle. A slot-1 frame still in process has
+  handed its last superblock to the window before the next frame can start
+  and fail, a new slot-1 frame clears the wrong error flag at its start,
+  and no slot-0 error can arrive in that cycle. The pointer can wait in
+  front of an error record only at the superblock in which the error was
+  found, so the old position moves the record by the one cycle of the
+  registered compare and never changes the superblock that it names.
+  `make mutant-probe105` shows the same cycle at `rec_start` of `sb_sched`
+  with the ingress units and `pixel_window` alone (cycle 32,071 against
+  32,072). The proof of this mutant stays in `make mutant-proofs`, where
+  it ended undecided (PDR, 600 s), and it cannot pass.
 - The step advance mutant is believed to act only in states that the
   design does not reach. It differs only when the generator is not ready
   after a step's first cycle, which needs a fetch that falls behind the
@@ -195,6 +212,7 @@ placed database. Other targets:
 | `make mutant-proof`, `make mutant-proof-bad` | the equivalence proof of the lost `dir_search` valid reset, and its bad case that must fail |
 | `make mutant-proofs`, `make mutant-proofs-bad` | the proofs of the three control mutants (one passes, two stay open), and the bad case that must fail at the record rows |
 | `make mutant-probe105`, `make mutant-probe105-bad` | the frame sequence in which the slot-error mutant starts an error record a cycle early, and its run with an unchanged copy |
+| `make mutant-top105`, `make mutant-top105-bad` | the bench run `slot_errors` on the whole design with the slot-error mutant, which must give the original's records with the last error record a cycle early, and the same compare with the original in place of the mutant, which must find no early record |
 | `make xcheck`, `make xcheck-bad` | the four-state reset check, and its bad case that must fail |
 | `make check-floorplan`, `make check-floorplan-bad` | the floorplan and scan check, and its bad case |
 | `make clock-report`, `make clock-report-bad` | the clock report of a database (default the final one), and its bad case |
