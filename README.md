@@ -132,37 +132,43 @@ Open:
   the pointer and its frame slot stay in place while a record is pending.
   `make mutant-proofs-bad` never loads `next_rows`, and its proof fails at
   the record rows, as it must.
-- The slot mutant changes an output only in the cycle of one error
-  record. The specification sets no cycle for an error record, so no
-  check that rests on it can catch this mutant, and it stays a survivor.
-  Once a slot-1 frame has ended with an error at (1, 0) and the next
-  slot-0 frame with an error on its frame start, the mutant holds (0, 0)
-  as the error position of slot 1, where the original keeps (1, 0). When
-  the next slot-1 frame is one superblock that the source sends in full
-  and the deblocked stream ends with a late `tlast`, the pointer waits at
-  (0, 0) with the old position already matched in its registered compare,
-  and the mutant sends that frame's error record a cycle before the
-  original. The bench run `slot_errors` drives this sequence through the
-  ports in 17,825 cycles. `make mutant-top105` runs it on the whole design
-  with the mutant, where it passes. All five records equal the original's
-  beat for beat and in order, and only the last error record leaves one
-  cycle earlier (cycle 17,099 against 17,100). The interface gives an
-  error record's header, its superblock e and its place among the records
-  (sections 2.2 and 4.3), and the run checks all three against the model,
-  but it gives no cycle or latency for the record, so both designs meet
-  it. `make mutant-top105-bad` puts the original build in place of the
-  mutant and finds no early record. By reasoning, not by proof, no other
-  stimulus gives more than this cycle. A slot-1 frame still in process has
-  handed its last superblock to the window before the next frame can start
-  and fail, a new slot-1 frame clears the wrong error flag at its start,
-  and no slot-0 error can arrive in that cycle. The pointer can wait in
-  front of an error record only at the superblock in which the error was
-  found, so the old position moves the record by the one cycle of the
-  registered compare and never changes the superblock that it names.
-  `make mutant-probe105` shows the same cycle at `rec_start` of `sb_sched`
-  with the ingress units and `pixel_window` alone (cycle 32,071 against
-  32,072). The proof of this mutant stays in `make mutant-proofs`, where
-  it ended undecided (PDR, 600 s), and it cannot pass.
+- The slot mutant changes an output only in the cycle of one error record.
+  The specification sets no cycle for an error record, so no check that
+  rests on it can catch this mutant, and it stays a survivor. Once a
+  slot-1 frame has ended with an error at (1, 0) and the next slot-0 frame
+  with an error on its frame start, the mutant holds (0, 0) as the error
+  position of slot 1, where the original keeps (1, 0). When the next
+  slot-1 frame is one superblock that the source sends in full and the
+  deblocked stream ends with a late `tlast`, the pointer waits at (0, 0)
+  with the old position already matched in its registered compare, and the
+  mutant sends that frame's error record a cycle before the original. The
+  bench run `slot_errors` drives this sequence through the ports in 17,825
+  cycles. `make mutant-top105` runs it on the whole design with the
+  mutant, where it passes. All five records equal the original's beat for
+  beat and in order, and only the last error record leaves one cycle
+  earlier (cycle 17,099 against 17,100). The Amasya-CDEF interface
+  (sections 2.2 and 4.3) gives an error record's header, its superblock e
+  and its place among the records, and the run checks all three against
+  the model, but it gives no cycle or latency for the record, so both
+  designs meet it. `make mutant-top105-bad` puts the original build in
+  place of the mutant and finds no early record. By reasoning, not by
+  proof, no other stimulus does more than start an error record a cycle
+  early. A slot-1 frame still in process has handed its last superblock to
+  the window before the next frame can start and fail, a new slot-1 frame
+  clears the wrong error flag at its start, and no slot-0 error can arrive
+  in that cycle. The pointer can wait in front of an error record only at
+  the superblock in which the error was found, so the old position can
+  start the record one cycle earlier and never changes the superblock that
+  it names. A bench copy with input rates and output stalls as options
+  (not kept) ran `slot_errors`, `framing_dbk`, `framing_src` and
+  `frame_tags` at eight rate pairs, with and without stalls, on both
+  designs. All 64 runs passed on both with equal records, and only the
+  last error record of `slot_errors` moved, in 7 of its 16 runs (by one
+  cycle, or by three behind a stall). `make mutant-probe105` shows the
+  same cycle at `rec_start` of `sb_sched` with the ingress units and
+  `pixel_window` alone (cycle 32,071 against 32,072). The proof of this
+  mutant stays in `make mutant-proofs`, where it ended undecided (PDR,
+  600 s), and it cannot pass.
 - The step advance mutant is believed to act only in states that the
   design does not reach. It differs only when the generator is not ready
   after a step's first cycle, which needs a fetch that falls behind the
