@@ -51,8 +51,7 @@
       "+test=framing_dbk",
       "+test=framing_src",
       "+test=backpressure",
-      "+test=frame_tags",
-      "+test=slot_errors"
+      "+test=frame_tags"
     ]
   },
   "spec": "doc/specification.rst",

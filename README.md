@@ -77,7 +77,7 @@ clock tree, and run 08 the first with repair margins before routing.
 
 Closed:
 - The specification, interface, review table and reference model.
-- The RTL of every unit at full size, the thirteen-run bench against the
+- The RTL of every unit at full size, the twelve-run bench against the
   model, line and branch coverage of 99.8% and 99.2%, and the mutation run
   (30 of 30 mutants caught over all modules, 17 of 20 in control logic),
   all in CI.
@@ -143,7 +143,8 @@ Open:
   with the old position already matched in its registered compare, and the
   mutant sends that frame's error record a cycle before the original. The
   bench run `slot_errors` drives this sequence through the ports in 17,825
-  cycles. `make mutant-top105` runs it on the whole design with the
+  cycles. It runs in `make sim` but not in sign-off's bench, whose design
+  check takes at most twelve runs. `make mutant-top105` runs it on the whole design with the
   mutant, where it passes. All five records equal the original's beat for
   beat and in order, and only the last error record leaves one cycle
   earlier (cycle 17,099 against 17,100). The Amasya-CDEF interface
@@ -213,7 +214,7 @@ placed database. Other targets:
 
 | target | what it does |
 |---|---|
-| `make sim` | the thirteen bench runs with Verilator |
+| `make sim` | the twelve bench runs of sign-off and the `slot_errors` run, with Verilator |
 | `make sim-lanes` | the workload run at three and eight lanes |
 | `make mutant-proof`, `make mutant-proof-bad` | the equivalence proof of the lost `dir_search` valid reset, and its bad case that must fail |
 | `make mutant-proofs`, `make mutant-proofs-bad` | the proofs of the three control mutants (one passes, two stay open), and the bad case that must fail at the record rows |
