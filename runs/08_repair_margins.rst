@@ -219,6 +219,22 @@ access on 4 threads and was still in its first pass when this record was
 written, so the stage has not yet produced a routed database, and it stays
 out of ``make signoff`` until it has.
 
+A second version of the stage (commit 56d229a) restores the hold checks of
+the chain ports, repairs to margins of 15 ps setup, 10 ps hold and 10%
+slew, and routes every signal net again from new guides, because the
+incremental route had rerouted every net over the kept wires (2.1 million
+violations at 30% of its first pass). On a copy of this run's routed
+database, on 8 threads, its repairs gave::
+
+   before   setup at SS -131.0 ps (36 endpoints)   hold at SS -38.1 ps   hold at FF -33.0 ps   slew 96
+   after    setup at SS  +14.4 ps                  hold at SS +30.1 ps   hold at FF +10.0 ps   slew 0
+   ECO cells added 600, nets changed 1,429, nets rerouted by global route 542
+
+Its detailed route had 46,097 violations after the first pass and 5,022
+after the second, and was stopped in its third pass when the machine was
+shut down, so it produced no routed database. Run 09 moved the same
+margins to the global-route stage instead.
+
 Sign-off checks
 ===============
 
@@ -238,10 +254,14 @@ The sign-off checks were run on the final database in three groups with
 - ``electrical``: fails on slew, 96 pins at SS, 58 at TT and 65 at FF in
   each mode (worst 404 ps against 320 ps). No capacitance miss, so its
   pending row was removed.
-- ``parasitics`` and ``corners``: pass. ``clocks``, ``sdc``,
-  ``constrained`` and ``exceptions`` had not ended when this record was
-  written.
-- ``drc``: had not ended when this record was written.
+- ``parasitics`` and ``corners``: pass. ``sdc``, ``constrained`` and
+  ``exceptions`` pass. ``clocks`` fails only on clock slew, 98.5 ps at TT
+  against 60 ps on 2 of 28,927 clock pins, worst at
+  ``u_line_bank.hold_q[178]``, whose cloned clock gate drives three
+  registers spread over 46 um from one end of them.
+- ``drc`` (default seed, 214 of 1,066 windows, 1 h 44 min): every rule
+  item passes, so the grid's cut rows removed the M6.W.2 and V7.M7.EN.1
+  markers of run 06. A second seed was not run.
 
 The clock report (``make clock-report``) on the final database with its
 SPEF gave the figures below, and ``doc/clock_report.rst`` is generated from
