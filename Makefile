@@ -143,14 +143,22 @@ early: place-gp
 # where the flow's checks stop it on an unconstrained endpoint, an unmatched
 # constraint, an illegal macro or an open supply. It skips the timing-driven
 # and routability-driven parts of floorplan and placement, which none of its
-# checks judge, to stay near 20 minutes.
+# checks judge. The simulation checks run beside the flow, whose synthesis
+# and placement use few threads most of the time, and each keeps its log.
 CI_SETTINGS = WORK_HOME=$(CURDIR)/build/ci REMOVE_ABC_BUFFERS=1 GPL_TIMING_DRIVEN=0 \
               GPL_ROUTABILITY_DRIVEN=0
+CI_LOGS     = build/ci_logs
 
 ci:
-	$(MAKE) signoff-ci
-	$(MAKE) xcheck xcheck-bad
-	$(MAKE) $(CI_SETTINGS) place-gp check-floorplan check-floorplan-bad early
+	mkdir -p $(CI_LOGS)
+	$(MAKE) signoff-ci > $(CI_LOGS)/signoff_ci.log 2>&1 & sims=$$!; \
+	$(MAKE) xcheck xcheck-bad > $(CI_LOGS)/xcheck.log 2>&1 & xcheck=$$!; \
+	status=0; \
+	$(MAKE) $(CI_SETTINGS) place-gp check-floorplan check-floorplan-bad early || status=1; \
+	wait $$sims || { echo "signoff-ci failed"; status=1; }; \
+	wait $$xcheck || { echo "xcheck failed"; status=1; }; \
+	cat $(CI_LOGS)/signoff_ci.log $(CI_LOGS)/xcheck.log; \
+	exit $$status
 
 clean:
 	rm -rf $(WORK_HOME)/logs $(WORK_HOME)/objects $(WORK_HOME)/reports \
