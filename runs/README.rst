@@ -25,6 +25,9 @@ run    what                            stage reached      WNS        TNS        
 08     repair margins, fanout bound    clock tree         +29.3 ps   0          (4)                          51,469
 08     same, global-route parasitics   global route       -142.3 ps  -2.3 ns    -21.4 ps   0                 51,469
 08     same, final database            GDS, clean route   -131.0 ps  -1.2 ns    -14.2 ps   0         0       51,469
+09     repair at global route          clock tree         +29.8 ps   0          (5)                          49,808
+09     same, global-route parasitics   global route       +15.0 ps   0          +10.0 ps   0                 51,827
+09     same, final database            GDS, clean route   +7.3 ps    0          -7.3 ps    0         0       51,827
 =====  ==============================  =================  =========  =========  =========  ========  ======  =========================
 
 Run 02 gives the worst front-end path group after design repair, without
@@ -37,7 +40,11 @@ router's count; sign-off's DRC found 787 markers from the power grid's via
 stacks (see its record). (3) Hold repair after the tree of run 07 inserted
 14,781 buffers (7.0% of cell area) and left some endpoints inside its 20 ps
 margin. (4) Hold repair after the tree of run 08 inserted 8,526 buffers and
-stopped at -33.9 ps, under a setup margin of 30 ps.
+stopped at -33.9 ps, under a setup margin of 30 ps. (5) Hold repair after
+the tree of run 09 inserted 9,593 buffers and stopped at -53.6 ps; its
+global-route row gives the figures after repair at global route, which
+started from -38.3 ps of setup and -33.7 ps of hold. Run 09's hold column
+is at FF, from the flow's final report.
 
 ``signoff.csv`` is written by ``signoff run signoff/amasya_cdef.toml
 --record`` (here by ``make signoff``) and is not edited by hand. It holds

@@ -13,7 +13,7 @@ fakeram_256x128 and 2 fakeregfile_128x64 macros, clocked at 1.0625 GHz
 
 ![Layout at global route](doc/img/placed.png)
 
-The picture is run 08 at global route (`make picture`): the copy bank on
+The picture is run 09 at global route (`make picture`): the copy bank on
 the west, the line bank as four facing pairs on the north with their read
 data pins turned down, the source bank on the east and the two coefficient
 regfiles at the south centre. Red edges are the macros' signal pins, orange
@@ -22,42 +22,42 @@ block's pins.
 
 ## Targets and results
 
-The design is not signed off. Run 08 took the design through every stage
-to GDS in a clean clone on 8 threads (commit 4a3df5f to global route,
-commit dc860a9 after it), with no global-route overflow and a clean detailed
-route. Its sign-off checks were run as groups with `signoff run --only`
-(timing, logic, DRC), not as one whole run, so there is no verdict for it
-yet; the ECO stage was not part of it. Figures that run 08 did not measure
-are those of run 06, the last whole sign-off run (SIGNOFF FAIL with 22
-checks passed), and name it. Every miss stands in `signoff/pending`.
+The design is not signed off. Run 09 took the design through every stage
+to GDS in a clean clone of commit 5f225b9 on 10 threads, with repair at
+global route, no global-route overflow and a clean detailed route. Its
+sign-off was begun with `signoff run --only` on the timing checks, not as
+one whole run, so there is no verdict for it; the figures below name the
+run and the tool that made them. Figures that run 09 did not measure are
+those of runs 08 and 06 and name them. Every miss stands in
+`signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 941 ps, WNS >= 0 | -131.0 ps in func on 36 endpoints, worst `u_sgr_proj.column_shift` through a carry chain (run 06: -260.8 ps) | run 08, `signoff` slack |
-| hold at SS and FF | >= 0 | func: -14.8 ps at FF (line-bank `hold_q` to `lb_rd_data`), -0.8 ps at TT; shift: -38.0 ps at SS from `scan_in[6]` (run 06: -194.0 ps) | run 08, `signoff` slack |
+| core clock, setup at SS | 941 ps, WNS >= 0 | +7.3 ps, met (run 08: -131.0 ps on 36 endpoints) | run 09, flow final report |
+| hold at SS and FF | >= 0 | -7.3 ps at FF, `cur_centre[122]` to `u_pixel_window.nxt_col_ok[2]` (run 08: -14.8 ps at FF in func, -38.0 ps at SS in shift) | run 09, flow final report |
 | throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, CI at commit f9536ef |
 | three and eight lanes | reported | 16,507 and 12,429 cycles | `make sim-lanes` on commit b7790c5 |
-| cells | about 150,000 (limit 300,000 without buffers) | 148,560 synthesized | run 08, `signoff` size |
-| utilization and outline | 52% at 1.6:1, outline fixed at RTL freeze | 50.9% of 406.134 x 253.800 um at 1.600 on the final database | run 06, `make check-floorplan` |
-| SLVT share | at most 32% of cells | 8.5% | run 08, clock report |
+| cells | about 150,000 (limit 300,000 without buffers) | 148,480 synthesized | run 09 synthesis |
+| utilization and outline | 52% at 1.6:1, outline fixed at RTL freeze | 50.3% of 406.134 x 253.800 um at 1.600 on the final database | run 09, `make check-floorplan` |
+| SLVT share | at most 32% of cells | 8.7% | run 09, clock report |
 | pin edges, macro orientation, halos, layers, chains | as planned | all pass | CI placement at commit f9536ef, `make check-floorplan` |
-| skew, macro pins included | 80 ps at SS | 80.2 ps (run 06: 249.5 ps) | run 08, clock report on the final SPEF |
-| insertion delay | 350 ps at SS | 333.8 ps (run 06: 736.9 ps) | run 08, clock report on the final SPEF |
-| macro clock lead over its flops | 0 to 20 ps | 4.4 ps lead at most, 55.8 ps lag at most (line macro 3) | run 08, clock report on the final SPEF |
-| hold-buffer area | under 10% of cell area | 6.8% | run 08, clock report |
+| skew, macro pins included | 80 ps at SS | 124.0 ps (run 08: 80.2 ps) | run 09, clock report on the final SPEF |
+| insertion delay | 350 ps at SS | 374.4 ps (run 08: 333.8 ps) | run 09, clock report on the final SPEF |
+| macro clock lead over its flops | 0 to 20 ps | 10.0 ps lead at most, 56.9 ps lag at most (line macro 3) | run 09, clock report on the final SPEF |
+| hold-buffer area | under 10% of cell area | 7.4% | run 09, clock report |
 | port budgets, uncertainty, derates, exceptions | the specification's | pass | run 06, `signoff` sdc, constrained, exceptions |
-| design, bench, coverage, mutants | clean | pass (mutants 30 of 30 over all modules, 17 of 20 in control logic) | CI at commit f9536ef |
+| design, bench, coverage, mutants | clean | pass (mutants 30 of 30 over all modules, 17 of 20 in control logic) | CI at commit ebeb86e |
 | gatesim | clean | pass (24 of 24 on the synthesized and final netlist) | run 06, whole `signoff` run |
 | size, structure, equivalence, crossings | clean | pass | run 08, `signoff` logic checks |
 | placement, macros, grid, power, parasitics, corners | clean | pass | run 06, whole `signoff` run |
-| slew and capacitance | Liberty's and the SDC's limits | 96 slew misses at SS, worst 404 ps against 320 ps; no capacitance miss (run 06: 1,094 and 11) | run 08, `signoff` electrical |
-| clock slew | 60 ps at TT | 119.1 ps at SS and 89.0 ps at FF at the worst sink (TT not in the clock report) | run 08, clock report |
+| slew and capacitance | Liberty's and the SDC's limits | 48 slew misses, worst 363.7 ps against 320 ps on the line-bank gather (run 08: 96 at SS; run 06: 1,094 and 11 capacitance) | run 09, flow final report |
+| clock slew | 60 ps at TT | 66.3 ps at SS and 60.3 ps at FF at the worst sink, line macro 4 (run 08 sign-off: 98.5 ps at TT on 2 pins) | run 09, clock report |
 | netlist against the RTL | proved | fails: 2,295 of 30,025 registers not proved (run 06: 3,541); macro inputs pass | run 08, `signoff` rtl |
-| global route overflow | none | 0 | run 08 |
+| global route overflow | none | 0 | run 09 |
 | routing and LVS | clean | pass | run 06, `signoff` routing and lvs |
-| DRC | clean | 741 M6.W.2 and 46 V7.M7.EN.1 markers from the power grid's via stacks; the grid change that removes them (run 07 trial) has no sign-off DRC yet | run 06, `signoff` drc |
+| DRC | clean | every rule item passes (default seed, 214 of 1,066 windows); no second seed run | run 08, `signoff` drc |
 | static IR drop | 3% per rail | pass | run 06, `signoff` ir |
-| M7 reservation | every third track free, no wide rule | pass, 8,976 M7 signal shapes, none on a reserved track | run 06, `make check-m7` |
+| M7 reservation | every third track free, no wide rule | pass, 3,149 M7 signal shapes, none on a reserved track | run 09, `make check-m7` |
 | scan shift | all 16 chains | pass on the final netlist | run 06, `make scan-shift` |
 
 ## Status
@@ -73,7 +73,9 @@ equivalence run (`equiv_make`, `equiv_simple`, `equiv_induct`) proved the
 module equal to the one before it on all 7,218 points; that run is not
 kept as a target. Run 08 was built from the RTL before the change. Run 05 was the first full pass, run 06
 the first with a clean detailed route, run 07 the first with the designed
-clock tree, and run 08 the first with repair margins before routing.
+clock tree, run 08 the first with repair margins before routing, and run
+09 the first with repair at global route and every RTL register kept in
+synthesis.
 
 Closed:
 - The specification, interface, review table and reference model.
@@ -88,36 +90,45 @@ Closed:
 - The clock tree is designed from its leaves (specification section 9):
   clock gates cloned per placement cluster, ungated and macro leaf buffers
   at the same depth, a root buffer at the pin and the builder's H-tree
-  above the leaves, with no delay chains. On run 08's final database it
-  meets insertion delay (333.8 ps), macro lead (4.4 ps at most) and
-  hold-buffer area (6.8%), and global routing has had no overflow since
-  run 07.
+  above the leaves, with no delay chains. It meets the macro lead (10.0 ps
+  at most) and hold-buffer area (7.4%) on run 09's final database, and
+  met insertion delay on run 08's (333.8 ps). Global routing has had no
+  overflow since run 07.
 - The project's own checks, each seen to fail on its bad case: the
   floorplan and scan check, the clock report, the free M7 tracks, the scan
   shift simulation of the gate-level netlist (16 chains) and the
   four-state reset check in Icarus.
 
 Open:
-- Setup misses by 131.0 ps at SS on the `u_sgr_proj` carry chains, 96
-  pins exceed the slew limit, and hold misses by 14.8 ps at FF on the
-  line-bank gather in func and by 38.0 ps in shift from a scan input port
-  (run 08). The ECO stage (`make eco`) repairs them on the
-  routed database: on a copy of run 08 it took setup to -16.8 ps and hold
-  to +5.0 ps before its reroute, which had not ended when this record was
-  written, so it is not yet part of `make signoff`.
-- The clock tree misses skew by 0.2 ps (80.2 ps) and lags the far line
-  macros by up to 55.8 ps behind their launching flip-flops (run 08). The
-  macro buffers' size loop read each arrival before the timer had taken the
-  swap, so every macro buffer ended at the largest size. A trial that fixed
-  the loop, put the buffers beside their pins and sized the trunk met the
-  lead on the placement model but not at global route, and was not taken.
-  Clock slew at the worst sink is 119.1 ps at SS.
-- Sign-off DRC has not been run on a database with the corrected grid via
-  stacks; run 06 had 741 M6.W.2 and 46 V7.M7.EN.1 markers from them.
+- Run 09 meets setup (+7.3 ps at SS) but misses hold by 7.3 ps at FF, and
+  48 pins exceed the slew limit on the line-bank gather (flow final
+  report). Repair at global route had left both clean with margins of
+  10 ps and 10%, so the routed wires of those nets are longer than their
+  global routes. The ECO stage (`make eco`) repairs such misses on the
+  routed database with a full reroute from new guides; its repairs were
+  tried on run 08 (+14.4 ps setup, +10.0 ps hold at FF before the reroute),
+  its reroute has not yet finished on any run, and it was not run on run 09.
+- The clock tree misses skew (124.0 ps against 80 ps), insertion delay
+  (374.4 ps against 350 ps) and the macro lead, with line macro 3 lagging
+  its launching flip-flops by 56.9 ps (run 09). The line macros stand
+  upright with their clock pins at the core's top edge, and the builder
+  reaches each macro buffer there over a 125 um hop from an H-tree buffer
+  that also drives 16 other loads. A trial that put the macro buffers at
+  their launching registers made the lags larger (run 09 record), so the
+  buffers need a feed from a higher level of the tree. Splitting sparse leaf
+  clusters took the worst clock slew from 119.1 ps to 66.3 ps at SS and
+  60.3 ps at FF, on the clock pin of line macro 4, whose TT figure has not
+  been measured by sign-off yet.
+- Sign-off DRC on the corrected grid passed every rule item on run 08 with
+  the default seed only. No second seed and no DRC of run 09 were run.
 - Sign-off's `rtl` check cannot prove 2,295 registers of the netlist
   against the RTL (run 08). 564 RTL registers, such as the one-hot record
-  section, still find no partner by name. The `equiv` check between the
-  final and the synthesized netlist passes.
+  section, still find no partner by name. Synthesis now keeps every RTL
+  register as its own flip-flop (run 09), but the `rtl` check has not been
+  run on run 09. 46 register bits that hold a constant once loaded and have
+  no reset (low bits of the `pixel_window` reach registers and lanes 1 to 3
+  of the preset index) are left as the RTL has them. The `equiv` check
+  between the final and the synthesized netlist passes (run 08).
 - Three control mutants survive the bench: `gen_ready` stuck at 1 in the
   `pixel_window` step advance, `next_rows` in `sb_sched` loaded in every
   cycle, and the slot-1 frame descriptor taking a slot-0 error. The first
@@ -194,7 +205,11 @@ Open:
 
 Release 1.0 has not been made. It needs one `make signoff` of a clean
 checkout that ends SIGNOFF PASS with nothing open, and the misses above
-stand. The hand-off views (`make views`) were last built from run 06.
+stand. The hand-off views (`make views`) were last built from run 06. The
+Liberty models are written with the constraints' driving cell at every
+input, the clock ports included, so each model's clock latency carries a
+BUFx4 that the top's own clock tree replaces; its read-back check compares
+against flat timing with the same driving cells and does not show this.
 
 ## Use
 
@@ -205,8 +220,8 @@ Verilog and Python 3 with NumPy. The test command, which CI runs through
 
     make ci
 
-It runs the bench, coverage and the mutation run under `signoff`, the four-state
-reset check with its bad case, the flow through
+It runs the bench, coverage and the mutation run under `signoff` and the
+four-state reset check with its bad case, beside the flow through
 global placement (which stops on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an unconnected supply), the
 floorplan and scan check with its bad case, and `signoff --early` on the
