@@ -183,8 +183,17 @@ GDS. On the final database:
   outline, aspect 1.600, SLVT 8.7%).
 - ``make check-m7``: 7 of 7 pass (3,149 M7 signal shapes, none on a
   reserved track, no non-default rule).
+- ``make scan-shift``: all 16 chains shift on the final netlist (29,363
+  scan flip-flops, chains of up to 1,931).
 - ``make clock-report``: 7 of 10 figures pass; skew, insertion delay and
   macro lag fail (table above).
-- Sign-off's ``slack``, ``electrical`` and ``clocks`` were started with
-  ``signoff run --only``. The logic checks (``rtl``, ``equiv``), ``drc``,
-  ``lvs``, ``ir``, ``gatesim`` and the views were not run on this run.
+- Sign-off's ``slack`` (26 min, ``signoff run --only`` on 6 jobs): setup
+  is met in both modes at SS, TT and FF, so its pending row was removed.
+  Hold misses by 8.6 ps at FF on 2 of 62,925 endpoints in func and 2 of
+  62,940 in shift, from ``cur_centre[122]`` to the scan input of
+  ``u_pixel_window.nxt_col_ok[2]``.
+- Sign-off's ``electrical``: 48 slew misses at SS, 4 at TT and 3 at FF in
+  each mode, worst 0.364 ns against 0.32 ns at ``_242283_/C1`` on the
+  line-bank gather. No capacitance miss.
+- The logic checks (``rtl``, ``equiv``), ``drc``, ``lvs``, ``ir``,
+  ``gatesim`` and the views were not run on this run.

@@ -33,8 +33,8 @@ those of runs 08 and 06 and name them. Every miss stands in
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 941 ps, WNS >= 0 | +7.3 ps, met (run 08: -131.0 ps on 36 endpoints) | run 09, flow final report |
-| hold at SS and FF | >= 0 | -7.3 ps at FF, `cur_centre[122]` to `u_pixel_window.nxt_col_ok[2]` (run 08: -14.8 ps at FF in func, -38.0 ps at SS in shift) | run 09, flow final report |
+| core clock, setup at SS | 941 ps, WNS >= 0 | met in func and shift at SS, TT and FF; +7.3 ps at SS in the flow's final report (run 08: -131.0 ps on 36 endpoints) | run 09, `signoff` slack |
+| hold at SS and FF | >= 0 | -8.6 ps at FF on 2 endpoints in each mode, `cur_centre[122]` to the scan input of `u_pixel_window.nxt_col_ok[2]` (run 08: -14.8 ps at FF in func, -38.0 ps at SS in shift) | run 09, `signoff` slack |
 | throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, CI at commit f9536ef |
 | three and eight lanes | reported | 16,507 and 12,429 cycles | `make sim-lanes` on commit b7790c5 |
 | cells | about 150,000 (limit 300,000 without buffers) | 148,480 synthesized | run 09 synthesis |
@@ -50,7 +50,7 @@ those of runs 08 and 06 and name them. Every miss stands in
 | gatesim | clean | pass (24 of 24 on the synthesized and final netlist) | run 06, whole `signoff` run |
 | size, structure, equivalence, crossings | clean | pass | run 08, `signoff` logic checks |
 | placement, macros, grid, power, parasitics, corners | clean | pass | run 06, whole `signoff` run |
-| slew and capacitance | Liberty's and the SDC's limits | 48 slew misses, worst 363.7 ps against 320 ps on the line-bank gather (run 08: 96 at SS; run 06: 1,094 and 11 capacitance) | run 09, flow final report |
+| slew and capacitance | Liberty's and the SDC's limits | 48 slew misses at SS, 4 at TT, 3 at FF in each mode, worst 363.7 ps against 320 ps on the line-bank gather; no capacitance miss (run 08: 96 at SS) | run 09, `signoff` electrical |
 | clock slew | 60 ps at TT | 66.3 ps at SS and 60.3 ps at FF at the worst sink, line macro 4 (run 08 sign-off: 98.5 ps at TT on 2 pins) | run 09, clock report |
 | netlist against the RTL | proved | fails: 2,295 of 30,025 registers not proved (run 06: 3,541); macro inputs pass | run 08, `signoff` rtl |
 | global route overflow | none | 0 | run 09 |
@@ -58,7 +58,7 @@ those of runs 08 and 06 and name them. Every miss stands in
 | DRC | clean | every rule item passes (default seed, 214 of 1,066 windows); no second seed run | run 08, `signoff` drc |
 | static IR drop | 3% per rail | pass | run 06, `signoff` ir |
 | M7 reservation | every third track free, no wide rule | pass, 3,149 M7 signal shapes, none on a reserved track | run 09, `make check-m7` |
-| scan shift | all 16 chains | pass on the final netlist | run 06, `make scan-shift` |
+| scan shift | all 16 chains | pass on the final netlist (29,363 scan flip-flops) | run 09, `make scan-shift` |
 
 ## Status
 
@@ -100,11 +100,12 @@ Closed:
   four-state reset check in Icarus.
 
 Open:
-- Run 09 meets setup (+7.3 ps at SS) but misses hold by 7.3 ps at FF, and
-  48 pins exceed the slew limit on the line-bank gather (flow final
-  report). Repair at global route had left both clean with margins of
-  10 ps and 10%, so the routed wires of those nets are longer than their
-  global routes. The ECO stage (`make eco`) repairs such misses on the
+- Run 09 meets setup in both modes at every corner, but misses hold by
+  8.6 ps at FF on 2 endpoints (a scan hop into `u_pixel_window`), and 48
+  pins at SS, 4 at TT and 3 at FF exceed the slew limit on the line-bank
+  gather (sign-off's slack and electrical checks). Repair at global route
+  had left both clean with margins of 10 ps and 10% on the global-route
+  parasitics. The ECO stage (`make eco`) repairs such misses on the
   routed database with a full reroute from new guides; its repairs were
   tried on run 08 (+14.4 ps setup, +10.0 ps hold at FF before the reroute),
   its reroute has not yet finished on any run, and it was not run on run 09.
