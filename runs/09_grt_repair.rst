@@ -195,5 +195,8 @@ GDS. On the final database:
 - Sign-off's ``electrical``: 48 slew misses at SS, 4 at TT and 3 at FF in
   each mode, worst 0.364 ns against 0.32 ns at ``_242283_/C1`` on the
   line-bank gather. No capacitance miss.
+- Sign-off's ``clocks`` (46 min): every item passes in both modes, clock
+  slew at TT included, so its pending row was removed (run 08: 98.5 ps at
+  TT on 2 pins).
 - The logic checks (``rtl``, ``equiv``), ``drc``, ``lvs``, ``ir``,
   ``gatesim`` and the views were not run on this run.

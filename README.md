@@ -51,7 +51,7 @@ those of runs 08 and 06 and name them. Every miss stands in
 | size, structure, equivalence, crossings | clean | pass | run 08, `signoff` logic checks |
 | placement, macros, grid, power, parasitics, corners | clean | pass | run 06, whole `signoff` run |
 | slew and capacitance | Liberty's and the SDC's limits | 48 slew misses at SS, 4 at TT, 3 at FF in each mode, worst 363.7 ps against 320 ps on the line-bank gather; no capacitance miss (run 08: 96 at SS) | run 09, `signoff` electrical |
-| clock slew | 60 ps at TT | 66.3 ps at SS and 60.3 ps at FF at the worst sink, line macro 4 (run 08 sign-off: 98.5 ps at TT on 2 pins) | run 09, clock report |
+| clock slew | 60 ps at TT | pass in both modes (worst sink 66.3 ps at SS and 60.3 ps at FF, line macro 4; run 08: 98.5 ps at TT on 2 pins) | run 09, `signoff` clocks and clock report |
 | netlist against the RTL | proved | fails: 2,295 of 30,025 registers not proved (run 06: 3,541); macro inputs pass | run 08, `signoff` rtl |
 | global route overflow | none | 0 | run 09 |
 | routing and LVS | clean | pass | run 06, `signoff` routing and lvs |
@@ -118,8 +118,8 @@ Open:
   their launching registers made the lags larger (run 09 record), so the
   buffers need a feed from a higher level of the tree. Splitting sparse leaf
   clusters took the worst clock slew from 119.1 ps to 66.3 ps at SS and
-  60.3 ps at FF, on the clock pin of line macro 4, whose TT figure has not
-  been measured by sign-off yet.
+  60.3 ps at FF, on the clock pin of line macro 4, and sign-off's `clocks`
+  check now passes every item, clock slew at TT included.
 - Sign-off DRC on the corrected grid passed every rule item on run 08 with
   the default seed only. No second seed and no DRC of run 09 were run.
 - Sign-off's `rtl` check cannot prove 2,295 registers of the netlist
