@@ -1,8 +1,14 @@
 # ============================================================================
 # eco.tcl
-# Timing repair and incremental reroute of the routed design
+# Timing and slew repair on the routed design, with an incremental reroute
+# of the nets that the repair changes
 # ============================================================================
 
+# Most of the repair swaps cells between threshold-voltage flavours, which
+# needs no new wire; cells that the repair adds or resizes are legalized
+# around locked neighbours, and only the nets whose pins changed are routed
+# again.
+#
 # The stage reads the router's own result (5_3_fillcell.odb, which the stock
 # flow copies unchanged to 5_route.odb) and writes 5_route.odb, the database
 # that the finishing stages read. Its input is never overwritten, so the
@@ -85,14 +91,23 @@ foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Pins, masters and places on each net. A net whose signature changes
-# loses its wires, because the router keeps every wire it finds.
+# The three threshold-voltage flavours of a cell share one layout, apart
+# from the implant layers (the kit's three cell LEFs differ only there), so
+# a swap between them keeps every pin and every wire. Masters are compared
+# without the flavour.
+proc layout_name {master_name} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master_name {_ASAP7_75t} layout
+  return $layout
+}
+
+# Pins, layouts and places on each net. A net whose signature changes
+# loses its wires and is routed again; the router keeps every other wire.
 proc net_signature {net} {
   set signature {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     lappend signature [list [$inst getName] [[$iterm getMTerm] getName] \
-      [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+      [layout_name [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
   }
   foreach bterm [$net getBTerms] {
     lappend signature [$bterm getName]
@@ -113,21 +128,79 @@ if {![grt::have_routes]} {
   utl::error FLW 961 "The routed database has no global route guides."
 }
 
+# ----------------------------------------------------------------------------
+# Slew: threshold-voltage swaps of the drivers
+# ----------------------------------------------------------------------------
+
+# Each round takes the pins over their slew limit at the slow corner and
+# gives the cell that drives each of them its fastest flavour. Routed run 09
+# had 48 such pins at SS, on the line-bank gather, all driven by LVT and RVT
+# cells; the swaps need no new wire.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -scenes slow -max_slew -violators -max_count 1000000 -no_line_splits
+  set pins {}
+  foreach line [split [sta::redirect_string_end] "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set vt_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  set swapped 0
+  foreach name [slew_violators] {
+    set net [get_nets -of_objects [get_pins $name]]
+    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base]} {
+        continue
+      }
+      set fast_master [[ord::get_db] findMaster ${base}SL]
+      if {$fast_master eq "NULL" || [dont_use ${base}SL]} {
+        continue
+      }
+      log_cmd replace_cell [$inst getName] ${base}SL
+      incr swapped
+    }
+  }
+  utl::report "ECO slew round $round: $swapped drivers to SLVT"
+  incr vt_swaps $swapped
+  if {!$swapped} {
+    break
+  }
+}
+utl::report "ECO threshold-voltage swaps $vt_swaps"
+report_eco vt_swap
+
+# ----------------------------------------------------------------------------
+# Repairs that add or resize cells
+# ----------------------------------------------------------------------------
+
 # The incremental global route starts ahead of the repairs, so that every
-# net they touch gets new guides. It keeps its overflow, as the first global
-# route did, rather than tearing up every net through a crowded gcell.
+# net they touch gets new guides. Nets that the repairs leave alone keep
+# their extracted parasitics, and the resizer estimates the nets it changes
+# from their global routes.
 log_cmd global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
-
-# Nets that the repairs leave alone keep their extracted parasitics, and
-# the resizer estimates the nets it changes from their global routes.
 est::set_parasitics_src global_routing
-log_cmd repair_design -slew_margin 10 -cap_margin 10 -verbose
+log_cmd repair_design -slew_margin 5 -cap_margin 5 -verbose
 
-# Setup is repaired to 15 ps and hold to 10 ps, below the margins before
-# routing, because these parasitics are the extracted ones; the margins
-# cover the new detailed route below. Hold passes stop once 2,000
-# endpoints have been tried.
-log_cmd repair_timing -setup -setup_margin 15 -repair_tns 100 -verbose
+# Setup is repaired only below 5 ps, and hold to 10 ps at both corners
+# without taking setup below zero, so that the repair touches few nets;
+# the margins cover the reroute of the nets that it changes.
+log_cmd repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 log_cmd repair_timing -hold -setup_margin 0 -hold_margin 10 -max_iterations 2000 -verbose
 report_eco repair
 
@@ -161,21 +234,23 @@ utl::report "ECO cells added [expr {[llength [$block getInsts]] - $cells_before}
 # Reroute
 # ============================================================================
 
-# On a copy of run 08, the router kept the wires of unchanged nets but read
-# the guides of every net and routed all of them again over those wires:
-# 2.1 million violations at 30% of its first pass. Every signal wire is
-# therefore removed, and the router routes the whole design again from the
-# guides, which are the first global route's except on the changed nets.
+# Only the nets whose pins changed lose their wires. The router reads the
+# remaining wires as initial routing and, in its first three passes, routes
+# only the nets without wires; later passes repair whatever violations
+# remain around them. (On a copy of run 08, an earlier version of this stage
+# that kept the wires of changed nets too ended with 2.1 million violations
+# in the first pass.)
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {!([dict exists $signatures_before $name]
-        && [dict get $signatures_before $name] eq [net_signature $net])} {
-    incr changed
+  if {[dict exists $signatures_before $name]
+      && [dict get $signatures_before $name] eq [net_signature $net]} {
+    continue
   }
+  incr changed
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -186,8 +261,8 @@ utl::report "ECO nets changed $changed"
 log_cmd global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS) \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Repaired and legalized, with guides and without signal wires: the router
-# can start again from here.
+# Repaired and legalized, with guides, and without wires on the changed
+# nets: the router can start again from here.
 log_cmd write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
 
 # The router's options are the flow's own.
