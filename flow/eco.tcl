@@ -156,7 +156,7 @@ for {set round 1} {$round <= 4} {incr round} {
   foreach name [slew_violators] {
     set net [get_nets -of_objects [get_pins $name]]
     foreach driver [get_pins -of_objects $net -filter "direction==output"] {
-      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
       set master [[$inst getMaster] getName]
       if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base]} {
         continue
