@@ -391,10 +391,13 @@ $(VIEWS_BASE).lef: $(VIEWS_DB)/6_final.odb flow/views/lef.tcl
 	$(VIEWS_RUN) $(OPENROAD_VIEWS) flow/views/lef.tcl > $(VIEWS_LOGS)/lef.log 2>&1 || \
 	  { tail -n 20 $(VIEWS_LOGS)/lef.log; exit 1; }
 
+# The timing models are taken with ideal inputs, because the top drives the
+# block's pins itself. The constraints keep their driving cells for the top.
 $(VIEWS_BASE)_%.lib $(VIEWS_BASE)_%_early.lib &: $(VIEWS_DB)/6_final.odb $(VIEWS_BASE)_SS.spef \
-                                                 $(VIEWS_LIBERTY)/done flow/views/liberty.tcl $(SDC_SOURCE_FILE)
+                                                 $(VIEWS_LIBERTY)/done flow/views/liberty.tcl \
+                                                 flow/views/constraints.tcl $(SDC_SOURCE_FILE)
 	mkdir -p $(VIEWS_LOGS)
-	$(VIEWS_RUN) VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) \
+	$(VIEWS_RUN) VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) VIEWS_INPUTS=ideal \
 	  VIEWS_LIBS="$$VIEWS_LIBS_$(call views_corner,$*)" VIEWS_SPEF=$(call views_spef,$(call views_corner,$*)) \
 	  $(OPENROAD_VIEWS) flow/views/liberty.tcl > $(VIEWS_LOGS)/liberty_$*.log 2>&1 || \
 	  { tail -n 20 $(VIEWS_LOGS)/liberty_$*.log; exit 1; }
@@ -412,16 +415,28 @@ $(VIEWS_BASE)_%.sdc: $(VIEWS_DB)/6_final.odb $(VIEWS_BASE)_SS.spef $(VIEWS_LIBER
 # ----------------------------------------------------------------------------
 
 # Flat figures of the final database at each mode and corner, kept for the
-# bad cases
-.PRECIOUS: $(VIEWS_CHECK)/flat_%.tcl
+# bad cases: flat_* with the constraints' input drive for the netlist check,
+# and ideal_* with ideal inputs, as the timing models are taken, for the top
+# that reads a model
+.PRECIOUS: $(VIEWS_CHECK)/flat_%.tcl $(VIEWS_CHECK)/ideal_%.tcl
 
-$(VIEWS_CHECK)/flat_%.tcl: $(VIEWS_DB)/6_final.odb $(VIEWS_DB)/6_final.spef $(VIEWS_LIBERTY)/done \
-                           flow/views/check_flat.tcl $(SDC_SOURCE_FILE)
+VIEWS_FLAT_DEPS = $(VIEWS_DB)/6_final.odb $(VIEWS_DB)/6_final.spef $(VIEWS_LIBERTY)/done \
+                  flow/views/check_flat.tcl flow/views/constraints.tcl $(SDC_SOURCE_FILE)
+
+$(VIEWS_CHECK)/flat_%.tcl: $(VIEWS_FLAT_DEPS)
 	mkdir -p $(VIEWS_CHECK)
-	$(VIEWS_RUN) VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) \
+	$(VIEWS_RUN) VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) VIEWS_INPUTS=driven \
 	  VIEWS_LIBS="$$VIEWS_LIBS_$(call views_corner,$*)" VIEWS_FLAT=$@.part \
 	  $(OPENROAD_VIEWS) flow/views/check_flat.tcl > $(VIEWS_CHECK)/flat_$*.log 2>&1 || \
 	  { tail -n 20 $(VIEWS_CHECK)/flat_$*.log; exit 1; }
+	mv $@.part $@
+
+$(VIEWS_CHECK)/ideal_%.tcl: $(VIEWS_FLAT_DEPS)
+	mkdir -p $(VIEWS_CHECK)
+	$(VIEWS_RUN) VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) VIEWS_INPUTS=ideal \
+	  VIEWS_LIBS="$$VIEWS_LIBS_$(call views_corner,$*)" VIEWS_FLAT=$@.part \
+	  $(OPENROAD_VIEWS) flow/views/check_flat.tcl > $(VIEWS_CHECK)/ideal_$*.log 2>&1 || \
+	  { tail -n 20 $(VIEWS_CHECK)/ideal_$*.log; exit 1; }
 	mv $@.part $@
 
 # The LEF against the database, each timing model in a top of its own, and
@@ -435,11 +450,11 @@ $(VIEWS_CHECK)/lef.done: views flow/views/check_lef.tcl
 	$(VIEWS_RUN) VIEWS_LEF=$(VIEWS_BASE).lef \
 	  $(OPENROAD_VIEWS) flow/views/check_lef.tcl > $(VIEWS_CHECK)/lef.log 2>&1; echo $$? > $@
 
-$(VIEWS_CHECK)/top_%.done: views $(VIEWS_CHECK)/flat_%.tcl flow/views/check_top.tcl
+$(VIEWS_CHECK)/top_%.done: views $(VIEWS_CHECK)/ideal_%.tcl flow/views/check_top.tcl
 	mkdir -p $(VIEWS_CHECK)/top_$*
 	$(VIEWS_RUN) $(VIEWS_KIT) VIEWS_LEF=$(VIEWS_BASE).lef VIEWS_LIB=$(VIEWS_BASE)_$*.lib \
 	  VIEWS_LIB_EARLY=$(VIEWS_BASE)_$*_early.lib VIEWS_SDC=$(VIEWS_BASE)_$*.sdc \
-	  VIEWS_FLAT=$(VIEWS_CHECK)/flat_$*.tcl VIEWS_WORK=$(VIEWS_CHECK)/top_$* \
+	  VIEWS_FLAT=$(VIEWS_CHECK)/ideal_$*.tcl VIEWS_WORK=$(VIEWS_CHECK)/top_$* \
 	  $(OPENROAD_VIEWS) flow/views/check_top.tcl > $(VIEWS_CHECK)/top_$*.log 2>&1; echo $$? > $@
 
 $(VIEWS_CHECK)/netlist_%.done: views $(VIEWS_CHECK)/flat_%.tcl flow/views/check_netlist.tcl
@@ -460,23 +475,33 @@ views-check: $(VIEWS_CHECKS:%=$(VIEWS_CHECK)/%.done)
 
 # The bad cases are damaged copies of the views: a LEF with a closed M7
 # track moved onto a reserved one and a pin deleted, a timing model with one
-# pin deleted and one with an output arc 10% slower, and the functional
-# constraints with a faster core clock. Each check must fail, for every
-# reason that tests/cases/views_bad/expected.txt lists against its case.
+# pin deleted and one with an output arc 10% slower, the functional
+# constraints with a faster core clock, and a functional model written with
+# the constraints' driving cells at its inputs. Each check must fail, for
+# every reason that tests/cases/views_bad/expected.txt lists against its case.
 VIEWS_BAD = $(VIEWS_OUT)/bad
 
-views-check-bad: views $(VIEWS_CHECK)/flat_func_SS.tcl
+views-check-bad: views $(VIEWS_CHECK)/flat_func_SS.tcl $(VIEWS_CHECK)/ideal_func_SS.tcl
 	rm -rf $(VIEWS_BAD)
-	mkdir -p $(VIEWS_BAD)/liberty_pin $(VIEWS_BAD)/liberty_arc
+	mkdir -p $(VIEWS_BAD)/liberty_pin $(VIEWS_BAD)/liberty_arc $(VIEWS_BAD)/liberty_driven
 	tclsh tests/cases/views_bad/damage.tcl $(VIEWS_OUT) $(VIEWS_BAD)
+	$(VIEWS_RUN) VIEWS_MODE=func VIEWS_CORNER=SS VIEWS_INPUTS=driven VIEWS_LIBS="$$VIEWS_LIBS_SS" \
+	  VIEWS_SPEF=$(VIEWS_BASE)_SS.spef VIEWS_OUT=$(VIEWS_BAD)/liberty_driven \
+	  $(OPENROAD_VIEWS) flow/views/liberty.tcl > $(VIEWS_BAD)/liberty_driven/liberty.log 2>&1 || \
+	  { tail -n 20 $(VIEWS_BAD)/liberty_driven/liberty.log; exit 1; }
 	$(VIEWS_RUN) VIEWS_LEF=$(VIEWS_BAD)/lef.lef \
 	  $(OPENROAD_VIEWS) flow/views/check_lef.tcl > $(VIEWS_BAD)/lef.log 2>&1; echo $$? > $(VIEWS_BAD)/lef.done
 	for case in liberty_pin liberty_arc; do \
 	  $(VIEWS_RUN) $(VIEWS_KIT) VIEWS_LEF=$(VIEWS_BASE).lef VIEWS_LIB=$(VIEWS_BAD)/$$case.lib \
 	    VIEWS_LIB_EARLY=$(VIEWS_BASE)_func_SS_early.lib \
-	    VIEWS_SDC=$(VIEWS_BASE)_func_SS.sdc VIEWS_FLAT=$(VIEWS_CHECK)/flat_func_SS.tcl VIEWS_WORK=$(VIEWS_BAD)/$$case \
+	    VIEWS_SDC=$(VIEWS_BASE)_func_SS.sdc VIEWS_FLAT=$(VIEWS_CHECK)/ideal_func_SS.tcl VIEWS_WORK=$(VIEWS_BAD)/$$case \
 	    $(OPENROAD_VIEWS) flow/views/check_top.tcl > $(VIEWS_BAD)/$$case.log 2>&1; echo $$? > $(VIEWS_BAD)/$$case.done; \
 	done
+	$(VIEWS_RUN) $(VIEWS_KIT) VIEWS_LEF=$(VIEWS_BASE).lef VIEWS_LIB=$(VIEWS_BAD)/liberty_driven/amasya_cdef_func_SS.lib \
+	  VIEWS_LIB_EARLY=$(VIEWS_BAD)/liberty_driven/amasya_cdef_func_SS_early.lib \
+	  VIEWS_SDC=$(VIEWS_BASE)_func_SS.sdc VIEWS_FLAT=$(VIEWS_CHECK)/ideal_func_SS.tcl VIEWS_WORK=$(VIEWS_BAD)/liberty_driven \
+	  $(OPENROAD_VIEWS) flow/views/check_top.tcl > $(VIEWS_BAD)/liberty_driven.log 2>&1; \
+	  echo $$? > $(VIEWS_BAD)/liberty_driven.done
 	$(VIEWS_RUN) VIEWS_LIBS="$$VIEWS_LIBS_SS" VIEWS_NETLIST=$(VIEWS_BASE).v VIEWS_SPEF=$(VIEWS_BASE)_SS.spef \
 	  VIEWS_SDC=$(VIEWS_BAD)/sdc.sdc VIEWS_FLAT=$(VIEWS_CHECK)/flat_func_SS.tcl \
 	  $(STA_VIEWS) flow/views/check_netlist.tcl > $(VIEWS_BAD)/sdc.log 2>&1; echo $$? > $(VIEWS_BAD)/sdc.done

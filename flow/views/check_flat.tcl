@@ -5,8 +5,11 @@
 
 # openroad -no_init -exit flow/views/check_flat.tcl, from the project's root,
 # with VIEWS_DB, VIEWS_MODE, VIEWS_CORNER, VIEWS_LIBS (the corner's Liberty
-# files) and VIEWS_FLAT, the Tcl file of figures to write. The run's own
-# parasitics are read, and the constraints as sign-off reads them.
+# files), VIEWS_INPUTS and VIEWS_FLAT, the Tcl file of figures to write. The
+# run's own parasitics are read. With VIEWS_INPUTS=driven the constraints
+# are read as sign-off reads them, and the netlist check is held to these
+# figures. With VIEWS_INPUTS=ideal their input drive is left out, as in the
+# timing models, and the small top that reads a model is held to them.
 
 suppress_message STA 1212
 
@@ -17,9 +20,7 @@ read_db $::env(VIEWS_DB)/6_final.odb
 read_spef $::env(VIEWS_DB)/6_final.spef
 
 set MODE $::env(VIEWS_MODE)
-set clock_tree_built 1
-source constraints/amasya_cdef.sdc
-set_propagated_clock [all_clocks]
+source flow/views/constraints.tcl
 
 proc ps {seconds} {
   return [format %.3f [sta::time_sta_ui $seconds]]
@@ -129,9 +130,10 @@ probe_ports nominal
 set handle [open $::env(VIEWS_FLAT) w]
 puts $handle "set flat_mode    $MODE"
 puts $handle "set flat_corner  $::env(VIEWS_CORNER)"
+puts $handle "set flat_inputs  $inputs"
 puts $handle "set flat_worst   {max $worst_max min $worst_min}"
 puts $handle "set flat_nominal {max $nominal_max min $nominal_min}"
 puts $handle "set flat_ports   [list $flat_ports]"
 close $handle
-puts "Flat $MODE $::env(VIEWS_CORNER): worst setup $worst_max ps, hold $worst_min ps,\
+puts "Flat $MODE $::env(VIEWS_CORNER), $inputs inputs: worst setup $worst_max ps, hold $worst_min ps,\
   [dict size $flat_ports] ports probed"

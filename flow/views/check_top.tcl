@@ -7,8 +7,8 @@
 # VIEWS_SITE_LEF (a cell LEF that gives the row site), VIEWS_LEF, VIEWS_LIB
 # and VIEWS_LIB_EARLY (the timing model and its early copy), VIEWS_SDC (the
 # constraints as handed over), VIEWS_FLAT (the figures of check_flat.tcl at
-# the same mode and corner) and VIEWS_WORK, a scratch folder. Each port path
-# of the top is held to the flat figure.
+# the same mode and corner, with ideal inputs) and VIEWS_WORK, a scratch
+# folder. Each port path of the top is held to the flat figure.
 
 # The model's check arcs are exact, and its output tables and those of its
 # early copy are set to the flat arrivals at the constraints' port load, so
@@ -32,7 +32,13 @@ proc verdict {name faults} {
   }
 }
 
+# The top's ports have no driver, so the flat figures must be taken with
+# ideal inputs too. A model that kept the constraints' driving cell in its
+# arcs then misses them by that cell's delay.
 source $::env(VIEWS_FLAT)
+if {$flat_inputs ne "ideal"} {
+  error "$::env(VIEWS_FLAT) holds figures with $flat_inputs inputs, not ideal ones"
+}
 
 # ============================================================================
 # Views
@@ -148,10 +154,10 @@ verdict placement $faults
 # Constraints
 # ============================================================================
 
-# Clocks, uncertainty and loads come from the constraints as handed over.
-# Their port delays count from a register inside the block, which the model
-# does not hold, so each probed port gets the delay that check_flat.tcl
-# derived from the flat design.
+# Clocks, uncertainty and loads come from the constraints as handed over,
+# and their driving cells are left out. Their port delays count from a
+# register inside the block, which the model does not hold, so each probed
+# port gets the delay that check_flat.tcl derived from the flat design.
 set handle [open $::env(VIEWS_SDC)]
 foreach line [split [read $handle] \n] {
   if {[regexp {^(create_clock|set_clock_uncertainty|set_propagated_clock|set_load) } $line]} {
@@ -242,7 +248,7 @@ foreach side {max min} {
       [expr {[dict get $worst $side,top] - [dict get $worst $side,flat]}]]
   }
 }
-puts "Flat worst slack of the block: setup [dict get $flat_worst max] ps, hold [dict get $flat_worst min] ps\
+puts "Flat worst slack of the block with ideal inputs: setup [dict get $flat_worst max] ps, hold [dict get $flat_worst min] ps\
   (nominal [dict get $flat_nominal max] and [dict get $flat_nominal min] ps)."
 verdict port_timing $faults
 

@@ -5,7 +5,7 @@
 
 # openroad -no_init -exit flow/views/liberty.tcl, from the project's root,
 # with VIEWS_DB, VIEWS_OUT, VIEWS_MODE, VIEWS_CORNER, VIEWS_LIBS (the
-# corner's Liberty files) and VIEWS_SPEF.
+# corner's Liberty files), VIEWS_SPEF and VIEWS_INPUTS (see constraints.tcl).
 
 suppress_message STA 1212
 
@@ -15,10 +15,12 @@ foreach lib $::env(VIEWS_LIBS) {
 read_db $::env(VIEWS_DB)/6_final.odb
 read_spef $::env(VIEWS_SPEF)
 
+# The top drives every pin of the block itself, clocks included, and times
+# its own driver into the pin's capacitance. The model is therefore taken
+# with ideal inputs. A driving cell at a clock port would stay in every arc
+# as clock latency that the top's own tree replaces.
 set MODE $::env(VIEWS_MODE)
-set clock_tree_built 1
-source constraints/amasya_cdef.sdc
-set_propagated_clock [all_clocks]
+source flow/views/constraints.tcl
 
 # ============================================================================
 # Output arrivals at the port load
@@ -28,8 +30,8 @@ set_propagated_clock [all_clocks]
 # leaves out the resistance of the block's wire between that cell and the
 # pin, and they hold the latest arrival only. Each table is moved below so
 # that it gives the flat arrival at the constraints' port load, the latest
-# in the model and the earliest in its early copy, taken nominal as the
-# rest of the model.
+# in the model and the earliest in its early copy, taken nominal and with
+# the same inputs as the rest of the model.
 unset_timing_derate
 set loads [dict create]
 set arrivals [dict create max {} min {}]
@@ -64,9 +66,10 @@ foreach port [all_outputs] {
 set_load 0 [all_outputs]
 read_spef $::env(VIEWS_SPEF)
 
-# The model holds the clock tree's latency. Its arcs are nominal, because
-# the timer sets the port delays and the derates aside while it builds one,
-# so the top applies its own on-chip variation.
+# The model holds the clock tree's latency from an ideal edge at each clock
+# pin. Its arcs are nominal, because the timer sets the port delays and the
+# derates aside while it builds one, so the top applies its own on-chip
+# variation.
 set name    [[ord::get_db_block] getName]
 set library ${name}_$::env(VIEWS_MODE)_$::env(VIEWS_CORNER)
 set file    $::env(VIEWS_OUT)/$library.lib

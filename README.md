@@ -206,11 +206,18 @@ Open:
 
 Release 1.0 has not been made. It needs one `make signoff` of a clean
 checkout that ends SIGNOFF PASS with nothing open, and the misses above
-stand. The hand-off views (`make views`) were last built from run 06. The
-Liberty models are written with the constraints' driving cell at every
-input, the clock ports included, so each model's clock latency carries a
-BUFx4 that the top's own clock tree replaces; its read-back check compares
-against flat timing with the same driving cells and does not show this.
+stand. The hand-off views (`make views`) were last built from run 09's
+final database before its ECO stage. The Liberty models are written with
+ideal inputs, with no driving cell or input transition at any pin, clocks
+included, so that the top's own drivers and clock tree give the delay into
+the block. The SDC views keep the constraints' BUFx4 driving cells for the
+top. Written with those driving cells, the func SS model carried 6.2 ps
+(clk) and 22.1 ps (hclk) of BUFx4 delay in every clock-to-output arc and
+moved the input checks by up to 24.7 ps. `make views-check` holds each
+model to flat timing with ideal inputs. It passes for all five models and
+rejects one written with the driving cells. The models assume an ideal edge
+at the clock pins, and a 20 ps transition at clk adds 4.7 ps of latency
+that they leave out.
 
 ## Use
 
