@@ -1,13 +1,18 @@
 # ============================================================================
 # eco.tcl
-# Timing and slew repair on the routed design, with an incremental reroute
-# of the nets that the repair changes
+# Slew and hold repair on the routed design by threshold-voltage swaps
 # ============================================================================
 
-# Most of the repair swaps cells between threshold-voltage flavours, which
-# needs no new wire; cells that the repair adds or resizes are legalized
-# around locked neighbours, and only the nets whose pins changed are routed
-# again.
+# The three threshold-voltage flavours of a cell share one layout apart from
+# the implant layers (the kit's three cell LEFs differ only there), so a
+# swap keeps every pin, every wire and every cell's place, and the routed
+# design needs no new route. The stage swaps nothing else.
+#
+# Two repairs that add or resize cells were tried on copies of routed
+# databases and were not taken. An incremental detailed route that keeps the
+# wires of unchanged nets reached 3.5 million violations at 60% of its first
+# pass on run 09 (2.1 million at 30% on run 08), and a route of every net
+# from its guides takes as long as the first detailed route (about 2 h).
 #
 # The stage reads the router's own result (5_3_fillcell.odb, which the stock
 # flow copies unchanged to 5_route.odb) and writes 5_route.odb, the database
@@ -78,66 +83,40 @@ foreach corner {slow fast} {
 report_eco before
 
 # ============================================================================
-# Repair
+# Swaps
 # ============================================================================
 
-log_cmd remove_fillers
-set cells_before [llength [$block getInsts]]
-
-# Cells present before the repair, with their masters, so that only new and
-# resized cells move in legalization
-set masters_before [dict create]
+set block_masters [dict create]
 foreach inst [$block getInsts] {
-  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set block_masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# The three threshold-voltage flavours of a cell share one layout, apart
-# from the implant layers (the kit's three cell LEFs differ only there), so
-# a swap between them keeps every pin and every wire. Masters are compared
-# without the flavour.
-proc layout_name {master_name} {
-  regsub {_ASAP7_75t_(R|L|SL)$} $master_name {_ASAP7_75t} layout
-  return $layout
-}
-
-# Pins, layouts and places on each net. A net whose signature changes
-# loses its wires and is routed again; the router keeps every other wire.
-proc net_signature {net} {
-  set signature {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend signature [list [$inst getName] [[$iterm getMTerm] getName] \
-      [layout_name [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]]
+# Master of another flavour of a cell, or "" where the kit has none
+proc flavour {inst vt} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base]} {
+    return ""
   }
-  foreach bterm [$net getBTerms] {
-    lappend signature [$bterm getName]
+  if {[[ord::get_db] findMaster $base$vt] eq "NULL"} {
+    return ""
   }
-  return [lsort $signature]
+  return $base$vt
 }
 
-set signatures_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set signatures_before [$net getName] [net_signature $net]
-  }
-}
-
-# The resizer buffers a net along its global route, which the database
-# keeps as guides. Reading them back fails without them.
-if {![grt::have_routes]} {
-  utl::error FLW 961 "The routed database has no global route guides."
+proc swap {inst master reason} {
+  utl::report "ECO swap [$inst getName] [[$inst getMaster] getName] -> $master ($reason)"
+  replace_cell [$inst getName] $master
 }
 
 # ----------------------------------------------------------------------------
-# Slew: threshold-voltage swaps of the drivers
+# Slew: drivers to the fastest flavour
 # ----------------------------------------------------------------------------
 
 # Each round takes the pins over their slew limit at the slow corner and
-# gives the cell that drives each of them its fastest flavour. The flow's
-# list of cells not to use does not apply: it keeps the tools from choosing
-# a cell, and a swap keeps the cell that is there. Routed run 09
+# gives the cell that drives each of them its fastest flavour. Routed run 09
 # had 48 such pins at SS, on the line-bank gather, all driven by LVT and RVT
-# cells; the swaps need no new wire.
+# cells. The flow's list of cells not to use does not apply: it keeps the
+# tools from choosing a cell, and a swap keeps the cell that is there.
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -scenes slow -max_slew -violators -max_count 1000000 -no_line_splits
@@ -150,149 +129,111 @@ proc slew_violators {} {
   return $pins
 }
 
-set vt_swaps 0
+set slew_swaps 0
 for {set round 1} {$round <= 4} {incr round} {
   set swapped 0
   foreach name [slew_violators] {
     set net [get_nets -of_objects [get_pins $name]]
     foreach driver [get_pins -of_objects $net -filter "direction==output"] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-      set master [[$inst getMaster] getName]
-      if {![regexp {^(.*_ASAP7_75t_)(R|L)$} $master -> base]} {
+      if {[string match *_SL [[$inst getMaster] getName]]} {
         continue
       }
-      set fast_master [[ord::get_db] findMaster ${base}SL]
-      if {$fast_master eq "NULL"} {
-        continue
+      set master [flavour $inst SL]
+      if {$master ne ""} {
+        swap $inst $master "slew at [get_full_name [get_pins $name]]"
+        incr swapped
       }
-      log_cmd replace_cell [$inst getName] ${base}SL
-      incr swapped
     }
   }
-  utl::report "ECO slew round $round: $swapped drivers to SLVT"
-  incr vt_swaps $swapped
+  incr slew_swaps $swapped
   if {!$swapped} {
     break
   }
 }
-utl::report "ECO threshold-voltage swaps $vt_swaps"
-report_eco vt_swap
+utl::report "ECO slew swaps $slew_swaps"
+report_eco slew
 
 # ----------------------------------------------------------------------------
-# Repairs that add or resize cells
+# Hold: cells on short paths to a slower flavour
 # ----------------------------------------------------------------------------
 
-# The incremental global route starts ahead of the repairs, so that every
-# net they touch gets new guides. Nets that the repairs leave alone keep
-# their extracted parasitics, and the resizer estimates the nets it changes
-# from their global routes.
-log_cmd global_route -start_incremental {*}$::env(GLOBAL_ROUTE_ARGS)
-est::set_parasitics_src global_routing
-log_cmd repair_design -slew_margin 5 -cap_margin 5 -verbose
+# Each round takes the worst path to every endpoint under the hold margin at
+# the fast corner and slows the first cell along it that has room: the
+# launching flip-flop first, then the cells after it. A cell has room when
+# its setup slack at the slow corner stays at 50 ps or more, and it moves
+# one flavour a round (SLVT to LVT, LVT to RVT). Routed run 09 missed hold by
+# 8.6 ps on two scan hops (u_pixel_window.nxt_col_ok[2] and [4]), whose
+# launching flip-flops have hundreds of picoseconds of setup slack.
+set hold_margin 2.0
+set setup_room  50.0
+set slower [dict create SL L L R]
 
-# Setup is repaired only below 5 ps, and hold to 10 ps at both corners
-# without taking setup below zero, so that the repair touches few nets;
-# the margins cover the reroute of the nets that it changes.
-log_cmd repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-log_cmd repair_timing -hold -setup_margin 0 -hold_margin 10 -max_iterations 2000 -verbose
-report_eco repair
+# Worst setup slack at the cell's outputs in ps; an output on no timed path
+# has all the room there is.
+proc setup_slack {sta_inst} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $sta_inst -filter "direction==output"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
 
-# ============================================================================
-# Legalization
-# ============================================================================
-
-# Unchanged cells are locked, so that only new and resized cells move and
-# the wires of their neighbours stay.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+set hold_swaps 0
+for {set round 1} {$round <= 4} {incr round} {
+  set swapped 0
+  set done {}
+  foreach path_end [find_timing_paths -scenes fast -path_delay min -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $hold_margin] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[sta::pin_direction $pin] ne "output" || [$pin is_top_level_port]} {
+        continue
+      }
+      set sta_inst [get_cells -of_objects $pin]
+      set inst [sta::sta_to_db_inst $sta_inst]
+      if {[$inst getName] in $done} {
+        break
+      }
+      if {![regexp {_(R|L|SL)$} [[$inst getMaster] getName] -> vt] || ![dict exists $slower $vt]} {
+        continue
+      }
+      set master [flavour $inst [dict get $slower $vt]]
+      if {$master eq "" || [setup_slack $sta_inst] < $setup_room} {
+        continue
+      }
+      swap $inst $master "hold at [get_full_name [$path_end pin]]"
+      lappend done [$inst getName]
+      incr swapped
+      break
+    }
+  }
+  incr hold_swaps $swapped
+  if {!$swapped} {
+    break
   }
 }
-
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-log_cmd detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-utl::report "ECO cells added [expr {[llength [$block getInsts]] - $cells_before}]"
-
-# ============================================================================
-# Reroute
-# ============================================================================
-
-# Only the nets whose pins changed lose their wires. The router reads the
-# remaining wires as initial routing and, in its first three passes, routes
-# only the nets without wires; later passes repair whatever violations
-# remain around them. (On a copy of run 08, an earlier version of this stage
-# that kept the wires of changed nets too ended with 2.1 million violations
-# in the first pass.)
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {[dict exists $signatures_before $name]
-      && [dict get $signatures_before $name] eq [net_signature $net]} {
-    continue
-  }
-  incr changed
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::report "ECO nets changed $changed"
-
-log_cmd global_route -end_incremental {*}$::env(GLOBAL_ROUTE_ARGS) \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Repaired and legalized, with guides, and without wires on the changed
-# nets: the router can start again from here.
-log_cmd write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
-
-# The router's options are the flow's own.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-log_cmd detailed_route {*}$route_args
-utl::report "ECO router violations [drt::detailed_route_num_drvs]"
-
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-if {![design_is_routed]} {
-  utl::error FLW 960 "The ECO left unrouted nets."
-}
-
-# ============================================================================
-# Fill and result
-# ============================================================================
-
-log_cmd filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-log_cmd write_db $::env(RESULTS_DIR)/5_route.odb
-
-# ============================================================================
-# Figures after the ECO
-# ============================================================================
-
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-log_cmd write_spef $spef_file
-foreach corner {slow fast} {
-  log_cmd read_spef -corner $corner $spef_file
-}
+utl::report "ECO hold swaps $hold_swaps"
 report_eco after
-report_design_area
+
+set changed 0
+foreach inst [$block getInsts] {
+  if {[dict get $block_masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    incr changed
+  }
+}
+if {[llength [$block getInsts]] != [dict size $block_masters]} {
+  utl::error FLW 963 "The ECO added or removed cells."
+}
+utl::report "ECO cells swapped $changed"
+
+# ============================================================================
+# Result
+# ============================================================================
+
+# The parasitics stay out of the database, which keeps the router's wires,
+# guides and fill unchanged.
+log_cmd write_db $::env(RESULTS_DIR)/5_route.odb
