@@ -55,10 +55,10 @@ finish:
 gds:
 	$(ORFS) gds
 
-# Timing repair on the routed database, with a reroute of the nets that it
-# changes. It reads the router's own result and writes 5_route.odb, which
-# the finishing stages read, so it runs again whenever route or the script
-# changes. It joins make signoff once a run has taken it to a clean route.
+# Timing and slew repair on the routed database, with a reroute of the nets
+# that it changes. It reads the router's own result and writes 5_route.odb,
+# which the finishing stages read, so it runs again whenever route or the
+# script changes. make signoff runs it ahead of the finishing stages.
 ECO_DONE = $(RESULTS)/5_4_eco.done
 
 .PHONY: eco
@@ -99,6 +99,7 @@ own-checks:
 	echo "Own checks passed: $(OWN_CHECKS)"
 
 signoff:
+	$(MAKE) --no-print-directory eco
 	$(ORFS) finish
 	mkdir -p $(CHECK_LOGS)
 	status=0; \
