@@ -55,8 +55,8 @@ finish:
 gds:
 	$(ORFS) gds
 
-# Timing and slew repair on the routed database, with a reroute of the nets
-# that it changes. It reads the router's own result and writes 5_route.odb,
+# Slew and hold repair on the routed database by threshold-voltage swaps,
+# which keep every wire (flow/eco.tcl). It reads the router's own result and writes 5_route.odb,
 # which the finishing stages read, so it runs again whenever route or the
 # script changes. make signoff runs it ahead of the finishing stages.
 ECO_DONE = $(RESULTS)/5_4_eco.done
