@@ -184,16 +184,25 @@ proc setup_slack {sta_inst} {
 
 set hold_swaps 0
 for {set round 1} {$round <= 4} {incr round} {
-  set swapped 0
-  set done {}
+  # The cells along each short path are listed before any swap, because a
+  # swap invalidates the timer's paths.
+  set paths {}
   foreach path_end [find_timing_paths -scenes fast -path_delay min -group_path_count 100000 \
                       -endpoint_path_count 1 -slack_max $hold_margin] {
+    set cells {}
     foreach point [get_property $path_end points] {
       set pin [get_property $point pin]
-      if {[sta::pin_direction $pin] ne "output" || [$pin is_top_level_port]} {
-        continue
+      if {[sta::pin_direction $pin] eq "output" && ![$pin is_top_level_port]} {
+        lappend cells [get_cells -of_objects $pin]
       }
-      set sta_inst [get_cells -of_objects $pin]
+    }
+    lappend paths [list [get_full_name [$path_end pin]] $cells]
+  }
+  set swapped 0
+  set done {}
+  foreach path $paths {
+    lassign $path endpoint cells
+    foreach sta_inst $cells {
       set inst [sta::sta_to_db_inst $sta_inst]
       if {[$inst getName] in $done} {
         break
@@ -205,7 +214,7 @@ for {set round 1} {$round <= 4} {incr round} {
       if {$master eq "" || [setup_slack $sta_inst] < $setup_room} {
         continue
       }
-      swap $inst $master "hold at [get_full_name [$path_end pin]]"
+      swap $inst $master "hold at $endpoint"
       lappend done [$inst getName]
       incr swapped
       break
