@@ -130,14 +130,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_prepare.tcl
 # the margins that grt_prepare.tcl sets, so that one detailed route follows
 # the repairs: run 08 repaired only by an ECO on its routed database, whose
 # full reroute takes as long as the first one. The ECO stage (make eco)
-# stays for the last misses.
+# mends the last slew and hold misses by threshold-voltage swaps, which
+# need no new route.
 export SKIP_INCREMENTAL_REPAIR = 0
 
 # The platform has no antenna diode cell, so antenna repair has nothing to
 # insert. At global route it found no violation and then lost the routes
 # that the stage's parasitics need, and after detailed routing each round
-# would rerun the router's first passes. What check_antennas finds on the
-# routed database goes to the ECO stage.
+# would rerun the router's first passes. The kit's rule deck has no antenna
+# rules, and sign-off's antenna item has nothing to check.
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 

@@ -28,6 +28,7 @@ run    what                            stage reached      WNS        TNS        
 09     repair at global route          clock tree         +29.8 ps   0          (5)                          49,808
 09     same, global-route parasitics   global route       +15.0 ps   0          +10.0 ps   0                 51,827
 09     same, final database            GDS, clean route   +7.3 ps    0          -7.3 ps    0         0       51,827
+10     ECO on run 09 by Vt swaps       GDS, clean route   +7.3 ps    0          +0.7 ps    0         (6)     51,827
 =====  ==============================  =================  =========  =========  =========  ========  ======  =========================
 
 Run 02 gives the worst front-end path group after design repair, without
@@ -44,7 +45,10 @@ stopped at -33.9 ps, under a setup margin of 30 ps. (5) Hold repair after
 the tree of run 09 inserted 9,593 buffers and stopped at -53.6 ps; its
 global-route row gives the figures after repair at global route, which
 started from -38.3 ps of setup and -33.7 ps of hold. Run 09's hold column
-is at FF, from the flow's final report.
+is at FF, from the flow's final report. (6) Run 10 is run 09's routed
+database after the ECO stage's 17 threshold-voltage swaps, which move no
+cell and no wire; its hold column is at FF in a fresh timing session on
+the written database, and its DRC column is in its record.
 
 ``signoff.csv`` is written by ``signoff run signoff/amasya_cdef.toml
 --record`` (here by ``make signoff``) and is not edited by hand. It holds
