@@ -14,6 +14,11 @@ set ::clock_tree_built 1
 uplevel #0 [list source [file join $::env(FLOW_DIR) amasya_cdef.sdc]]
 set_propagated_clock [all_clocks]
 
+# Macro buffers on the level above their builder leaf (a trial, on with
+# CLOCK_MACRO_FEED=1; see clock_macro_feed.tcl)
+if {[info exists ::env(CLOCK_MACRO_FEED)] && $::env(CLOCK_MACRO_FEED)} {
+  source [file join $::env(FLOW_DIR) clock_macro_feed.tcl]
+}
 source [file join $::env(FLOW_DIR) clock_macro_trim.tcl]
 
 # ============================================================================
