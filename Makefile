@@ -67,9 +67,10 @@ eco:
 	$(ORFS) route
 	$(MAKE) --no-print-directory $(ECO_DONE)
 
-$(ECO_DONE): $(wildcard $(RESULTS)/5_3_fillcell.odb) flow/eco.tcl
+$(ECO_DONE): $(wildcard $(RESULTS)/5_3_fillcell.odb) flow/eco.tcl flow/eco_apply.tcl
 	rm -f $@
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_5_eco_apply
 	test $(RESULTS)/5_route.odb -nt $(RESULTS)/5_3_fillcell.odb
 	touch $@
 

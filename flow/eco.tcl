@@ -15,9 +15,9 @@
 # from its guides takes as long as the first detailed route (about 2 h).
 #
 # The stage reads the router's own result (5_3_fillcell.odb, which the stock
-# flow copies unchanged to 5_route.odb) and writes 5_route.odb, the database
-# that the finishing stages read. Its input is never overwritten, so the
-# stage can run again.
+# flow copies unchanged to 5_route.odb) and writes the list of swaps;
+# eco_apply.tcl then writes 5_route.odb, the database that the finishing
+# stages read. Its input is never overwritten, so the stage can run again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set_thread_count $::env(NUM_CORES)
@@ -243,6 +243,17 @@ utl::report "ECO cells swapped $changed"
 # Result
 # ============================================================================
 
-# The parasitics stay out of the database, which keeps the router's wires,
-# guides and fill unchanged.
-log_cmd write_db $::env(RESULTS_DIR)/5_route.odb
+# The extraction above rewrites the routed wires of every net in this
+# session's database (on run 09 the written database then lost 31 small M2
+# end patches in its GDS, which sign-off's lvs check found). This session
+# therefore writes only the list of swaps, and eco_apply.tcl makes them on a
+# fresh copy of the routed database.
+set handle [open $::env(OBJECTS_DIR)/5_4_eco_swaps.txt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $block_masters [$inst getName]] ne $master} {
+    puts $handle [list [$inst getName] [dict get $block_masters [$inst getName]] $master]
+  }
+}
+close $handle
+utl::report "ECO wrote $::env(OBJECTS_DIR)/5_4_eco_swaps.txt"

@@ -93,23 +93,30 @@ from   = ["rst_n"]
 modes  = ["shift"]
 reason = "test_mode takes the core reset straight from the pin to the two reset flip-flops, and the tester holds it steady while it shifts"
 
+# The entries name flip-flops as the final netlist does. Synthesis keeps
+# every RTL register since run 09 and names a register that drives a port of
+# its module after the wire that the port drives one level up, so
+# u_cfg_cdc.pend_cfg is pend_cfg, the status copies are copy_*, and the echo
+# of the core reset report (u_core_reset.seen[1] in the RTL) is the input of
+# its synchronizer, u_core_reset.u_echo_sync.d.
+
 # request, acknowledge and core reset report
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_cfg_cdc.request", "u_cfg_cdc.acknowledge", "u_cfg_cdc.status_request", "u_cfg_cdc.status_acknowledge",
-          "u_core_reset.report", "u_core_reset.seen[1]"]
+          "u_core_reset.report", "u_core_reset.u_echo_sync.d"]
 reason = "toggle request and acknowledge of both handshakes, and the core reset report and its echo, each through a sync_2ff on the receiving clock"
 
 # data held under the handshakes
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg_cdc.shadow"]
-to     = ["u_cfg_cdc.pend_cfg"]
+to     = ["pend_cfg"]
 reason = "the shadow is held from the request until the acknowledge returns, and pend_cfg is clocked only when the synchronized request differs from the acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg_cdc.snapshot"]
-to     = ["u_cfg_cdc.commit_frame", "u_cfg_cdc.commit_valid", "u_cfg_cdc.frame_count", "u_cfg_cdc.record_count",
-          "u_cfg_cdc.framing_mismatches", "u_cfg_cdc.tag_mismatches"]
+to     = ["copy_commit_frame", "copy_commit_valid", "copy_frame_count", "copy_record_count",
+          "copy_framing_mm", "copy_tag_mm"]
 reason = "the snapshot is held until the acknowledge returns, and the status copy is clocked only when the synchronized acknowledge ends a round"
