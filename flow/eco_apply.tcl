@@ -12,6 +12,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
+# The same names as in eco.tcl, which renamed cells apart from nets before
+# its extraction
+source [file join $::env(FLOW_DIR) cell_names.tcl]
+
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set swaps 0
