@@ -4,8 +4,6 @@
 // ============================================================================
 
 // The top level runs in functional mode with scan and test mode held low.
-// Each proof run defines one check, so that it carries only the logic that
-// the check reads.
 //
 // A lockstep copy takes the inputs of u_sb_sched and must drive the same
 // outputs in every cycle. Because the rest of the design then sees the same
@@ -71,24 +69,6 @@ module control_mutants_top (
     .scan_in       (16'd0),
     .scan_out      ()
   );
-
-`ifdef CHECK_93
-
-  // ==========================================================================
-  // Step advance with gen_ready stuck at 1
-  // ==========================================================================
-
-  logic advance_mutant;
-
-  assign advance_mutant = u_dut.u_pixel_window.cur_valid && u_dut.u_pixel_window.cdef_step_done &&
-                          u_dut.u_pixel_window.wiener_ready && u_dut.u_pixel_window.sgr_ready &&
-                          !u_dut.u_pixel_window.fifo_stall;
-
-  always_comb begin
-    assert (advance_mutant == u_dut.u_pixel_window.step_advance);
-  end
-
-`else
 
   // ==========================================================================
   // Scheduler in lockstep
@@ -229,7 +209,5 @@ module control_mutants_top (
     if (rec_start)
       assert (rec_unit_rows == u_dut.u_sb_sched.rec_unit_rows);
   end
-
-`endif
 
 endmodule

@@ -134,14 +134,15 @@ Open:
   `pixel_window` step advance, `next_rows` in `sb_sched` loaded in every
   cycle, and the slot-1 frame descriptor taking a slot-0 error. The first
   two change no output in any bench run, and the third moves one error
-  record by a cycle (below). `make mutant-proofs` proves that the
-  `next_rows` mutant changes no output: `sb_sched` and `pixel_window` run
-  as on the top level with every other net that reaches them free, beside
-  a copy of the scheduler with the mutant, and induction over four cycles
-  closes in 17 s. Its lemmas are proved in the same run. The window fetch
-  cannot end before its superblock is presented, because the two-word
-  source queue holds back the new fetch until its own generator pops, and
-  the pointer and its frame slot stay in place while a record is pending.
+  record by a cycle (below). `make mutant-proofs` proves that the first
+  two change no output (the step advance mutant below). For the
+  `next_rows` mutant, `sb_sched` and `pixel_window` run as on the top
+  level with every other net that reaches them free, beside a copy of the
+  scheduler with the mutant, and induction over four cycles closes in
+  17 s. Its lemmas are proved in the same run. The window fetch cannot end
+  before its superblock is presented, because the two-word source queue
+  holds back the new fetch until its own generator pops, and the pointer
+  and its frame slot stay in place while a record is pending.
   `make mutant-proofs-bad` never loads `next_rows`, and its proof fails at
   the record rows, as it must.
 - The slot mutant changes an output only in the cycle of one error record.
@@ -182,22 +183,41 @@ Open:
   `pixel_window` alone (cycle 32,071 against 32,072). The proof of this
   mutant stays in `make mutant-proofs`, where it ended undecided (PDR,
   600 s), and it cannot pass.
-- The step advance mutant is believed to act only in states that the
-  design does not reach. It differs only when the generator is not ready
-  after a step's first cycle, which needs a fetch that falls behind the
-  steps or a superblock presented while steps of the previous one remain.
-  Its proof states the mutated expression against the original one on the
-  top level with the units that it does not read cut out, and it ended
-  undecided (PDR, 600 s), so it is not proved. Induction would need two
-  lemmas that are not yet written. A superblock must be presented only
-  after the last step of the previous one has left the generator, which
-  rests on the record sums that `sgr_proj` and `stat_egress` release after
-  that step. The word slots and the source queue must also keep the
-  generator ready one cycle after every step, which needs an invariant
-  over the slot contents and the read jobs. The `core_reset` run catches
-  the `cfg_cdc` status-capture mutant with a second core reset three
-  cycles after the first, and `make mutant-proof` proves that the lost
-  reset of a `dir_search` valid flop changes no output.
+- The step advance mutant lets the current step advance while a next step
+  waits and the generator is not ready. `wiener_ready` is low in the first
+  cycle of every step, so the mutant could act only if the generator were
+  not ready later in a step, which needs a fetch that falls behind the
+  steps or a superblock presented while steps of the one before remain.
+  `make mutant-proofs` proves that neither happens, in
+  `sim/proof/window_advance.sby`, on `sb_sched`, `pixel_window`,
+  `wiener_corr` and `stat_egress` as on the top level with every other net
+  free and no assumption, from the first core reset on. Both tasks are
+  inductions over one cycle with yices, and their lemmas are proved in the
+  same run. Task `present93` (about 5 s) proves that a superblock is
+  presented only after the last step of the one before has left the
+  generator: `stat_egress` takes the record sums only after
+  `wiener_valid`, which `wiener_corr` raises five cycles after the first
+  cycle of the last step. Task `check93` (1,645 s) adds the lemmas that
+  the word slots, the read jobs, the left slot and the source queue hold
+  every word ready when the generator first needs it, and proves that the
+  mutated expression equals the original in every state that the design
+  reaches, so the design with the mutant steps through the same states.
+  Each lemma sets the step at which a word is needed against the cycles
+  that its read or its dispatch can still take. The tightest case, worked
+  by hand, leaves one cycle: in a chroma pass after a pass whose last word
+  is even, word 2 takes the slot of that last word, which is freed at the
+  pass's last step and needed at step 5 of the next pass, ten cycles
+  later, and a read of seven rows is ready after nine. The lemmas also
+  held in every cycle of the thirteen runs of `make sim` in a bench copy
+  that checks them (not kept). `make mutant-proofs-bad` applies the same
+  mutation to the move of an idle current step, which the design reaches
+  after the first step of every superblock, and that check fails at step
+  27 of the formal clock in about 13 s, as it must. The mutant is proved
+  to change no output, so it stays a survivor of sign-off's mutation run,
+  where no test can kill it. The `core_reset` run catches the `cfg_cdc`
+  status-capture mutant with a second core reset three cycles after the
+  first, and `make mutant-proof` proves that the lost reset of a
+  `dir_search` valid flop changes no output.
 - The design is about three times the planned cell count (run 01), so the
   outline fixed at RTL freeze (406.134 x 253.800 um) is larger than the
   plan's 327 x 205 um.
@@ -240,7 +260,7 @@ placed database. Other targets:
 | `make sim` | the twelve bench runs of sign-off and the `slot_errors` run, with Verilator |
 | `make sim-lanes` | the workload run at three and eight lanes |
 | `make mutant-proof`, `make mutant-proof-bad` | the equivalence proof of the lost `dir_search` valid reset, and its bad case that must fail |
-| `make mutant-proofs`, `make mutant-proofs-bad` | the proofs of the three control mutants (one passes, two stay open), and the bad case that must fail at the record rows |
+| `make mutant-proofs`, `make mutant-proofs-bad` | the proofs of the three control mutants (the step advance and scheduler mutants pass, the slot-error mutant stays open), and the bad cases that must fail at the record rows and at the move of an idle step |
 | `make mutant-probe105`, `make mutant-probe105-bad` | the frame sequence in which the slot-error mutant starts an error record a cycle early, and its run with an unchanged copy |
 | `make mutant-top105`, `make mutant-top105-bad` | the bench run `slot_errors` on the whole design with the slot-error mutant, which must give the original's records with the last error record a cycle early, and the same compare with the original in place of the mutant, which must find no early record |
 | `make xcheck`, `make xcheck-bad` | the four-state reset check, and its bad case that must fail |
