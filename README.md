@@ -197,27 +197,28 @@ Open:
   presented only after the last step of the one before has left the
   generator: `stat_egress` takes the record sums only after
   `wiener_valid`, which `wiener_corr` raises five cycles after the first
-  cycle of the last step. Task `check93` (1,645 s) adds the lemmas that
-  the word slots, the read jobs, the left slot and the source queue hold
-  every word ready when the generator first needs it, and proves that the
-  mutated expression equals the original in every state that the design
-  reaches, so the design with the mutant steps through the same states.
-  Each lemma sets the step at which a word is needed against the cycles
-  that its read or its dispatch can still take. The tightest case, worked
-  by hand, leaves one cycle: in a chroma pass after a pass whose last word
-  is even, word 2 takes the slot of that last word, which is freed at the
-  pass's last step and needed at step 5 of the next pass, ten cycles
-  later, and a read of seven rows is ready after nine. The lemmas also
-  held in every cycle of the thirteen runs of `make sim` in a bench copy
-  that checks them (not kept). `make mutant-proofs-bad` applies the same
-  mutation to the move of an idle current step, which the design reaches
-  after the first step of every superblock, and that check fails at step
-  27 of the formal clock in about 13 s, as it must. The mutant is proved
-  to change no output, so it stays a survivor of sign-off's mutation run,
-  where no test can kill it. The `core_reset` run catches the `cfg_cdc`
-  status-capture mutant with a second core reset three cycles after the
-  first, and `make mutant-proof` proves that the lost reset of a
-  `dir_search` valid flop changes no output.
+  cycle of the last step. Task `check93` (2,115 s, and 1,645 s in an
+  earlier run) adds the lemmas that the word slots, the read jobs, the
+  left slot and the source queue hold every word ready when the generator
+  first needs it, and proves that the mutated expression equals the
+  original in every state that the design reaches, so the design with the
+  mutant steps through the same states. Each lemma sets the step at which
+  a word is needed against the cycles that its read or its dispatch can
+  still take. The tightest case, worked by hand, leaves one cycle: in a
+  chroma pass after a pass whose last word is even, word 2 takes the slot
+  of that last word, which is freed at the pass's last step and needed at
+  step 5 of the next pass, ten cycles later, and a read of seven rows is
+  ready after nine. The lemmas also held in every cycle of the thirteen
+  runs of `make sim` in a bench copy that checks them (not kept).
+  `make mutant-proofs-bad` applies the same mutation to the move of an
+  idle current step, which the design reaches after the first step of
+  every superblock, and that check fails at step 27 of the formal clock in
+  about 13 s, as it must. The mutant is proved to change no output, so it
+  stays a survivor of sign-off's mutation run, where no test can kill it.
+  The `core_reset` run catches the `cfg_cdc` status-capture mutant with a
+  second core reset three cycles after the first, and `make mutant-proof`
+  proves that the lost reset of a `dir_search` valid flop changes no
+  output.
 - The design is about three times the planned cell count (run 01), so the
   outline fixed at RTL freeze (406.134 x 253.800 um) is larger than the
   plan's 327 x 205 um.
