@@ -1,0 +1,115 @@
+==========================================================
+Run 10: ECO on run 09 by threshold-voltage swaps
+==========================================================
+
+Run 09's routed database missed hold by 8.6 ps at FF on two scan hops and
+had 48 slew misses at SS (4 at TT, 3 at FF) on the line-bank gather. This
+run repairs them on that database with the ECO stage (``make eco``,
+``flow/eco.tcl``) and repeats the finishing stages and the sign-off. The
+stages up to detailed routing are run 09's (clean clone of commit
+5f225b9, 10 threads); the ECO stage and the finishing stages ran in a
+copy of that build at commit c69c8dd on 6 and 8 threads.
+
+Two ways of repairing with new cells
+====================================
+
+The first version of the stage on this run repaired as on run 08, with
+buffers and resizing (12 threshold-voltage swaps, 17 slew buffers in 15
+nets, 36 hold buffers; 134 cells added, 266 nets changed), then removed
+the wires of the changed nets only and let the router keep every other
+wire. Its repairs reached, with the stage's own extraction::
+
+   ECO repair slow setup WNS      7.3 ps    slow hold  WNS     26.8 ps
+   ECO repair fast hold  WNS     10.0 ps    slew 0  capacitance 0
+
+The router read the kept wires and still reported violations over the
+whole die in its first pass::
+
+   Completing 10% with 0 violations.         elapsed time = 00:02:22
+   Completing 40% with 2200146 violations.   elapsed time = 00:09:38
+   Completing 60% with 3510914 violations.   elapsed time = 00:14:30, memory = 30289.73 (MB)
+
+It was stopped there (run 08's stage, which kept the wires of changed nets
+too, had 2.1 million at 30%). A route of every net from its guides, the
+other way, takes as long as the first detailed route (1 h 58 min on run
+09) and a second sign-off, which did not fit before this landing. Neither
+was taken.
+
+Threshold-voltage swaps
+=======================
+
+The three flavours of an ASAP7 cell (RVT, LVT, SLVT) share one layout: the
+kit's three cell LEFs differ only in the implant layers of the
+obstructions. A swap between them keeps every pin, wire and place, so the
+routed design needs no new route. The stage now does only that:
+
+- Slew: each pin over its limit at SS has its driver swapped to SLVT, in
+  rounds until no driver is left to swap.
+- Hold: for each endpoint under 2 ps of hold slack at FF, the first cell
+  along its worst path (the launching flip-flop first) that keeps 50 ps of
+  setup slack at SS goes one flavour slower (SLVT to LVT, LVT to RVT).
+
+Its log on this run (the stage's own extraction, both corners in one
+session)::
+
+   ECO before slow setup WNS      7.3 ps  TNS        0.0 ps  endpoints     0
+   ECO before fast hold  WNS     -8.6 ps  TNS      -14.6 ps  endpoints     2
+   ECO before slew 48  capacitance 0
+   ECO slew swaps 12
+   ECO slew   slew 17  capacitance 0
+   ECO swap cur_centre\[122\]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R (hold at u_pixel_window.nxt_col_ok[2]$_DFF_P_/SI)
+   ECO swap cur_centre\[43\]$_DFF_P_ SDFHx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_R (hold at u_pixel_window.nxt_col_ok[4]$_SDFF_PP1_/SI)
+   ... 3 more flip-flops to RVT on scan hops under 2 ps
+   ECO hold swaps 5
+   ECO cells swapped 17
+
+The twelve slew swaps are 4 line-bank ``hold_q`` flip-flops, 3 inverters
+and 5 placement buffers (``place25657``, ``place25703``, ``place25740`` to
+``place25742``). The 17 pins left over at SS are the loads of four of those
+buffers (BUFx2 to BUFx5, 8 loads each over 36 fF of wire), already SLVT,
+which need a larger buffer or a split net, and so a new route.
+
+The stage's own figures after the swaps are not usable: in the same session
+the timer reported a setup WNS of -1,004.7 ps at SS with no failing
+endpoint in ``report_checks``. A fresh session on the written database with
+sign-off's extraction of run 09 (the wires are unchanged) and one corner
+loaded gave::
+
+   CHK SS setup 7.3 hold 22.7 slew 17
+   CHK FF setup 187.1 hold 0.7 slew 0
+
+A first database with these swaps
+==================================
+
+The stage first wrote its database from the same session in which it had
+extracted the parasitics. The extraction rewrites the routed wires of every
+net in the database, and the GDS that the finishing stages streamed from it
+lacked 31 small M2 shapes that the database holds. Sign-off's ``lvs`` check
+on that database found them::
+
+   FAIL  lvs          6 of 7 items passed, 1403 s
+           fail gds/wires: 31 wires, vias or pins of the database are missing from the GDS:
+           on M2 at 146.496 8.217 um, on M2 at 194.376 11.457 um, on M2 at 262.194 15.543 um, ...
+
+At the five places named, run 09's GDS holds a wire end and a 0.012 x
+0.018 um M2 shape at its tip, and the new GDS holds the wire end 6 nm
+shorter and no such shape (a read of both GDS files with KLayout). The stage
+now writes only the list of swaps from that session, and a second session
+(``flow/eco_apply.tcl``) makes them on a fresh copy of the routed database,
+which it does not extract. This run's database comes from that second
+version. Its GDS holds the wire ends and the small shapes at all five places,
+as run 09's does (the same read).
+
+The whole sign-off run on the first database also failed ``crossings``:
+synthesis keeps every RTL register since run 09 and names a register that
+drives a port of its module after the wire that the port drives one level
+up (``u_cfg_cdc.pend_cfg`` is ``pend_cfg``, the status copies are
+``copy_*``, and the echo of the core reset report is
+``u_core_reset.u_echo_sync.d``), so three ``[[crossing]]`` entries named
+flip-flops that the netlist no longer has. The entries now use the
+netlist's names.
+
+Sign-off
+========
+
+@SIGNOFF@
