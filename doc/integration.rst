@@ -12,9 +12,14 @@ an AXI4-Stream output, and is configured over AHB-Lite. The core runs on
 ``clk`` at 1.0625 GHz and the register port on ``hclk`` at 400 MHz. The
 block is not yet signed off.
 
-Every figure in these notes names the run that produced it. Run 06 is the
-latest full run to GDS, and its final database gives the pins, layers and
-power figures below.
+Every figure in these notes names the run that produced it. Run 10 is the
+latest run to GDS: run 09's routed database after the ECO stage, whose
+threshold-voltage swaps move no cell, pin or wire. Its figures come from
+the clock report, ``make check-m7`` and sign-off's timing and IR checks on
+that database (the whole sign-off run on its first database, whose cells,
+grid and clock tree are the same; see its run record). The pin groups
+below are those of run 06; the pin script places them by query and has
+not changed since, but their centres were not read back from run 10.
 
 2 Deliverables
 ==============
@@ -156,20 +161,20 @@ the line bank and the source bank, and of the source bank.
 ------------------
 
 Signals are routed on M1 to M7, and M8 and M9 carry only the block's power
-grid. The layers and the signal wire length of run 06 (sign-off figures)
-are listed below.
+grid. The layers and the signal wire length of run 10 (the detailed
+router's figures of run 09, whose wires run 10 keeps) are listed below.
 
 =====  ==========  ========  ================================  ================
-layer  direction   pitch     use in the block                  wire, run 06
+layer  direction   pitch     use in the block                  wire, run 10
 =====  ==========  ========  ================================  ================
 M1     vertical    0.036 um  cells, power rails                0 um
-M2     horizontal  0.036 um  signals, power rails              314,025 um
-M3     vertical    0.036 um  signals                           531,990 um
-M4     horizontal  0.048 um  signals, west and east pins       319,905 um
-M5     vertical    0.048 um  signals, north and south pins,    220,083 um
+M2     horizontal  0.036 um  signals, power rails              315,799 um
+M3     vertical    0.036 um  signals                           452,158 um
+M4     horizontal  0.048 um  signals, west and east pins       247,630 um
+M5     vertical    0.048 um  signals, north and south pins,    122,152 um
                              power straps
-M6     horizontal  0.064 um  signals, power straps             171,222 um
-M7     vertical    0.064 um  signals on two tracks of three    29,872 um
+M6     horizontal  0.064 um  signals, power straps             118,649 um
+M7     vertical    0.064 um  signals on two tracks of three    17,190 um
 M8     horizontal  0.080 um  power mesh                        0 um
 M9     vertical    0.080 um  power mesh and supply pins        0 um
 =====  ==========  ========  ================================  ================
@@ -185,13 +190,13 @@ M7 runs vertically on a 0.064 um pitch, with 6,380 tracks across the die
 whose first centre is at x 0.016. Every third track, starting with the
 first, is left to chip buses that cross the core. The free tracks have
 their centres at x = 0.016 + 0.192 k (k = 0 to 2,126), a 0.192 um period
-with 2,127 tracks (run 06, ``make check-m7``).
+with 2,127 tracks (run 10, ``make check-m7``).
 
 In the block's database each free track is covered by an M7 obstruction of
 one track width (0.032 um) over the die's whole height. The block keeps
 every M7 shape at least 0.048 um from a free track's centre, which is the
 minimum spacing of 0.032 um from a wire of minimum width on that track. Run
-06 has 8,976 M7 signal shapes and 7,296 M7 power shapes, none on a free track,
+10 has 3,149 M7 signal shapes and 7,296 M7 power shapes, none on a free track,
 and no non-default rule on any net. The power grid's via stacks to M8 land
 on M7 pads of one track width between the free tracks.
 
@@ -223,14 +228,14 @@ The requirement holds static IR drop within 3% on each rail, and in a
 hierarchy that limit is divided between the levels, because their drops add.
 The block is signed off against the whole 3% counted from its M9 pins. Its
 measured share is listed below, at the typical supply of 0.70 V with the
-power of the sustained workload (229.2 mW in all) and 5 mW added for each
+power of the sustained workload (216 mW in all) and 5 mW added for each
 fakeram_256x128 and 2 mW for each fakeregfile_128x64.
 
 =====  ================  ==================  ===============================
-rail   block, run 06     left to the top     at 0.70 V
+rail   block, run 10     left to the top     at 0.70 V
 =====  ================  ==================  ===============================
-VDD    12.1 mV, 1.72%    1.28%               9.0 mV
-VSS    11.6 mV, 1.66%    1.34%               9.4 mV
+VDD    12.8 mV, 1.83%    1.17%               8.2 mV
+VSS    12.3 mV, 1.76%    1.24%               8.7 mV
 =====  ================  ==================  ===============================
 
 The drop of the top's grid up to the M9 pins must stay within the share left
@@ -251,19 +256,20 @@ The port budgets are counted from the mean arrival of each clock at the
 block's flip-flops, not from the clock pin, so the top must balance its own
 clock to the neighbouring blocks against that arrival. The Liberty models
 give it from an ideal edge at the clock pin (section 2). The mean arrivals
-of run 06 (sign-off clock figures) are listed below, and they include the
-constraints' BUFx4 at the clock pin.
+at the flip-flops of run 10 (sign-off's timing sessions in func mode, one
+corner each) are listed below, and they include the constraints' BUFx4 at
+the clock pin.
 
 =========  ==========  ==========  ==========
 clock      SS          TT          FF
 =========  ==========  ==========  ==========
-``clk``    533.4 ps    410.5 ps    343.7 ps
-``hclk``   151.9 ps    113.5 ps    93.4 ps
+``clk``    290.1 ps    230.7 ps    198.9 ps
+``hclk``   149.0 ps    111.4 ps    91.6 ps
 =========  ==========  ==========  ==========
 
-The clock tree of run 06 misses the specification's limits at SS (skew
-249.5 ps, insertion delay 736.9 ps), as the Amasya-CDEF clock report gives
-in full.
+The clock tree of run 10 misses the specification's limits at SS (skew
+124.0 ps, insertion delay 374.4 ps, and line macro 3 lags its launching
+flip-flops by 56.9 ps), as the Amasya-CDEF clock report gives in full.
 
 ``rst_n`` can be asserted at any time. It is synchronized inside the block,
 and ``clk`` must run while it is asserted, because the core registers reset

@@ -109,6 +109,42 @@ up (``u_cfg_cdc.pend_cfg`` is ``pend_cfg``, the status copies are
 flip-flops that the netlist no longer has. The entries now use the
 netlist's names.
 
+Clock-tree trial: macro buffers one level higher
+================================================
+
+Run 09's record traced the lag of the line macros to a builder leaf buffer
+beside each macro buffer, fed over about 125 um from an H-tree buffer. A
+clock-tree stage from run 09's placement, on 4 threads beside this run,
+took such leaf buffers out where they drive only macro buffers and hung
+the macro buffers on the net above (``flow/clock_macro_feed.tcl``, on with
+``CLOCK_MACRO_FEED=1``; off in the flow)::
+
+   [INFO FLW-0938] Macro buffers fed one level higher: 8, from 4 leaf buffers.
+
+The macro trim then chose BUFx3 and BUFx4f for the line macros 2 to 7 and
+reported leads of 10.7 to 26.9 ps over the mean of their launching
+registers (run 09: -52.6 to +8.5 ps). The clock report on the clock-tree
+database (placement wire model, as for run 09's tree) gave:
+
+======================================  ==================  ==================  ========
+figure                                  run 09, clock tree  trial, clock tree   limit
+======================================  ==================  ==================  ========
+skew at SS, macro pins included         146.6 ps            138.1 ps            80 ps
+insertion delay at SS                   456.5 ps            448.0 ps            350 ps
+macro lead at SS (largest)              8.5 ps              8.5 ps              20 ps
+macro lag at SS (largest)               53.0 ps             44.8 ps             0 ps
+worst clock slew at SS                  62.5 ps             112.7 ps
+hold-buffer share                       7.3%                7.2%                10%
+======================================  ==================  ==================  ========
+
+The lag fell by 8 ps, not by the 50 ps that the trim's own figures
+suggested, and the clock slew at line macro 6 rose to 112.7 ps, because
+the H-tree buffer now drives the long wire and a BUFx3 drives the macro
+pin. The trial was not taken. Its latest sink is line macro 2 at 448 ps,
+and the H-tree alone reaches its last level at about 300 ps at SS (run
+09's trace: 304.1 ps at the input of ``clkbuf_7_59__f``), so the insertion
+limit needs a shorter trunk, not only a different macro feed.
+
 Sign-off
 ========
 

@@ -22,43 +22,47 @@ block's pins.
 
 ## Targets and results
 
-The design is not signed off. Run 09 took the design through every stage
-to GDS in a clean clone of commit 5f225b9 on 10 threads, with repair at
-global route, no global-route overflow and a clean detailed route. Its
-sign-off was begun with `signoff run --only` on the timing checks, not as
-one whole run, so there is no verdict for it; the figures below name the
-run and the tool that made them. Figures that run 09 did not measure are
-those of runs 08 and 06 and name them. Every miss stands in
-`signoff/pending`.
+The design is not signed off. Run 10 is run 09's routed database (every
+stage to GDS in a clean clone of commit 5f225b9 on 10 threads, repair at
+global route, no global-route overflow, a clean detailed route) after the
+ECO stage (`make eco`), which mended its hold and most of its slew misses
+by 17 threshold-voltage swaps that move no cell and no wire. The whole
+`signoff` run was made on run 10's first database, whose GDS had lost 31
+small M2 shapes (see the run record); on run 10's database the checks that
+read the layout or were changed after that run (@R10_ONLY@) were run again
+with `signoff run --only`. The figures below name the run and the tool that
+made them; figures that run 10 did not measure name the run that did. Every
+miss stands in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 941 ps, WNS >= 0 | met in func and shift at SS, TT and FF; +7.3 ps at SS in the flow's final report (run 08: -131.0 ps on 36 endpoints) | run 09, `signoff` slack |
-| hold at SS and FF | >= 0 | -8.6 ps at FF on 2 endpoints in each mode, `cur_centre[122]` to the scan input of `u_pixel_window.nxt_col_ok[2]` (run 08: -14.8 ps at FF in func, -38.0 ps at SS in shift) | run 09, `signoff` slack |
+| core clock, setup at SS | 941 ps, WNS >= 0 | met in func and shift at SS, TT and FF; +7.3 ps at SS in the flow's final report (run 08: -131.0 ps) | run 10, `signoff` slack (whole run, first database) |
+| hold at SS and FF | >= 0 | met in func and shift at SS, TT and FF; +0.7 ps at FF in a timing session of its own (run 09: -8.6 ps at FF on 2 endpoints) | run 10, `signoff` slack (whole run, first database) |
 | throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, CI at commit f9536ef |
 | three and eight lanes | reported | 16,507 and 12,429 cycles | `make sim-lanes` on commit b7790c5 |
-| cells | about 150,000 (limit 300,000 without buffers) | 148,480 synthesized | run 09 synthesis |
-| utilization and outline | 52% at 1.6:1, outline fixed at RTL freeze | 50.3% of 406.134 x 253.800 um at 1.600 on the final database | run 09, `make check-floorplan` |
-| SLVT share | at most 32% of cells | 8.7% | run 09, clock report |
-| pin edges, macro orientation, halos, layers, chains | as planned | all pass | CI placement at commit f9536ef, `make check-floorplan` |
-| skew, macro pins included | 80 ps at SS | 124.0 ps (run 08: 80.2 ps) | run 09, clock report on the final SPEF |
-| insertion delay | 350 ps at SS | 374.4 ps (run 08: 333.8 ps) | run 09, clock report on the final SPEF |
-| macro clock lead over its flops | 0 to 20 ps | 10.0 ps lead at most, 56.9 ps lag at most (line macro 3) | run 09, clock report on the final SPEF |
-| hold-buffer area | under 10% of cell area | 7.4% | run 09, clock report |
-| port budgets, uncertainty, derates, exceptions | the specification's | pass | run 06, `signoff` sdc, constrained, exceptions |
-| design, bench, coverage, mutants | clean | pass (mutants 30 of 30 over all modules, 17 of 20 in control logic) | CI at commit ebeb86e |
-| gatesim | clean | pass (24 of 24 on the synthesized and final netlist) | run 06, whole `signoff` run |
-| size, structure, equivalence, crossings | clean | pass | run 08, `signoff` logic checks |
-| placement, macros, grid, power, parasitics, corners | clean | pass | run 06, whole `signoff` run |
-| slew and capacitance | Liberty's and the SDC's limits | 48 slew misses at SS, 4 at TT, 3 at FF in each mode, worst 363.7 ps against 320 ps on the line-bank gather; no capacitance miss (run 08: 96 at SS) | run 09, `signoff` electrical |
-| clock slew | 60 ps at TT | pass in both modes (worst sink 66.3 ps at SS and 60.3 ps at FF, line macro 4; run 08: 98.5 ps at TT on 2 pins) | run 09, `signoff` clocks and clock report |
-| netlist against the RTL | proved | fails: 2,295 of 30,025 registers not proved (run 06: 3,541); macro inputs pass | run 08, `signoff` rtl |
+| cells | about 150,000 (limit 300,000 without buffers) | 148,480 synthesized | run 09 synthesis, `signoff` size (run 10) |
+| utilization and outline | 52% at 1.6:1, outline fixed at RTL freeze | 50.3% of 406.134 x 253.800 um at 1.600 on the final database | run 10's first database, `make check-floorplan` |
+| SLVT share | at most 32% of cells | 8.7% | run 10, clock report |
+| pin edges, macro orientation, halos, layers, chains | as planned | all pass | run 10's first database, `make check-floorplan` |
+| skew, macro pins included | 80 ps at SS | 124.0 ps (run 08: 80.2 ps) | run 10, clock report on the final SPEF |
+| insertion delay | 350 ps at SS | 374.4 ps (run 08: 333.8 ps) | run 10, clock report on the final SPEF |
+| macro clock lead over its flops | 0 to 20 ps | 10.0 ps lead at most, 56.9 ps lag at most (line macro 3) | run 10, clock report on the final SPEF |
+| hold-buffer area | under 10% of cell area | 7.4% | run 10, clock report |
+| port budgets, uncertainty, derates, exceptions | the specification's | pass | run 10, `signoff` sdc, constrained, exceptions (whole run) |
+| design, bench, coverage, mutants | clean | pass (mutants 30 of 30 over all modules, 17 of 20 in control logic) | run 10, whole `signoff` run |
+| gatesim | clean | pass (24 of 24 on the synthesized and final netlist) | run 10, whole `signoff` run |
+| size, structure, equivalence | clean | pass | run 10, whole `signoff` run |
+| clock-domain crossings | every crossing listed and of its scheme | pass (7 of 7) | run 10, `signoff` crossings (--only) |
+| placement, macros, grid, power, parasitics, corners | clean | pass | run 10, whole `signoff` run |
+| slew and capacitance | Liberty's and the SDC's limits | 17 slew misses at SS in each mode, worst 333.4 ps against 320 ps on the line-bank gather; none at TT and FF; no capacitance miss (run 09: 48 at SS, 4 at TT, 3 at FF) | run 10, `signoff` electrical (whole run, first database) |
+| clock slew | 60 ps at TT | pass in both modes (worst sink 66.3 ps at SS and 60.3 ps at FF, line macro 4) | run 10, `signoff` clocks and clock report |
+| netlist against the RTL | proved | @RTL@ | run 10, `signoff` rtl (whole run) |
 | global route overflow | none | 0 | run 09 |
-| routing and LVS | clean | pass | run 06, `signoff` routing and lvs |
-| DRC | clean | every rule item passes (default seed, 214 of 1,066 windows); no second seed run | run 08, `signoff` drc |
-| static IR drop | 3% per rail | pass | run 06, `signoff` ir |
-| M7 reservation | every third track free, no wide rule | pass, 3,149 M7 signal shapes, none on a reserved track | run 09, `make check-m7` |
-| scan shift | all 16 chains | pass on the final netlist (29,363 scan flip-flops) | run 09, `make scan-shift` |
+| routing and LVS | clean | @LVS@ | run 10, `signoff` routing and lvs (--only) |
+| DRC | clean | @DRC@ | run 10, `signoff` drc (--only, default seed) |
+| static IR drop | 3% per rail | @IR@ | run 10, `signoff` ir (whole run) |
+| M7 reservation | every third track free, no wide rule | @M7@ | run 10, `make check-m7` |
+| scan shift | all 16 chains | @SCAN@ | run 10, `make scan-shift` |
 
 ## Status
 
@@ -75,7 +79,8 @@ kept as a target. Run 08 was built from the RTL before the change. Run 05 was th
 the first with a clean detailed route, run 07 the first with the designed
 clock tree, run 08 the first with repair margins before routing, and run
 09 the first with repair at global route and every RTL register kept in
-synthesis.
+synthesis. Run 10 is run 09 after the ECO stage, and the first run whose
+setup and hold pass sign-off in both modes at every corner.
 
 Closed:
 - The specification, interface, review table and reference model.
@@ -84,14 +89,16 @@ Closed:
   (30 of 30 mutants caught over all modules, 17 of 20 in control logic),
   all in CI.
 - Constraints for both modes, and the flow to GDS on the designed
-  floorplan with scan, clock gates and a clean detailed route. `make
+  floorplan with scan, clock gates, a clean detailed route and an ECO
+  stage by threshold-voltage swaps. Setup and hold pass sign-off in func
+  and shift at SS, TT and FF (run 10). `make
   signoff` rebuilt run 06 from a clean checkout and ran the own checks and
   the whole sign-off command on it.
 - The clock tree is designed from its leaves (specification section 9):
   clock gates cloned per placement cluster, ungated and macro leaf buffers
   at the same depth, a root buffer at the pin and the builder's H-tree
   above the leaves, with no delay chains. It meets the macro lead (10.0 ps
-  at most) and hold-buffer area (7.4%) on run 09's final database, and
+  at most) and hold-buffer area (7.4%) on run 10's final database, and
   met insertion delay on run 08's (333.8 ps). Global routing has had no
   overflow since run 07.
 - The project's own checks, each seen to fail on its bad case: the
@@ -100,26 +107,36 @@ Closed:
   four-state reset check in Icarus.
 
 Open:
-- Run 09 meets setup in both modes at every corner, but misses hold by
-  8.6 ps at FF on 2 endpoints (a scan hop into `u_pixel_window`), and 48
-  pins at SS, 4 at TT and 3 at FF exceed the slew limit on the line-bank
-  gather (sign-off's slack and electrical checks). Repair at global route
-  had left both clean with margins of 10 ps and 10% on the global-route
-  parasitics. The ECO stage (`make eco`) repairs such misses on the
-  routed database with a full reroute from new guides; its repairs were
-  tried on run 08 (+14.4 ps setup, +10.0 ps hold at FF before the reroute),
-  its reroute has not yet finished on any run, and it was not run on run 09.
+- Run 10 meets setup and hold in both modes at every corner (sign-off's
+  slack check), but 17 pins at SS still exceed the slew limit, by up to
+  13.4 ps, on the line-bank gather (sign-off's electrical check). They are
+  the loads of four placement buffers (BUFx2 to BUFx5, eight loads over
+  about 36 fF of wire each) that the ECO stage already made SLVT. Mending
+  them needs a larger buffer or a split net, and so a new route. The ECO
+  stage (`make eco`, `flow/eco.tcl` and `flow/eco_apply.tcl`) swaps cells
+  between threshold-voltage flavours only, because the flavours share one
+  layout and a swap needs no new wire: it took run 09's 48 slew misses at
+  SS to 17 and its hold miss of -8.6 ps at FF to +0.7 ps with 17 swaps. An
+  incremental reroute after buffer repairs, which would mend the rest,
+  reached 3.5 million violations at 60% of its first pass on run 09, and a
+  route of every net from its guides takes as long as the first detailed
+  route (run 10 record).
 - The clock tree misses skew (124.0 ps against 80 ps), insertion delay
   (374.4 ps against 350 ps) and the macro lead, with line macro 3 lagging
-  its launching flip-flops by 56.9 ps (run 09). The line macros stand
-  upright with their clock pins at the core's top edge, and the builder
-  reaches each macro buffer there over a 125 um hop from an H-tree buffer
-  that also drives 16 other loads. A trial that put the macro buffers at
-  their launching registers made the lags larger (run 09 record), so the
-  buffers need a feed from a higher level of the tree. Splitting sparse leaf
-  clusters took the worst clock slew from 119.1 ps to 66.3 ps at SS and
-  60.3 ps at FF, on the clock pin of line macro 4, and sign-off's `clocks`
-  check now passes every item, clock slew at TT included.
+  its launching flip-flops by 56.9 ps (run 10, as run 09: the ECO stage
+  swaps no clock cell). The line macros stand upright with their clock
+  pins at the core's top edge, and the builder reaches each macro buffer
+  there over a 125 um hop from an H-tree buffer that also drives 16 other
+  loads. Two trials at the clock-tree stage did not help enough: macro
+  buffers at their launching registers made the lags larger (run 09
+  record), and macro buffers fed one level higher cut the largest lag by
+  only 8 ps while the clock slew at a line macro rose to 112.7 ps (run 10
+  record; `flow/clock_macro_feed.tcl`, off in the flow). The H-tree alone
+  reaches its last level at about 300 ps at SS, so the insertion limit
+  needs a shorter trunk. Splitting sparse leaf clusters took the worst
+  clock slew from 119.1 ps to 66.3 ps at SS and 60.3 ps at FF (run 09),
+  and sign-off's `clocks` check passes every item, clock slew at TT
+  included (run 10).
 - Sign-off DRC on the corrected grid passed every rule item on run 08 with
   the default seed only. No second seed and no DRC of run 09 were run.
 - Sign-off's `rtl` check cannot prove 2,295 registers of the netlist
