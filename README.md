@@ -289,7 +289,8 @@ placed database. Other targets:
 | `make check-m7`, `make check-m7-bad` | the free M7 tracks of the routed database, and its bad case |
 | `make scan-shift`, `make scan-shift-bad` | the scan shift simulation of the final netlist through all 16 chains, and its bad case |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each saving its database |
-| `make signoff` | the whole flow to GDS from this checkout, then the own checks beside the whole `signoff` run (4 h 5 min on 8 threads in run 06, outside CI) |
+| `make eco` | the ECO stage on the routed database: slew drivers to SLVT and cells on short paths one flavour slower, listed in one session and made on a fresh copy of the database in a second, with no new wire |
+| `make signoff` | the whole flow to GDS from this checkout with the ECO stage, then the own checks beside the whole `signoff` run (4 h 5 min on 8 threads in run 06, outside CI) |
 | `make picture` | the layout picture above from a placed database |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases` |
 | `python3 model/check_model.py` | the reference model's own checks |
