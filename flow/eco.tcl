@@ -67,8 +67,9 @@ proc report_eco {stage} {
 # Routed parasitics
 # ============================================================================
 
-# The extraction data stay in the block until the database is written, so
-# they are removed again once the timer holds the parasitics.
+# The timer reads the parasitics back from the SPEF for both corners, and
+# the block's own extraction data are dropped. This session's database is
+# not written (see the end of the script).
 set spef_file $::env(OBJECTS_DIR)/5_4_eco.spef
 define_process_corner -ext_model_index 0 X
 log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -226,6 +227,11 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 utl::report "ECO hold swaps $hold_swaps"
+# In this session the timer's worst slack after the swaps is not to be
+# trusted: on run 09 it gave -1,004.7 ps of setup at SS with no failing
+# endpoint in report_checks, while a fresh session on the written database
+# gave +7.3 ps. The figures after the ECO come from the finishing stages and
+# from sign-off.
 report_eco after
 
 set changed 0
