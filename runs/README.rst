@@ -51,6 +51,7 @@ cell and no wire; its hold column is at FF in a fresh timing session on
 the written database, and its DRC column is in its record.
 
 ``signoff.csv`` is written by ``signoff run signoff/amasya_cdef.toml
---record`` (here by ``make signoff``) and is not edited by hand. It holds
-the figures of the whole sign-off run of run 06, against which later runs
-are compared.
+--record`` (by ``make signoff``, or by that command alone) and is not
+edited by hand. It holds the figures of the whole sign-off run on run 10's
+first database (the same cells, grid and clock tree as run 10's; see its
+record), against which later runs are compared.

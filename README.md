@@ -60,9 +60,9 @@ miss stands in `signoff/pending`.
 | global route overflow | none | 0 | run 09 |
 | routing and LVS | clean | @LVS@ | run 10, `signoff` routing and lvs (--only) |
 | DRC | clean | @DRC@ | run 10, `signoff` drc (--only, default seed) |
-| static IR drop | 3% per rail | @IR@ | run 10, `signoff` ir (whole run) |
-| M7 reservation | every third track free, no wide rule | @M7@ | run 10, `make check-m7` |
-| scan shift | all 16 chains | @SCAN@ | run 10, `make scan-shift` |
+| static IR drop | 3% per rail | pass: 12.8 mV (1.83%) on VDD and 12.3 mV (1.76%) on VSS at 0.70 V | run 10, `signoff` ir (whole run, first database) |
+| M7 reservation | every third track free, no wide rule | pass, 3,149 M7 signal shapes, none on a reserved track, no non-default rule | run 10, `make check-m7` |
+| scan shift | all 16 chains | pass on the final netlist (29,363 scan flip-flops on 16 chains) | run 10, `make scan-shift` |
 
 ## Status
 
