@@ -29,7 +29,7 @@ ECO stage (`make eco`), which mended its hold and most of its slew misses
 by 17 threshold-voltage swaps that move no cell and no wire. The whole
 `signoff` run was made on run 10's first database, whose GDS had lost 31
 small M2 shapes (see the run record); on run 10's database the checks that
-read the layout or were changed after that run (@R10_ONLY@) were run again
+read the layout or were changed after that run (`crossings`, `lvs`, `drc` and `routing`) were run again
 with `signoff run --only`. The figures below name the run and the tool that
 made them; figures that run 10 did not measure name the run that did. Every
 miss stands in `signoff/pending`.
@@ -56,7 +56,7 @@ miss stands in `signoff/pending`.
 | placement, macros, grid, power, parasitics, corners | clean | pass | run 10, whole `signoff` run |
 | slew and capacitance | Liberty's and the SDC's limits | 17 slew misses at SS in each mode, worst 333.4 ps against 320 ps on the line-bank gather; none at TT and FF; no capacitance miss (run 09: 48 at SS, 4 at TT, 3 at FF) | run 10, `signoff` electrical (whole run, first database) |
 | clock slew | 60 ps at TT | pass in both modes (worst sink 66.3 ps at SS and 60.3 ps at FF, line macro 4) | run 10, `signoff` clocks and clock report |
-| netlist against the RTL | proved | @RTL@ | run 10, `signoff` rtl (whole run) |
+| netlist against the RTL | proved | open: 74 of 30,317 registers differ and 38 are undecided, 68 RTL registers have no partner (run 08: 2,295 of 30,025 not proved); macro inputs pass | run 10, `signoff` rtl (whole run, first database) |
 | global route overflow | none | 0 | run 09 |
 | routing and LVS | clean | @LVS@ | run 10, `signoff` routing and lvs (--only) |
 | DRC | clean | @DRC@ | run 10, `signoff` drc (--only, default seed) |
@@ -139,14 +139,19 @@ Open:
   included (run 10).
 - Sign-off DRC on the corrected grid passed every rule item on run 08 with
   the default seed only. No second seed and no DRC of run 09 were run.
-- Sign-off's `rtl` check cannot prove 2,295 registers of the netlist
-  against the RTL (run 08). 564 RTL registers, such as the one-hot record
-  section, still find no partner by name. Synthesis now keeps every RTL
-  register as its own flip-flop (run 09), but the `rtl` check has not been
-  run on run 09. 46 register bits that hold a constant once loaded and have
-  no reset (low bits of the `pixel_window` reach registers and lanes 1 to 3
-  of the preset index) are left as the RTL has them. The `equiv` check
-  between the final and the synthesized netlist passes (run 08).
+- Sign-off's `rtl` check finds 74 of 30,317 registers whose next states
+  differ from the RTL and leaves 38 undecided, and 68 RTL registers have
+  no partner (whole run on run 10's first database; run 08: 2,295 of
+  30,025 not proved). Synthesis keeps every RTL register as its own
+  flip-flop since run 09, which took the rest. The differing registers
+  are lanes 1 to 3 of the `cdef_engine` preset (36 bits) and `pixel_window`
+  reach, row, mask and info fields (38 bits). The preset and reach bits
+  have no reset and hold a constant once loaded, so synthesis reduces
+  them; they are left as the RTL has them, and the other fields were not
+  traced. The undecided ones are `cdef_engine` `current_unit` and
+  `next_unit`, lane 0 and 1 `out_error`, and bits of `sgr_proj` and
+  `wiener_corr`. The `equiv` check between the final and the synthesized
+  netlist passes (run 10).
 - Three control mutants survive the bench: `gen_ready` stuck at 1 in the
   `pixel_window` step advance, `next_rows` in `sb_sched` loaded in every
   cycle, and the slot-1 frame descriptor taking a slot-0 error. The first
