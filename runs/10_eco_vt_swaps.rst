@@ -148,4 +148,55 @@ limit needs a shorter trunk, not only a different macro feed.
 Sign-off
 ========
 
-@SIGNOFF@
+The finishing stages of run 10 gave, in the flow's final report::
+
+   worst slack max 7.25
+   tns max 0.00
+   max slew: 17 pins over, worst _242283_/C1 at 333.44 ps against 320 ps
+
+The whole sign-off run (``signoff run signoff/amasya_cdef.toml -j 8
+--record``, 1 h 47 min) was made on run 10's first database, whose cells,
+grid, clock tree and wires are those of run 10, but whose GDS had lost the
+31 M2 shapes above::
+
+   SIGNOFF FAIL amasya_cdef (not signed off): 21 passed; failed: crossings, routing, drc, lvs;
+   open: rtl, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack        42 of 42 items passed
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 17 pins over; worst _242283_/C1 0.3334 ns (at most 0.32)
+           fail slew/shift/SS: 17 pins over; worst _242283_/C1 0.3334 ns (at most 0.32)
+   OPEN  rtl          5 of 6 items passed
+           fail registers: 74 of 30317 registers' next states differ from the RTL
+           note: 68 registers of the RTL have no partner
+   PASS  clocks       16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed            (VDD 1.83%, VSS 1.76%)
+   FAIL  drc          2 of 8 items passed            (56,768 V1.M2.EN.2 and 3,887 M3.S.6 markers, ...)
+   FAIL  routing      5 of 20 items passed           (11,304 M3 corner spacing, ...)
+
+It recorded ``runs/signoff.csv`` (setup slack +7.254 ps, hold slack
++0.666 ps, 216.4 mW). Setup and hold pass in func and shift at SS, TT and
+FF for the first time (run 09: hold -8.6 ps at FF). The ``drc`` and
+``routing`` failures are taken to come from the rewritten wires of that
+database, since the rules that fail are via enclosure, end-of-line and
+corner rules on M2 and M3, and run 08's database, routed the same way,
+passed every DRC rule item; run 10's own database was checked again
+below. ``rtl`` is the best so far (run
+08: 2,295 of 30,025 registers not proved); the registers left are listed
+in ``signoff/pending``.
+
+On run 10's own database, ``signoff run --only`` gave::
+
+   PASS  crossings    7 of 7 items passed, 222 s     (with the renamed [[crossing]] entries)
+   PASS  lvs          7 of 7 items passed, 627 s
+   @DRC_ROUTING@
+
+The project's own checks on run 10's database: clock report 7 of 10 (skew
+124.0 ps, insertion 374.4 ps and lag 56.9 ps fail, as in run 09, since no
+clock cell was swapped), ``make check-m7`` 7 of 7 and its bad case
+rejected, ``make scan-shift`` all 16 chains. ``make check-floorplan`` (8
+of 8) and its bad case ran on the first database, whose placement is the
+same. @VIEWS@
+
+Not run on run 10's own database: the timing, gatesim, rtl, IR and power
+checks, which ran on its first database only; a second DRC seed.
