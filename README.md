@@ -249,8 +249,12 @@ Open:
 
 Release 1.0 has not been made. It needs one `make signoff` of a clean
 checkout that ends SIGNOFF PASS with nothing open, and the misses above
-stand. The hand-off views (`make views`) were last built from run 09's
-final database before its ECO stage. The Liberty models are written with
+stand: 17 slew misses at SS, the clock tree's skew, insertion delay and
+macro lag, and the `rtl` check's 74 differing registers. The hand-off
+views (`make views`) were built from run 10's final database, and `make
+views-check` passed on all of them (the abstract LEF, the five timing
+models in a small top, and the netlist with its SPEF at four mode and
+corner pairs, each against flat timing of the same database). The Liberty models are written with
 ideal inputs, with no driving cell or input transition at any pin, clocks
 included, so that the top's own drivers and clock tree give the delay into
 the block. The SDC views keep the constraints' BUFx4 driving cells for the
