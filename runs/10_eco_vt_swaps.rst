@@ -196,7 +196,12 @@ The project's own checks on run 10's database: clock report 7 of 10 (skew
 clock cell was swapped), ``make check-m7`` 7 of 7 and its bad case
 rejected, ``make scan-shift`` all 16 chains. ``make check-floorplan`` (8
 of 8) and its bad case ran on the first database, whose placement is the
-same. @VIEWS@
+same. The hand-off views were built from run 10's database: ``make
+views-check`` passed all ten read-backs (the abstract LEF; each of the five
+timing models in a small top, worst port-path difference 0.000 ps against
+flat timing with ideal inputs; the netlist with its SPEF at func and shift,
+SS and FF), and ``make views-check-bad`` rejected every bad case for every
+listed reason.
 
 Not run on run 10's own database: the timing, gatesim, rtl, IR and power
 checks, which ran on its first database only; a second DRC seed.

@@ -254,7 +254,8 @@ macro lag, and the `rtl` check's 74 differing registers. The hand-off
 views (`make views`) were built from run 10's final database, and `make
 views-check` passed on all of them (the abstract LEF, the five timing
 models in a small top, and the netlist with its SPEF at four mode and
-corner pairs, each against flat timing of the same database). The Liberty models are written with
+corner pairs, each against flat timing of the same database), and `make
+views-check-bad` rejected each damaged view. The Liberty models are written with
 ideal inputs, with no driving cell or input transition at any pin, clocks
 included, so that the top's own drivers and clock tree give the delay into
 the block. The SDC views keep the constraints' BUFx4 driving cells for the
