@@ -246,7 +246,8 @@ Open:
   0.7 ps to spare on the worst scan hop.
 - `make ci` took 45 min on a clean clone with an empty HOME (commit
   900d7eb), run at low priority beside sign-off runs on the same machine;
-  most of it is synthesis (14 min) and global placement (10 min), against
+  most of it is synthesis (19 min with canonicalization) and global
+  placement (11 min) in that run, against
   the aim of about 20 min.
 - The design is about three times the planned cell count (run 01), so the
   outline fixed at RTL freeze (406.134 x 253.800 um) is larger than the
