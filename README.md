@@ -244,11 +244,10 @@ Open:
 - The scan chains are stitched by location in 10 um bands, not yet
   ordered along the clock tree's leaves; hold at FF passes on run 10 with
   0.7 ps to spare on the worst scan hop.
-- `make ci` took 45 min on a clean clone with an empty HOME (commit
-  900d7eb), run at low priority beside sign-off runs on the same machine;
-  most of it is synthesis (19 min with canonicalization) and global
-  placement (11 min) in that run, against
-  the aim of about 20 min.
+- `make ci` took 33 min on a clean clone with an empty HOME (commit
+  0fcc1a0), run at low priority beside sign-off runs on the same machine;
+  synthesis took 12 min and global placement 8 min of it, against the aim
+  of about 20 min.
 - The design is about three times the planned cell count (run 01), so the
   outline fixed at RTL freeze (406.134 x 253.800 um) is larger than the
   plan's 327 x 205 um.
