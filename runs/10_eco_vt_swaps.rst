@@ -189,7 +189,8 @@ On run 10's own database, ``signoff run --only`` gave::
 
    PASS  crossings    7 of 7 items passed, 222 s     (with the renamed [[crossing]] entries)
    PASS  lvs          7 of 7 items passed, 627 s
-   @DRC_ROUTING@
+   PASS  drc          3 of 3 items passed, 2290 s     (default seed, 214 of 1,066 windows)
+   PASS  routing      6 of 6 items passed, 2493 s
 
 The project's own checks on run 10's database: clock report 7 of 10 (skew
 124.0 ps, insertion 374.4 ps and lag 56.9 ps fail, as in run 09, since no
