@@ -29,8 +29,8 @@ whole die in its first pass::
    Completing 40% with 2200146 violations.   elapsed time = 00:09:38
    Completing 60% with 3510914 violations.   elapsed time = 00:14:30, memory = 30289.73 (MB)
 
-It was stopped there (run 08's stage, which kept the wires of changed nets
-too, had 2.1 million at 30%). A route of every net from its guides, the
+It was stopped there (run 08's first version of the stage, which also kept
+the wires of unchanged nets, had 2.1 million at 30%). A route of every net from its guides, the
 other way, takes as long as the first detailed route (1 h 58 min on run
 09) and a second sign-off, which did not fit before this landing. Neither
 was taken.
