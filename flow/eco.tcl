@@ -249,9 +249,9 @@ utl::report "ECO cells swapped $changed"
 # Result
 # ============================================================================
 
-# The extraction above rewrites the routed wires of every net in this
-# session's database (on run 09 the written database then lost 31 small M2
-# end patches in its GDS, which sign-off's lvs check found). This session
+# The extraction above is the one step of this session that touches the
+# routed wires, and a database written from such a session on run 09 lost
+# 31 small M2 end patches in its GDS (sign-off's lvs check found them). This session
 # therefore writes only the list of swaps, and eco_apply.tcl makes them on a
 # fresh copy of the routed database.
 set handle [open $::env(OBJECTS_DIR)/5_4_eco_swaps.txt w]

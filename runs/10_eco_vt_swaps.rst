@@ -82,9 +82,11 @@ A first database with these swaps
 ==================================
 
 The stage first wrote its database from the same session in which it had
-extracted the parasitics. The extraction rewrites the routed wires of every
-net in the database, and the GDS that the finishing stages streamed from it
-lacked 31 small M2 shapes that the database holds. Sign-off's ``lvs`` check
+extracted the parasitics, and the GDS that the finishing stages streamed
+from it lacked 31 small M2 shapes that the database holds. The other
+steps of that session rename cells and swap masters, so the extraction,
+which builds its network from the wires in the database, is taken as the
+cause; this was not traced further. Sign-off's ``lvs`` check
 on that database found them::
 
    FAIL  lvs          6 of 7 items passed, 1403 s
@@ -177,7 +179,7 @@ grid, clock tree and wires are those of run 10, but whose GDS had lost the
 It recorded ``runs/signoff.csv`` (setup slack +7.254 ps, hold slack
 +0.666 ps, 216.4 mW). Setup and hold pass in func and shift at SS, TT and
 FF for the first time (run 09: hold -8.6 ps at FF). The ``drc`` and
-``routing`` failures are taken to come from the rewritten wires of that
+``routing`` failures are taken to come from the changed wires of that
 database, since the rules that fail are via enclosure, end-of-line and
 corner rules on M2 and M3, and run 08's database, routed the same way,
 passed every DRC rule item; run 10's own database was checked again
