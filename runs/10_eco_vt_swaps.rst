@@ -193,6 +193,7 @@ On run 10's own database, ``signoff run --only`` gave::
    PASS  lvs          7 of 7 items passed, 627 s
    PASS  drc          3 of 3 items passed, 2290 s     (default seed, 214 of 1,066 windows)
    PASS  routing      6 of 6 items passed, 2493 s
+   PASS  drc          3 of 3 items passed, 1300 s     (--seed 2, another 214 windows)
 
 The project's own checks on run 10's database: clock report 7 of 10 (skew
 124.0 ps, insertion 374.4 ps and lag 56.9 ps fail, as in run 09, since no
@@ -207,4 +208,4 @@ SS and FF), and ``make views-check-bad`` rejected every bad case for every
 listed reason.
 
 Not run on run 10's own database: the timing, gatesim, rtl, IR and power
-checks, which ran on its first database only; a second DRC seed.
+checks, which ran on its first database only.

@@ -60,7 +60,7 @@ miss stands in `signoff/pending`.
 | netlist against the RTL | proved | open: 74 of 30,317 registers differ and 38 are undecided, 68 RTL registers have no partner (run 08: 2,295 of 30,025 not proved); macro inputs pass | run 10, `signoff` rtl (whole run, first database) |
 | global route overflow | none | 0 | run 09 |
 | routing and LVS | clean | pass (routing 6 of 6, lvs 7 of 7; the first database failed both on its GDS) | run 10, `signoff` routing and lvs (--only) |
-| DRC | clean | pass, every rule item (214 of 1,066 windows, default seed; the first database failed 6 of 8 items) | run 10, `signoff` drc (--only, default seed) |
+| DRC | clean | pass, every rule item with the default seed and with seed 2 (214 of 1,066 windows each; the first database failed 6 of 8 items) | run 10, `signoff` drc (--only) |
 | static IR drop | 3% per rail | pass: 12.8 mV (1.83%) on VDD and 12.3 mV (1.76%) on VSS at 0.70 V | run 10, `signoff` ir (whole run, first database) |
 | M7 reservation | every third track free, no wide rule | pass, 3,149 M7 signal shapes, none on a reserved track, no non-default rule | run 10, `make check-m7` |
 | scan shift | all 16 chains | pass on the final netlist (29,363 scan flip-flops on 16 chains) | run 10, `make scan-shift` |
@@ -139,8 +139,8 @@ Open:
   and sign-off's `clocks` check passes every item, clock slew at TT
   included (run 10).
 - Sign-off DRC passes every rule item on run 10's database with the
-  default seed (214 of 1,066 windows), as on run 08's. A second seed was
-  @SEED2@.
+  default seed and with `--seed 2` (214 of 1,066 windows each, so 428
+  windows drawn of 1,066; not every window has been checked).
 - Sign-off's `rtl` check finds 74 of 30,317 registers whose next states
   differ from the RTL and leaves 38 undecided, and 68 RTL registers have
   no partner (whole run on run 10's first database; run 08: 2,295 of
