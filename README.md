@@ -139,7 +139,7 @@ Open:
   and sign-off's `clocks` check passes every item, clock slew at TT
   included (run 10).
 - Sign-off DRC passes every rule item on run 10's database with the
-  default seed and with `--seed 2` (214 of 1,066 windows each, so 428
+  default seed and with `--seed 2` (214 of 1,066 windows each, at most 428
   windows drawn of 1,066; not every window has been checked).
 - Sign-off's `rtl` check finds 74 of 30,317 registers whose next states
   differ from the RTL and leaves 38 undecided, and 68 RTL registers have
