@@ -16,12 +16,18 @@
 # placement margins (30 ps setup, 20 ps hold) stopped hold repair after the
 # tree at -33.9 ps, so the smaller margins are used here, where the wires
 # are known.
+#
+# Slew: with a 10% margin here, run 09's routed database had 48 slew misses
+# at SS on the line-bank gather, worst 0.364 ns against 0.32 ns, so the
+# routed slew on those nets came at least 26% over what this repair had held
+# them to (at most 0.288 ns). A 25% margin (0.24 ns) covers that ratio;
+# the ECO stage's swaps to SLVT come on top.
 if {!$::env(SKIP_INCREMENTAL_REPAIR)} {
   set ::env(SETUP_SLACK_MARGIN) 15
   set ::env(HOLD_SLACK_MARGIN)  10
-  set ::env(SLEW_MARGIN)        10
+  set ::env(SLEW_MARGIN)        25
   set ::env(CAP_MARGIN)         10
-  utl::info FLW 942 "Repair at global route: setup margin 15 ps, hold margin 10 ps, slew and capacitance margin 10%."
+  utl::info FLW 942 "Repair at global route: setup margin 15 ps, hold margin 10 ps, slew margin 25%, capacitance margin 10%."
 }
 
 # With repair and power recovery off, nothing changes between the stock
