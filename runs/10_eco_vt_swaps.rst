@@ -195,6 +195,14 @@ On run 10's own database, ``signoff run --only`` gave::
    PASS  routing      6 of 6 items passed, 2493 s
    PASS  drc          3 of 3 items passed, 1300 s     (--seed 2, another 214 windows)
 
+A further ``signoff run --only slack,electrical,clocks -j 14`` on run 10's
+own database gave the same figures as the whole run on the first
+database::
+
+   PASS  slack        42 of 42 items passed (setup +7.254 ps, hold +0.666 ps)
+   OPEN  electrical   17 slew pins over at SS in each mode, worst 0.3334 ns (at most 0.32)
+   PASS  clocks       16 of 16 items passed
+
 The project's own checks on run 10's database: clock report 7 of 10 (skew
 124.0 ps, insertion 374.4 ps and lag 56.9 ps fail, as in run 09, since no
 clock cell was swapped), ``make check-m7`` 7 of 7 and its bad case
@@ -207,5 +215,5 @@ flat timing with ideal inputs; the netlist with its SPEF at func and shift,
 SS and FF), and ``make views-check-bad`` rejected every bad case for every
 listed reason.
 
-Not run on run 10's own database: the timing, gatesim, rtl, IR and power
-checks, which ran on its first database only.
+Not run on run 10's own database: the gatesim, rtl, IR and power checks,
+which ran on its first database only.

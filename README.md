@@ -30,15 +30,16 @@ ECO stage (`make eco`), which mended its hold and most of its slew misses
 by 17 threshold-voltage swaps that move no cell and no wire. The whole
 `signoff` run was made on run 10's first database, whose GDS had lost 31
 small M2 shapes (see the run record); on run 10's database the checks that
-read the layout or were changed after that run (`crossings`, `lvs`, `drc` and `routing`) were run again
+read the layout or were changed after that run (`crossings`, `lvs`, `drc` and `routing`), and the
+timing checks (`slack`, `electrical` and `clocks`, with the same figures), were run again
 with `signoff run --only`. The figures below name the run and the tool that
 made them; figures that run 10 did not measure name the run that did. Every
 miss stands in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 941 ps, WNS >= 0 | met in func and shift at SS, TT and FF; +7.3 ps at SS in the flow's final report (run 08: -131.0 ps) | run 10, `signoff` slack (whole run, first database) |
-| hold at SS and FF | >= 0 | met in func and shift at SS, TT and FF; +0.7 ps at FF in a timing session of its own (run 09: -8.6 ps at FF on 2 endpoints) | run 10, `signoff` slack (whole run, first database) |
+| core clock, setup at SS | 941 ps, WNS >= 0 | met in func and shift at SS, TT and FF; +7.3 ps at SS in the flow's final report (run 08: -131.0 ps) | run 10, `signoff` slack (whole run on the first database, and --only on run 10's database) |
+| hold at SS and FF | >= 0 | met in func and shift at SS, TT and FF; +0.7 ps at FF in a timing session of its own (run 09: -8.6 ps at FF on 2 endpoints) | run 10, `signoff` slack (whole run on the first database, and --only on run 10's database) |
 | throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, CI at commit f9536ef |
 | three and eight lanes | reported | 16,507 and 12,429 cycles | `make sim-lanes` on commit b7790c5 |
 | cells | about 150,000 (limit 300,000 without buffers) | 148,480 synthesized | run 09 synthesis, `signoff` size (run 10) |
@@ -55,7 +56,7 @@ miss stands in `signoff/pending`.
 | size, structure, equivalence | clean | pass | run 10, whole `signoff` run |
 | clock-domain crossings | every crossing listed and of its scheme | pass (7 of 7) | run 10, `signoff` crossings (--only) |
 | placement, macros, grid, power, parasitics, corners | clean | pass | run 10, whole `signoff` run |
-| slew and capacitance | Liberty's and the SDC's limits | 17 slew misses at SS in each mode, worst 333.4 ps against 320 ps on the line-bank gather; none at TT and FF; no capacitance miss (run 09: 48 at SS, 4 at TT, 3 at FF) | run 10, `signoff` electrical (whole run, first database) |
+| slew and capacitance | Liberty's and the SDC's limits | 17 slew misses at SS in each mode, worst 333.4 ps against 320 ps on the line-bank gather; none at TT and FF; no capacitance miss (run 09: 48 at SS, 4 at TT, 3 at FF) | run 10, `signoff` electrical (whole run on the first database, and --only on run 10's database) |
 | clock slew | 60 ps at TT | pass in both modes (worst sink 66.3 ps at SS and 60.3 ps at FF, line macro 4) | run 10, `signoff` clocks and clock report |
 | netlist against the RTL | proved | open: 74 of 30,317 registers differ and 38 are undecided, 68 RTL registers have no partner (run 08: 2,295 of 30,025 not proved); macro inputs pass | run 10, `signoff` rtl (whole run, first database) |
 | global route overflow | none | 0 | run 09 |
