@@ -29,6 +29,7 @@ run    what                            stage reached      WNS        TNS        
 09     same, global-route parasitics   global route       +15.0 ps   0          +10.0 ps   0                 51,827
 09     same, final database            GDS, clean route   +7.3 ps    0          -7.3 ps    0         0       51,827
 10     ECO on run 09 by Vt swaps       GDS, clean route   +7.3 ps    0          +0.7 ps    0         (6)     51,827
+11     slew margin 25% at global rte  GDS, clean route   +14.7 ps   0          -0.3 ps    0         0       51,875
 =====  ==============================  =================  =========  =========  =========  ========  ======  =========================
 
 Run 02 gives the worst front-end path group after design repair, without
@@ -48,7 +49,9 @@ started from -38.3 ps of setup and -33.7 ps of hold. Run 09's hold column
 is at FF, from the flow's final report. (6) Run 10 is run 09's routed
 database after the ECO stage's 17 threshold-voltage swaps, which move no
 cell and no wire; its hold column is at FF in a fresh timing session on
-the written database, and its DRC column is in its record.
+the written database, and its DRC column is in its record. Run 11's
+figures are sign-off's slack on its final database (hold at FF) and its
+DRC column is the detailed router's count; sign-off's drc was not run.
 
 ``signoff.csv`` is written by ``signoff run signoff/amasya_cdef.toml
 --record`` (by ``make signoff``, or by that command alone) and is not

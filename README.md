@@ -13,8 +13,8 @@ fakeram_256x128 and 2 fakeregfile_128x64 macros, clocked at 1.0625 GHz
 
 ![Layout at global route](doc/img/placed.png)
 
-The picture is run 09 at global route (`make picture`), whose placement
-and macros run 10 keeps: the copy bank on
+The picture is run 11 at global route (`make picture`), whose placement
+and macros are those of runs 09 and 10: the copy bank on
 the west, the line bank as four facing pairs on the north with their read
 data pins turned down, the source bank on the east and the two coefficient
 regfiles at the south centre. Red edges are the macros' signal pins, orange
