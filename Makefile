@@ -55,8 +55,10 @@ finish:
 gds:
 	$(ORFS) gds
 
-# Slew and hold repair on the routed database by threshold-voltage swaps,
-# which keep every wire (flow/eco.tcl). It reads the router's own result and writes 5_route.odb,
+# Slew and hold repair on the routed database (flow/eco.tcl): threshold-voltage
+# swaps, which keep every wire, then buffers for what swaps cannot mend, whose
+# nets alone are routed again (flow/eco_apply.tcl). It reads the router's own
+# result and writes 5_route.odb,
 # which the finishing stages read, so it runs again whenever route or the
 # script changes. make signoff runs it ahead of the finishing stages.
 ECO_DONE = $(RESULTS)/5_4_eco.done

@@ -1,23 +1,20 @@
 # ============================================================================
 # eco.tcl
-# Slew and hold repair on the routed design by threshold-voltage swaps
+# Slew and hold repair on the routed design: swaps, then buffer list
 # ============================================================================
 
 # The three threshold-voltage flavours of a cell share one layout apart from
 # the implant layers (the kit's three cell LEFs differ only there), so a
-# swap keeps every pin, every wire and every cell's place, and the routed
-# design needs no new route. The stage swaps nothing else.
-#
-# Two repairs that add or resize cells were tried on copies of routed
-# databases and were not taken. An incremental detailed route that keeps the
-# wires of unchanged nets reached 3.5 million violations at 60% of its first
-# pass on run 09 (2.1 million at 30% on run 08), and a route of every net
-# from its guides takes as long as the first detailed route (about 2 h).
+# swap keeps every pin, every wire and every cell's place. The stage swaps
+# first, and lists what swaps cannot mend for a buffer: a slew miss whose
+# driver is already at its fastest flavour, and a hold miss whose path has no
+# cell left to slow.
 #
 # The stage reads the router's own result (5_3_fillcell.odb, which the stock
-# flow copies unchanged to 5_route.odb) and writes the list of swaps;
-# eco_apply.tcl then writes 5_route.odb, the database that the finishing
-# stages read. Its input is never overwritten, so the stage can run again.
+# flow copies unchanged to 5_route.odb) and writes the list of swaps and the
+# list of buffers; eco_apply.tcl then writes 5_route.odb, the database that
+# the finishing stages read. Its input is never overwritten, so the stage
+# can run again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set_thread_count $::env(NUM_CORES)
@@ -234,6 +231,36 @@ utl::report "ECO hold swaps $hold_swaps"
 # from sign-off.
 report_eco after
 
+# ============================================================================
+# Misses left for buffers
+# ============================================================================
+
+# Run 11 missed hold at sign-off by 0.3 ps on an endpoint that this stage
+# had already mended by a swap, so the buffers take a wider margin than the
+# swaps. A hold buffer goes only where the endpoint keeps 100 ps of setup
+# slack at the slow corner, since the buffer adds to the setup path as well.
+set buffer_hold_margin 4.0
+set buffer_setup_room  100.0
+
+set buffers {}
+foreach name [slew_violators] {
+  lappend buffers [list slew $name]
+}
+foreach path_end [find_timing_paths -scenes fast -path_delay min -group_path_count 100000 \
+                    -endpoint_path_count 1 -slack_max $buffer_hold_margin] {
+  set pin [$path_end pin]
+  set slack [get_property $path_end slack]
+  set setup [get_property $pin slack_max]
+  if {[string is double -strict $setup] && $setup < $buffer_setup_room} {
+    utl::warn FLW 968 "Hold at [get_full_name $pin] ($slack ps) left: setup slack $setup ps."
+    continue
+  }
+  lappend buffers [list hold [get_full_name $pin] $slack]
+}
+foreach buffer $buffers {
+  utl::report "ECO buffer for $buffer"
+}
+
 set changed 0
 foreach inst [$block getInsts] {
   if {[dict get $block_masters [$inst getName]] ne [[$inst getMaster] getName]} {
@@ -263,3 +290,10 @@ foreach inst [$block getInsts] {
 }
 close $handle
 utl::report "ECO wrote $::env(OBJECTS_DIR)/5_4_eco_swaps.txt"
+
+set handle [open $::env(OBJECTS_DIR)/5_4_eco_buffers.txt w]
+foreach buffer $buffers {
+  puts $handle $buffer
+}
+close $handle
+utl::report "ECO wrote $::env(OBJECTS_DIR)/5_4_eco_buffers.txt ([llength $buffers] buffers)"

@@ -1,15 +1,17 @@
 # ============================================================================
 # eco_apply.tcl
-# The ECO stage's threshold-voltage swaps, made on the routed database
+# The ECO stage's swaps and buffers, made on the routed database
 # ============================================================================
 
 # Reads the router's own result (5_3_fillcell.odb) without extracting it,
-# swaps each cell that eco.tcl listed to its new flavour, and writes
-# 5_route.odb. Each line of the list holds the cell, its master in the
-# routed database and its new master. A cell whose master differs from the
-# list, or a new master with another layout, stops the stage.
+# swaps each cell that eco.tcl listed to its new flavour, inserts the listed
+# buffers with a route of their nets alone, and writes 5_route.odb. Each
+# line of the swap list holds the cell, its master in the routed database
+# and its new master. A cell whose master differs from the list, or a new
+# master with another layout, stops the stage.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+set_thread_count $::env(NUM_CORES)
 load_design 5_3_fillcell.odb 5_route.sdc
 
 # The same names as in eco.tcl, which renamed cells apart from nets before
@@ -45,4 +47,129 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 utl::report "ECO applied $swaps swaps"
+
+# ============================================================================
+# Buffers
+# ============================================================================
+
+set buffers {}
+set handle [open $::env(OBJECTS_DIR)/5_4_eco_buffers.txt]
+foreach line [split [read $handle] "\n"] {
+  if {[string trim $line] ne ""} {
+    lappend buffers $line
+  }
+}
+close $handle
+
+if {[llength $buffers]} {
+  set_propagated_clock [all_clocks]
+  set old_cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set old_cells [$inst getName] 1
+  }
+  remove_fillers
+  log_cmd global_route -start_incremental
+
+  # A slew miss gets a buffer beside the driver of its net, which then
+  # drives every load of the net. A hold miss gets a delay buffer beside its
+  # endpoint, in front of that pin alone.
+  set index 0
+  foreach buffer $buffers {
+    lassign $buffer kind name
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    if {$kind eq "slew"} {
+      set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+      set place [sta::sta_to_db_pin $driver]
+      set cell BUFx4_ASAP7_75t_L
+    } else {
+      set place [sta::sta_to_db_pin $pin]
+      set cell BUFx2_ASAP7_75t_R
+    }
+    lassign [$place getAvgXY] found x y
+    if {!$found} {
+      utl::error FLW 969 "No location for [$place getName]."
+    }
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    if {$kind eq "slew"} {
+      insert_buffer -buffer_cell $cell -net $net -location $location \
+        -buffer_name eco_slew_$index -net_name eco_slew_net_$index
+    } else {
+      insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    }
+    utl::report "ECO $kind buffer $cell at $name, location $location"
+    incr index
+  }
+
+  # Only the new cells move: every other cell is locked while they are
+  # legalized into the room that the fillers left.
+  set locked {}
+  set new_cells {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $old_cells [$inst getName]]} {
+      lappend new_cells $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+
+  # The nets of the new cells lose their wires and are routed again, and
+  # every other signal net keeps its wires and loses its guides, so that the
+  # detailed router takes up these nets alone. Clock nets keep their guides:
+  # read back from the database, a clock net's M1 shapes can show spacing
+  # violations at its buffers, which the router mends by routing that net
+  # again and could not mend without its guides.
+  set eco_nets [dict create]
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set eco_nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $eco_nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  log_cmd global_route -end_incremental
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![dict exists $eco_nets [$net getName]]} {
+      $net clearGuides
+    }
+  }
+  utl::report "ECO cells added [llength $new_cells], nets routed again [dict size $eco_nets]"
+
+  set drc_report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
+  log_cmd detailed_route -output_drc $drc_report -verbose 1
+  if {![design_is_routed]} {
+    utl::error FLW 970 "The ECO route left nets open."
+  }
+  set violations 0
+  if {[file exists $drc_report]} {
+    set handle [open $drc_report]
+    foreach line [split [read $handle] "\n"] {
+      if {[string match "violation type*" $line]} {
+        incr violations
+      }
+    }
+    close $handle
+  }
+  if {$violations} {
+    utl::error FLW 971 "The ECO route left $violations violations ($drc_report)."
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
+
+  log_cmd filler_placement $::env(FILL_CELLS)
+  check_placement
+}
+
 log_cmd write_db $::env(RESULTS_DIR)/5_route.odb
