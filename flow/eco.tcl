@@ -248,14 +248,15 @@ foreach name [slew_violators] {
 }
 foreach path_end [find_timing_paths -scenes fast -path_delay min -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max $buffer_hold_margin] {
+  # The slack of a path end is not read here: after the swaps, reading it
+  # crashed the timer on run 12.
   set pin [$path_end pin]
-  set slack [get_property $path_end slack]
   set setup [get_property $pin slack_max]
   if {[string is double -strict $setup] && $setup < $buffer_setup_room} {
-    utl::warn FLW 968 "Hold at [get_full_name $pin] ($slack ps) left: setup slack $setup ps."
+    utl::warn FLW 968 "Hold at [get_full_name $pin] left: setup slack $setup ps."
     continue
   }
-  lappend buffers [list hold [get_full_name $pin] $slack]
+  lappend buffers [list hold [get_full_name $pin]]
 }
 foreach buffer $buffers {
   utl::report "ECO buffer for $buffer"
