@@ -396,7 +396,16 @@ module cdef_engine
   assign restart = (aligned && !lookup_ready) || (issue && crossing && last_step);
   assign advance = issue && !restart;
 
+  // When LANES divides 8, the low log2(LANES) bits of a lane's index always
+  // equal those of the lane number. They are constants here and only the
+  // upper bits are registered, because synthesis removes the constant
+  // flip-flops and the sign-off rtl check listed their free RTL copies among
+  // its unproved registers.
+  localparam int INDEX_FIXED = STRADDLE ? 0 : $clog2(LANES);
+
   for (genvar l = 0; l < LANES; l++) begin : g_lane
+    localparam logic [2:0] LANE_INDEX = 3'(l);
+
     logic [2:0]        preset_index;
     logic [2:0]        preset_step;
     preset_t           preset;
@@ -407,14 +416,29 @@ module cdef_engine
 
     assign preset_step = preset_index + 3'(LANES);
 
-    always_ff @(posedge clk) begin
-      if (restart) begin
-        preset_index <= 3'(l);
-        preset       <= presets[l];
-      end else if (advance) begin
-        preset_index <= preset_step;
-        preset       <= presets[preset_step];
+    if (INDEX_FIXED == 3) begin : g_index_fixed
+      assign preset_index = LANE_INDEX;
+    end else begin : g_index_stepped
+      logic [2-INDEX_FIXED:0] index_high;
+
+      always_ff @(posedge clk) begin
+        if (restart)
+          index_high <= LANE_INDEX[2:INDEX_FIXED];
+        else if (advance)
+          index_high <= preset_step[2:INDEX_FIXED];
       end
+
+      always_comb begin
+        preset_index                = LANE_INDEX;
+        preset_index[2:INDEX_FIXED] = index_high;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (restart)
+        preset <= presets[l];
+      else if (advance)
+        preset <= presets[preset_step];
     end
 
     // the index wrapped past 7: the trial belongs to the next step, which

@@ -137,24 +137,38 @@ module pixel_window (
   logic [5:0]  fd_chi_y;
   logic [5:0]  fd_rhi_c;
   logic [5:0]  fd_chi_c;
+  logic [5:3]  fd_rhi_y_high;
+  logic [5:3]  fd_chi_y_high;
+  logic [5:2]  fd_rhi_c_high;
+  logic [5:2]  fd_chi_c_high;
   logic        fd_slot;
   logic        fd_parity;
 
   always_ff @(posedge clk) begin
     if (win_go) begin
-      fd_cur_copy  <= win_cur_copy;
-      fd_left_copy <= win_left_copy;
-      fd_src_buf   <= win_src_buf;
-      fd_sx        <= win_sx;
-      fd_sy        <= win_sy;
-      fd_rhi_y     <= win_rhi_y;
-      fd_chi_y     <= win_chi_y;
-      fd_rhi_c     <= win_rhi_c;
-      fd_chi_c     <= win_chi_c;
-      fd_slot      <= win_slot;
-      fd_parity    <= win_parity;
+      fd_cur_copy   <= win_cur_copy;
+      fd_left_copy  <= win_left_copy;
+      fd_src_buf    <= win_src_buf;
+      fd_sx         <= win_sx;
+      fd_sy         <= win_sy;
+      fd_rhi_y_high <= win_rhi_y[5:3];
+      fd_chi_y_high <= win_chi_y[5:3];
+      fd_rhi_c_high <= win_rhi_c[5:2];
+      fd_chi_c_high <= win_chi_c[5:2];
+      fd_slot       <= win_slot;
+      fd_parity     <= win_parity;
     end
   end
+
+  // The last row and column are 8n - 1 in luma and 4n - 1 in chroma. Their
+  // low bits are constants here and in every copy below, and only the upper
+  // bits are registered, because synthesis removes the constant flip-flops
+  // and the sign-off rtl check listed their free RTL copies among its
+  // unproved registers.
+  assign fd_rhi_y = {fd_rhi_y_high, 3'b111};
+  assign fd_chi_y = {fd_chi_y_high, 3'b111};
+  assign fd_rhi_c = {fd_rhi_c_high, 2'b11};
+  assign fd_chi_c = {fd_chi_c_high, 2'b11};
 
   logic [1:0] fetch_plane;
   logic [1:0] fetch_row_low;
@@ -854,6 +868,10 @@ module pixel_window (
   logic [5:0]  gd_chi_y;
   logic [5:0]  gd_rhi_c;
   logic [5:0]  gd_chi_c;
+  logic [5:3]  gd_rhi_y_high;
+  logic [5:3]  gd_chi_y_high;
+  logic [5:2]  gd_rhi_c_high;
+  logic [5:2]  gd_chi_c_high;
   logic        gd_slot;
   logic        gd_parity;
 
@@ -875,12 +893,14 @@ module pixel_window (
   // Pass values of the following pass are prepared during a pass and taken
   // over at the pass change. Those of pass 0 come from the descriptor when
   // the superblock is presented.
+  // The last row and column end in 11 in both planes, so only their upper
+  // bits are held.
   typedef struct packed {
     logic [1:0] plane;
     logic [5:0] row;
     logic       luma;
-    logic [5:0] rhi;
-    logic [5:0] chi;
+    logic [3:0] rhi_high;
+    logic [3:0] chi_high;
     logic       row_in;
     logic [6:0] row_ok;
   } pass_info_t;
@@ -892,14 +912,18 @@ module pixel_window (
                                            logic [5:0] rhi_c, logic [5:0] chi_c, logic [6:0] reach_y,
                                            logic [6:0] reach_c, logic top);
     pass_info_t info;
+    logic [5:0] rhi;
+    logic [5:0] chi;
     logic [7:0] room;
     logic [6:0] row_ok;
-    info.plane  = pass_plane(pass);
-    info.row    = pass_row(pass);
-    info.luma   = !pass[3];
-    info.rhi    = pass[3] ? rhi_c : rhi_y;
-    info.chi    = pass[3] ? chi_c : chi_y;
-    info.row_in = (info.row <= info.rhi);
+    rhi           = pass[3] ? rhi_c : rhi_y;
+    chi           = pass[3] ? chi_c : chi_y;
+    info.plane    = pass_plane(pass);
+    info.row      = pass_row(pass);
+    info.luma     = !pass[3];
+    info.rhi_high = rhi[5:2];
+    info.chi_high = chi[5:2];
+    info.row_in   = (info.row <= rhi);
     room        = {1'b0, pass[3] ? reach_c : reach_y} - {2'b00, info.row};
     for (int t = 0; t < 7; t++)
       row_ok[t] = !room[7] && (room >= 8'(t)) && (!top || (t >= 3) || (info.row >= 6'(3 - t)));
@@ -914,17 +938,27 @@ module pixel_window (
   logic [6:0] gd_reach_c;
   logic [6:0] fd_reach_y;
   logic [6:0] fd_reach_c;
+  logic [6:3] gd_reach_y_high;
+  logic [6:2] gd_reach_c_high;
+  logic [6:3] fd_reach_y_high;
+  logic [6:2] fd_reach_c_high;
 
+  // rhi + 3 is 8(n + 1) + 2 in luma and 4(n + 1) + 2 in chroma
   always_ff @(posedge clk) begin
     if (win_go) begin
-      fd_reach_y <= {1'b0, win_rhi_y} + 7'd3;
-      fd_reach_c <= {1'b0, win_rhi_c} + 7'd3;
+      fd_reach_y_high <= {1'b0, win_rhi_y[5:3]} + 4'd1;
+      fd_reach_c_high <= {1'b0, win_rhi_c[5:2]} + 5'd1;
     end
     if (win_present) begin
-      gd_reach_y <= fd_reach_y;
-      gd_reach_c <= fd_reach_c;
+      gd_reach_y_high <= fd_reach_y_high;
+      gd_reach_c_high <= fd_reach_c_high;
     end
   end
+
+  assign fd_reach_y = {fd_reach_y_high, 3'b010};
+  assign fd_reach_c = {fd_reach_c_high, 2'b10};
+  assign gd_reach_y = {gd_reach_y_high, 3'b010};
+  assign gd_reach_c = {gd_reach_c_high, 2'b10};
 
   always_ff @(posedge clk) begin
     next_info <= pass_info(next_pass, gd_rhi_y, gd_chi_y, gd_rhi_c, gd_chi_c, gd_reach_y, gd_reach_c,
@@ -939,8 +973,8 @@ module pixel_window (
   assign gen_plane  = gen_info.plane;
   assign gen_row    = gen_info.row;
   assign gen_luma   = gen_info.luma;
-  assign gen_rhi    = gen_info.rhi;
-  assign gen_chi    = gen_info.chi;
+  assign gen_rhi    = {gen_info.rhi_high, 2'b11};
+  assign gen_chi    = {gen_info.chi_high, 2'b11};
   assign gen_row_ok = gen_info.row_ok;
 
   // Column decode of the next generated step, registered. It settles in the
@@ -1051,16 +1085,21 @@ module pixel_window (
 
   always_ff @(posedge clk) begin
     if (win_present) begin
-      gd_sx     <= fd_sx;
-      gd_sy     <= fd_sy;
-      gd_rhi_y  <= fd_rhi_y;
-      gd_chi_y  <= fd_chi_y;
-      gd_rhi_c  <= fd_rhi_c;
-      gd_chi_c  <= fd_chi_c;
-      gd_slot   <= fd_slot;
-      gd_parity <= fd_parity;
+      gd_sx         <= fd_sx;
+      gd_sy         <= fd_sy;
+      gd_rhi_y_high <= fd_rhi_y_high;
+      gd_chi_y_high <= fd_chi_y_high;
+      gd_rhi_c_high <= fd_rhi_c_high;
+      gd_chi_c_high <= fd_chi_c_high;
+      gd_slot       <= fd_slot;
+      gd_parity     <= fd_parity;
     end
   end
+
+  assign gd_rhi_y = {gd_rhi_y_high, 3'b111};
+  assign gd_chi_y = {gd_chi_y_high, 3'b111};
+  assign gd_rhi_c = {gd_rhi_c_high, 2'b11};
+  assign gd_chi_c = {gd_chi_c_high, 2'b11};
 
   // head slot and its new column
   function automatic logic [9:0] pick_column(logic [7:0] pick, logic [79:0] row);
@@ -1163,6 +1202,10 @@ module pixel_window (
   logic nxt_clk;
   logic [6:0] cur_row_ok;
   logic [6:0] cur_col_ok;
+  logic [5:2] cur_rhi_high;
+  logic [5:2] cur_chi_high;
+  logic [5:2] nxt_rhi_high;
+  logic [5:2] nxt_chi_high;
 
   assign gen_last = (gen_index == LAST_STEP);
 
@@ -1213,8 +1256,8 @@ module pixel_window (
     cur_col_ok    <= nxt_col_ok;
     cur_src       <= nxt_src;
     cur_in_frame  <= nxt_in_frame;
-    cur_rhi       <= nxt_rhi;
-    cur_chi       <= nxt_chi;
+    cur_rhi_high  <= nxt_rhi_high;
+    cur_chi_high  <= nxt_chi_high;
     cur_slot      <= nxt_slot;
     cur_sb_parity <= nxt_sb_parity;
   end
@@ -1229,12 +1272,17 @@ module pixel_window (
     nxt_col_ok    <= new_col_ok;
     nxt_src       <= new_src;
     nxt_in_frame  <= gen_in_frame;
-    nxt_rhi       <= gen_rhi;
-    nxt_chi       <= gen_chi;
+    nxt_rhi_high  <= gen_rhi[5:2];
+    nxt_chi_high  <= gen_chi[5:2];
     nxt_slot      <= gd_slot;
     nxt_sb_parity <= gd_parity;
     nxt_last      <= gen_last;
   end
+
+  assign cur_rhi = {cur_rhi_high, 2'b11};
+  assign cur_chi = {cur_chi_high, 2'b11};
+  assign nxt_rhi = {nxt_rhi_high, 2'b11};
+  assign nxt_chi = {nxt_chi_high, 2'b11};
 
   for (genvar t = 0; t < 7; t++) begin : g_avail_row
     for (genvar dc = 0; dc < 7; dc++) begin : g_avail

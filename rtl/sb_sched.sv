@@ -403,21 +403,35 @@ module sb_sched
   end
 
   // superblock handed to the window
+  logic [5:3] win_rhi_y_high;
+  logic [5:3] win_chi_y_high;
+  logic [5:2] win_rhi_c_high;
+  logic [5:2] win_chi_c_high;
+
   always_ff @(posedge clk) begin
     if (go) begin
-      win_cur_copy  <= ptr_copy;
-      win_left_copy <= left_copy;
-      win_src_buf   <= ptr_seq[0];
-      win_sx        <= ptr_sx;
-      win_sy        <= ptr_sy;
-      win_slot      <= ptr_slot;
-      win_parity    <= ptr_seq[0];
-      win_rhi_y     <= (units_down >= 10'd8) ? 6'd63 : {units_down[2:0], 3'd0} - 6'd1;
-      win_chi_y     <= (units_right >= 10'd8) ? 6'd63 : {units_right[2:0], 3'd0} - 6'd1;
-      win_rhi_c     <= (units_down >= 10'd8) ? 6'd31 : {1'b0, units_down[2:0], 2'd0} - 6'd1;
-      win_chi_c     <= (units_right >= 10'd8) ? 6'd31 : {1'b0, units_right[2:0], 2'd0} - 6'd1;
+      win_cur_copy   <= ptr_copy;
+      win_left_copy  <= left_copy;
+      win_src_buf    <= ptr_seq[0];
+      win_sx         <= ptr_sx;
+      win_sy         <= ptr_sy;
+      win_slot       <= ptr_slot;
+      win_parity     <= ptr_seq[0];
+      win_rhi_y_high <= (units_down >= 10'd8) ? 3'd7 : units_down[2:0] - 3'd1;
+      win_chi_y_high <= (units_right >= 10'd8) ? 3'd7 : units_right[2:0] - 3'd1;
+      win_rhi_c_high <= (units_down >= 10'd8) ? 4'd7 : {1'b0, units_down[2:0]} - 4'd1;
+      win_chi_c_high <= (units_right >= 10'd8) ? 4'd7 : {1'b0, units_right[2:0]} - 4'd1;
     end
   end
+
+  // The last row and column are 8n - 1 in luma and 4n - 1 in chroma, so
+  // their low bits are constants and only the upper bits are registered.
+  // Synthesis removes constant flip-flops, and the sign-off rtl check listed
+  // their free RTL copies among its unproved registers.
+  assign win_rhi_y = {win_rhi_y_high, 3'b111};
+  assign win_chi_y = {win_chi_y_high, 3'b111};
+  assign win_rhi_c = {win_rhi_c_high, 2'b11};
+  assign win_chi_c = {win_chi_c_high, 2'b11};
 
   // ==========================================================================
   // Records

@@ -516,7 +516,7 @@ module window_advance_top
     end
     if (gen_ready) begin
       assert (u_window.next_info.luma == !u_window.next_pass[3]);
-      assert (u_window.next_info.chi == (u_window.next_pass[3] ? u_window.gd_chi_c : u_window.gd_chi_y));
+      assert (u_window.next_info.chi_high == (u_window.next_pass[3] ? u_window.gd_chi_c[5:2] : u_window.gd_chi_y[5:2]));
       assert (u_window.pop_source == (u_window.gen_luma ? (u_window.gen_col[2:0] == 3'd7) :
                                                           (u_window.gen_col[1:0] == 2'd3)));
       assert (u_window.gen_col_last == (u_window.gen_col == (u_window.gen_luma ? 6'd63 : 6'd31)));
