@@ -892,9 +892,8 @@ module pixel_window (
 
   // Pass values of the following pass are prepared during a pass and taken
   // over at the pass change. Those of pass 0 come from the descriptor when
-  // the superblock is presented.
-  // The last row and column end in 11 in both planes, so only their upper
-  // bits are held.
+  // the superblock is presented. The last row and column end in 11 in both
+  // planes, so only their upper bits are held.
   typedef struct packed {
     logic [1:0] plane;
     logic [5:0] row;
@@ -924,7 +923,7 @@ module pixel_window (
     info.rhi_high = rhi[5:2];
     info.chi_high = chi[5:2];
     info.row_in   = (info.row <= rhi);
-    room        = {1'b0, pass[3] ? reach_c : reach_y} - {2'b00, info.row};
+    room          = {1'b0, pass[3] ? reach_c : reach_y} - {2'b00, info.row};
     for (int t = 0; t < 7; t++)
       row_ok[t] = !room[7] && (room >= 8'(t)) && (!top || (t >= 3) || (info.row >= 6'(3 - t)));
     info.row_ok = row_ok;
