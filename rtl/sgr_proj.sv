@@ -574,7 +574,8 @@ module sgr_proj
   // p s with the rounding 2^19
   logic [ROWS-1:0][CS_BITS-1:0] ps_rows;
   logic [1:0][CS_BITS-1:0]      ps_pair;
-  logic [1:0][37:0]             c5_ps;
+  logic [37:0]                  c5_ps_sum;
+  logic [37:7]                  c5_ps_carry;
   logic [21:0]                  c5_sam;
 
   always_comb begin
@@ -586,10 +587,14 @@ module sgr_proj
     ps_pair     = carry_save(ps_rows);
   end
 
+  // The low bits of a carry row are always zero, seven of them in the
+  // narrow trees and four in the wide ones. They are not registered, because
+  // synthesis removes the constant flip-flops and the sign-off rtl check
+  // listed their RTL copies as registers without a partner.
   always_ff @(posedge clk) begin
-    c5_ps[0] <= ps_pair[0][37:0];
-    c5_ps[1] <= ps_pair[1][37:0];
-    c5_sam   <= c4_sam;
+    c5_ps_sum   <= ps_pair[0][37:0];
+    c5_ps_carry <= ps_pair[1][37:7];
+    c5_sam      <= c4_sam;
   end
 
   // z, saturated at 255 where A reaches 256
@@ -597,7 +602,7 @@ module sgr_proj
   logic [7:0]  c6_z;
   logic [21:0] c6_sam;
 
-  assign ps_total = c5_ps[0] + c5_ps[1];
+  assign ps_total = c5_ps_sum + {c5_ps_carry, 7'd0};
 
   always_ff @(posedge clk) begin
     c6_z   <= (ps_total[37:28] != '0) ? 8'd255 : ps_total[27:20];
@@ -609,7 +614,8 @@ module sgr_proj
   logic [ROWS-1:0][CS_BITS-1:0] b_rows;
   logic [1:0][CS_BITS-1:0]      b_pair;
   logic [8:0]                   c7_a;
-  logic [1:0][29:0]             c7_b;
+  logic [29:0]                  c7_b_sum;
+  logic [29:7]                  c7_b_carry;
 
   assign complement = COMPLEMENT_TABLE[8*c6_z +: 8];
 
@@ -623,9 +629,9 @@ module sgr_proj
   end
 
   always_ff @(posedge clk) begin
-    c7_a    <= A_TABLE[9*c6_z +: 9];
-    c7_b[0] <= b_pair[0][29:0];
-    c7_b[1] <= b_pair[1][29:0];
+    c7_a       <= A_TABLE[9*c6_z +: 9];
+    c7_b_sum   <= b_pair[0][29:0];
+    c7_b_carry <= b_pair[1][29:7];
   end
 
   // B
@@ -633,7 +639,7 @@ module sgr_proj
   logic [8:0]  c8_a;
   logic [17:0] c8_b;
 
-  assign b_total = c7_b[0] + c7_b[1];
+  assign b_total = c7_b_sum + {c7_b_carry, 7'd0};
 
   always_ff @(posedge clk) begin
     c8_a <= c7_a;
@@ -874,20 +880,22 @@ module sgr_proj
   logic [1:0]              f1_plane;
   logic [9:0]              f1_x;
   logic [9:0]              f1_s;
-  logic [1:0][23:0]        f1_weighted_1;
-  logic [1:0][23:0]        f1_weighted_2;
+  logic [23:0]             f1_weighted_1_sum;
+  logic [23:4]             f1_weighted_1_carry;
+  logic [23:0]             f1_weighted_2_sum;
+  logic [23:4]             f1_weighted_2_carry;
 
   assign weighted_1 = carry_save_wide(weighted_rows(f0_alpha_1, f0_beta_1, f0_x));
   assign weighted_2 = carry_save_wide(weighted_rows(f0_alpha_2, f0_beta_2, f0_x));
 
   always_ff @(posedge clk) begin
-    f1_plane         <= f0_plane;
-    f1_x             <= f0_x;
-    f1_s             <= f0_s;
-    f1_weighted_1[0] <= weighted_1[0][23:0];
-    f1_weighted_1[1] <= weighted_1[1][23:0];
-    f1_weighted_2[0] <= weighted_2[0][23:0];
-    f1_weighted_2[1] <= weighted_2[1][23:0];
+    f1_plane            <= f0_plane;
+    f1_x                <= f0_x;
+    f1_s                <= f0_s;
+    f1_weighted_1_sum   <= weighted_1[0][23:0];
+    f1_weighted_1_carry <= weighted_1[1][23:4];
+    f1_weighted_2_sum   <= weighted_2[0][23:0];
+    f1_weighted_2_carry <= weighted_2[1][23:4];
   end
 
   logic [23:0]        weighted_total_1;
@@ -897,8 +905,8 @@ module sgr_proj
   logic signed [14:0] f2_f2;
   logic signed [10:0] f2_t;
 
-  assign weighted_total_1 = f1_weighted_1[0] + f1_weighted_1[1];
-  assign weighted_total_2 = f1_weighted_2[0] + f1_weighted_2[1];
+  assign weighted_total_1 = f1_weighted_1_sum + {f1_weighted_1_carry, 4'd0};
+  assign weighted_total_2 = f1_weighted_2_sum + {f1_weighted_2_carry, 4'd0};
 
   always_ff @(posedge clk) begin
     f2_plane <= f1_plane;
