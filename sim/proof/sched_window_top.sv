@@ -15,6 +15,9 @@
 // that the window fetch cannot end before its superblock is presented,
 // and that the scheduler's pointer and frame slot stay in place while a
 // record is pending.
+//
+// With REACH_ONLY the scheduler copy is left out, and the same lemmas
+// prove the check of the chroma reach mutant in pixel_window instead.
 
 module sched_window_top
   import amasya_pkg::*;
@@ -281,6 +284,40 @@ module sched_window_top
   end
 
   // ==========================================================================
+  // Chroma reach of the generator
+  // ==========================================================================
+
+  // The mutant loads gd_reach_c_high in every cycle, so it holds the reach
+  // of the fetched superblock one cycle after win_go, while the original
+  // keeps that of the presented one until win_present. gd_reach_c is read
+  // only where next_info is formed, and only for a chroma pass. A win_go
+  // needs an ended fetch, so at most two source words of the presented
+  // superblock are left to pop. Its generator is then idle or in pass 127,
+  // and the next pass is luma either way. The design with the mutant thus
+  // forms the same next_info in every cycle and steps through the same
+  // states.
+  logic [6:2] mutant_reach;
+
+  always_ff @(posedge clk)
+    mutant_reach <= u_window.fd_reach_c_high;
+
+  always_comb begin
+    if (u_window.next_pass[3])
+      assert (u_window.gen_active && !ahead);
+    if (u_window.gen_active && !ahead)
+      assert ((u_window.gd_reach_c_high == u_window.fd_reach_c_high) &&
+              (mutant_reach == u_window.fd_reach_c_high));
+`ifdef BAD_REACH
+    assert (mutant_reach == u_window.gd_reach_c_high);
+`else
+    if (u_window.next_pass[3])
+      assert (mutant_reach == u_window.gd_reach_c_high);
+`endif
+  end
+
+`ifndef REACH_ONLY
+
+  // ==========================================================================
   // Scheduler copy with the mutant
   // ==========================================================================
 
@@ -481,5 +518,7 @@ module sched_window_top
       assert (u_mutant.next_rows == u_sched.next_rows);
 `endif
   end
+
+`endif
 
 endmodule

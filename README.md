@@ -155,12 +155,14 @@ Open:
   `next_unit`, lane 0 and 1 `out_error`, and bits of `sgr_proj` and
   `wiener_corr`. The `equiv` check between the final and the synthesized
   netlist passes (run 10).
-- Three control mutants survive the bench: `gen_ready` stuck at 1 in the
-  `pixel_window` step advance, `next_rows` in `sb_sched` loaded in every
-  cycle, and the slot-1 frame descriptor taking a slot-0 error. The first
-  two change no output in any bench run, and the third moves one error
-  record by a cycle (below). `make mutant-proofs` proves that the first
-  two change no output (the step advance mutant below). For the
+- Four control mutants survive the bench: `gen_ready` stuck at 1 in the
+  `pixel_window` step advance, the generator's chroma reach
+  (`gd_reach_c_high` in `pixel_window`) loaded in every cycle, `next_rows`
+  in `sb_sched` loaded in every cycle, and the slot-1 frame descriptor
+  taking a slot-0 error. The first three change no output in any bench
+  run, and the fourth moves one error record by a cycle (below).
+  `make mutant-proofs` proves that the first three change no output (the
+  step advance mutant below). For the
   `next_rows` mutant, `sb_sched` and `pixel_window` run as on the top
   level with every other net that reaches them free, beside a copy of the
   scheduler with the mutant, and induction over four cycles closes in
@@ -170,6 +172,27 @@ Open:
   and its frame slot stay in place while a record is pending.
   `make mutant-proofs-bad` never loads `next_rows`, and its proof fails at
   the record rows, as it must.
+- The reach mutant holds the chroma reach of the superblock being fetched
+  from the cycle after `win_go`, where the original keeps that of the
+  presented superblock until `win_present`. The reach is read only when the
+  pass information of a chroma pass is formed. A `win_go` needs an ended
+  fetch, whose two-word source queue leaves at most two words of the
+  presented superblock to pop, so its generator is idle or in the last
+  pass, and the next pass is luma. Task `check95` of the same proof file
+  states this on `sb_sched` and `pixel_window`, with the lemmas of the
+  `next_rows` proof and without the scheduler copy, and induction over
+  four cycles closes in about 3 s. A bench stimulus cannot reach a
+  difference, because none exists: a bench copy with the mutation and a
+  probe of `next_info` (not kept) ran the thirteen runs of `make sim` and
+  two extra cases built to stress the reach (frames of 72 x 72 then
+  72 x 136, and 136 x 72 then 8 x 136, so a full-height superblock 8
+  samples wide is followed by a shorter one, within and across frames).
+  Every run passed. In the two extra cases the reaches differed in 110
+  and 163 cycles, but `next_info` never did, and the earliest `win_go`
+  during generation came at column 28 of pass 127. `make mutant-proofs-bad`
+  compares the reach for luma next passes too, and that check fails at
+  step 11 of the formal clock, once the first superblock is fetched and
+  not yet presented, as it must.
 - The slot mutant changes an output only in the cycle of one error record.
   The specification sets no cycle for an error record, so no check that
   rests on it can catch this mutant, and it stays a survivor. Once a
@@ -298,7 +321,7 @@ placed database. Other targets:
 | `make sim` | the twelve bench runs of sign-off and the `slot_errors` run, with Verilator |
 | `make sim-lanes` | the workload run at three and eight lanes |
 | `make mutant-proof`, `make mutant-proof-bad` | the equivalence proof of the lost `dir_search` valid reset, and its bad case that must fail |
-| `make mutant-proofs`, `make mutant-proofs-bad` | the proofs of the three control mutants (the step advance and scheduler mutants pass, the slot-error mutant stays open), and the bad cases that must fail at the record rows and at the move of an idle step |
+| `make mutant-proofs`, `make mutant-proofs-bad` | the proofs of the four control mutants (the step advance, reach and scheduler mutants pass, the slot-error mutant stays open), and the bad cases that must fail at the record rows, at the move of an idle step and at a reach compare for a luma next pass |
 | `make mutant-probe105`, `make mutant-probe105-bad` | the frame sequence in which the slot-error mutant starts an error record a cycle early, and its run with an unchanged copy |
 | `make mutant-top105`, `make mutant-top105-bad` | the bench run `slot_errors` on the whole design with the slot-error mutant, which must give the original's records with the last error record a cycle early, and the same compare with the original in place of the mutant, which must find no early record |
 | `make xcheck`, `make xcheck-bad` | the four-state reset check, and its bad case that must fail |
