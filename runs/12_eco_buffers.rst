@@ -80,3 +80,81 @@ detour (139 guide boxes), and no repair followed that route.
 The flow's final report on the written database: worst setup slack +15.27
 ps, TNS 0, and no slew, capacitance, fanout, setup or hold violation.
 Cell area without fill 51,876 um2 (run 11: 51,875).
+
+Sign-off
+========
+
+The whole run, ``signoff run signoff/amasya_cdef.toml -j 8 --record`` on
+the final database (56 min, in the clone, whose ``signoff/pending`` still
+held run 11's rows)::
+
+   PASS  lvs          7 of 7 items passed, 722 s
+   FAIL  electrical   13 of 14 items passed, 1632 s
+   FAIL  slack        42 of 43 items passed, 1646 s
+   PASS  gatesim      24 of 24 items passed, 2040 s
+   PASS  clocks       16 of 16 items passed, 2407 s
+   PASS  ir           2 of 2 items passed, 2497 s
+   OPEN  rtl          5 of 6 items passed, 2836 s
+   PASS  mutants      2 of 2 items passed, 2860 s
+   PASS  drc          3 of 3 items passed, 3090 s
+   PASS  routing      6 of 6 items passed, 3374 s
+   figures: ... setup_slack_ns=0.015273 hold_slack_ns=0.00405 ...
+   SIGNOFF FAIL amasya_cdef (not signed off): 24 passed; failed: slack, electrical; open: rtl
+
+The slack and electrical checks fail only on their pending rows::
+
+   pending/hold/* fail nothing fails under the pending row amasya_cdef:slack:hold/*: remove the row
+   pending/slew/* fail nothing fails under the pending row amasya_cdef:electrical:slew/*: remove the row
+
+and every timing and electrical item passes: setup +15.273 ps at SS
+(``nxt_centre[122]`` to ``u_cdef_engine.by_direction[327]``), hold +4.05
+ps at FF (a scan hop in ``u_sgr_proj.coef``), no slew pin over its limit
+at any corner (worst 302.9 ps at SS against 320 ps), no capacitance miss,
+clock slew 49.5 ps at TT. Both rows are removed. The ``rtl`` check gives
+run 10's figures (74 of 30,317 registers differ, 38 undecided, 68 without
+a partner), since run 12 was built from the RTL before its fix; on the
+changed RTL the check proves all 30,240 registers on its placed database.
+The DRC deck passed on the default seed's 214 of 1,066 windows.
+
+The project's own checks on the final database (``make own-checks``):
+floorplan and scan 8 of 8 (utilization 50.3%, aspect 1.600), M7 tracks 7
+of 7 (3,202 M7 signal shapes), scan shift through all 16 chains, the
+four-state reset check, each with its bad case failing as it must. The
+clock report passes 7 of 10 figures and misses as run 10 did::
+
+   CLOCK FAIL clk_skew_ss 121.9 ps limit 80 (28982 sinks, ..., latest u_line_bank.g_macro[3].u_sram.u_macro/clk)
+   CLOCK FAIL clk_insertion_ss 373.8 ps limit 350
+   CLOCK FAIL clk_lag_ss 55.3 ps limit 0 (at u_line_bank.g_macro[3].u_sram.u_macro/clk)
+   CLOCK PASS hold_buffer_share 7.4 % limit 10 (1903.7 of 25628.6 um2)
+
+``doc/clock_report.rst`` is generated from this report.
+
+Before and after
+================
+
+The table compares run 11 (swaps only) with run 12 (swaps and buffers) on
+the same routed database.
+
+===========================  =================  =================
+figure                       run 11             run 12
+===========================  =================  =================
+setup at SS (sign-off)       +14.699 ps         +15.273 ps
+hold at FF (sign-off)        -0.265 ps, 1 end   +4.050 ps
+slew pins over at SS         1 (348.9 ps)       0 (worst 302.9)
+ECO cells swapped / added    7 / 0              7 / 12
+nets routed in the ECO       0                  24
+ECO stage time               not recorded       22.8 min
+sign-off checks passed       not run in full    24 (slack and
+                                                electrical pass
+                                                but for their rows)
+===========================  =================  =================
+
+Not run on run 12
+=================
+
+The DRC deck on other windows (``--seed 2``) was started after the whole
+run; its result is in the README if it finished before this record was
+committed. ``make signoff`` from a clean checkout was not run: run 12 was
+built stage by stage in one clone, with the ECO stage updated in that
+clone between the route and the ECO stage. The changed RTL has not been
+routed.

@@ -29,7 +29,8 @@ run    what                            stage reached      WNS        TNS        
 09     same, global-route parasitics   global route       +15.0 ps   0          +10.0 ps   0                 51,827
 09     same, final database            GDS, clean route   +7.3 ps    0          -7.3 ps    0         0       51,827
 10     ECO on run 09 by Vt swaps       GDS, clean route   +7.3 ps    0          +0.7 ps    0         (6)     51,827
-11     slew margin 25% at global rte  GDS, clean route   +14.7 ps   0          -0.3 ps    0         0       51,875
+11     slew margin 25% at global rte   GDS, clean route   +14.7 ps   0          -0.3 ps    0         0       51,875
+12     ECO buffers routed alone        GDS, clean route   +15.3 ps   0          +4.1 ps    0         0       51,876
 =====  ==============================  =================  =========  =========  =========  ========  ======  =========================
 
 Run 02 gives the worst front-end path group after design repair, without
@@ -52,9 +53,10 @@ cell and no wire; its hold column is at FF in a fresh timing session on
 the written database, and its DRC column is in its record. Run 11's
 figures are sign-off's slack on its final database (hold at FF) and its
 DRC column is the detailed router's count; sign-off's drc was not run.
+Run 12's figures are the whole sign-off run's on its final database (hold
+at FF), and its DRC column is sign-off's drc.
 
 ``signoff.csv`` is written by ``signoff run signoff/amasya_cdef.toml
 --record`` (by ``make signoff``, or by that command alone) and is not
-edited by hand. It holds the figures of the whole sign-off run on run 10's
-first database (the same cells, grid and clock tree as run 10's; see its
-record), against which later runs are compared.
+edited by hand. It holds the figures of the whole sign-off run on run 12's
+final database, against which later runs are compared.

@@ -14,7 +14,7 @@ fakeram_256x128 and 2 fakeregfile_128x64 macros, clocked at 1.0625 GHz
 ![Layout at global route](doc/img/placed.png)
 
 The picture is run 11 at global route (`make picture`), whose placement
-and macros are those of runs 09 and 10: the copy bank on
+and macros are those of runs 09, 10 and 12: the copy bank on
 the west, the line bank as four facing pairs on the north with their read
 data pins turned down, the source bank on the east and the two coefficient
 regfiles at the south centre. Red edges are the macros' signal pins, orange
@@ -23,52 +23,53 @@ block's pins.
 
 ## Targets and results
 
-The design is not signed off. Run 10 is run 09's routed database (every
-stage to GDS in a clean clone of commit 5f225b9 on 10 threads, repair at
-global route, no global-route overflow, a clean detailed route) after the
-ECO stage (`make eco`), which mended its hold and most of its slew misses
-by 17 threshold-voltage swaps that move no cell and no wire. The whole
-`signoff` run was made on run 10's first database, whose GDS had lost 31
-small M2 shapes (see the run record); on run 10's database the checks that
-read the layout or were changed after that run (`crossings`, `lvs`, `drc` and `routing`), and the
-timing checks (`slack`, `electrical` and `clocks`, with the same figures), were run again
-with `signoff run --only`. The figures below name the run and the tool that
-made them; figures that run 10 did not measure name the run that did. Every
-miss stands in `signoff/pending`.
+The design is not signed off. Run 12 is the latest full run: every stage
+to the routed database in a clean clone of commit 77b659a on 12 threads
+(the flow of run 11, with repair at global route, no global-route
+overflow and a clean detailed route), then the ECO stage of commit
+c584b2b (`make eco`), which swapped 7 cells and inserted 12 buffers whose
+nets alone were routed again, then `make finish`. The whole `signoff` run
+(`signoff run signoff/amasya_cdef.toml -j 8 --record`, 56 min) and the
+project's own checks (`make own-checks`) were run on run 12's final
+database. The RTL was changed after run 12 (see Status), and that change
+has been checked by the bench, coverage, the mutation run, the four-state
+reset check and sign-off's `rtl` check on its placed database, but has not
+yet been routed. The figures below name the run and the tool that made
+them. Every miss stands in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 941 ps, WNS >= 0 | met in func and shift at SS, TT and FF; +7.3 ps at SS in the flow's final report (run 08: -131.0 ps) | run 10, `signoff` slack (whole run on the first database, and --only on run 10's database) |
-| hold at SS and FF | >= 0 | met in func and shift at SS, TT and FF; +0.7 ps at FF in a timing session of its own (run 09: -8.6 ps at FF on 2 endpoints) | run 10, `signoff` slack (whole run on the first database, and --only on run 10's database) |
-| throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, CI at commit f9536ef |
+| core clock, setup at SS | 941 ps, WNS >= 0 | met in func and shift at SS, TT and FF; +15.3 ps at SS (run 10: +7.3 ps) | run 12, `signoff` slack |
+| hold at SS and FF | >= 0 | met in func and shift at SS, TT and FF; +4.1 ps at FF (run 11: -0.3 ps, run 10: +0.7 ps) | run 12, `signoff` slack |
+| throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, run 12's whole `signoff` run, and on the changed RTL |
 | three and eight lanes | reported | 16,507 and 12,429 cycles | `make sim-lanes` on commit b7790c5 |
-| cells | about 150,000 (limit 300,000 without buffers) | 148,480 synthesized | run 09 synthesis, `signoff` size (run 10) |
-| utilization and outline | 52% at 1.6:1, outline fixed at RTL freeze | 50.3% of 406.134 x 253.800 um at 1.600 on the final database | run 10's first database, `make check-floorplan` |
-| SLVT share | at most 32% of cells | 8.7% | run 10, clock report |
-| pin edges, macro orientation, halos, layers, chains | as planned | all pass | run 10's first database, `make check-floorplan` |
-| skew, macro pins included | 80 ps at SS | 124.0 ps (run 08: 80.2 ps) | run 10, clock report on the final SPEF |
-| insertion delay | 350 ps at SS | 374.4 ps (run 08: 333.8 ps) | run 10, clock report on the final SPEF |
-| macro clock lead over its flops | 0 to 20 ps | 10.0 ps lead at most, 56.9 ps lag at most (line macro 3) | run 10, clock report on the final SPEF |
-| hold-buffer area | under 10% of cell area | 7.4% | run 10, clock report |
-| port budgets, uncertainty, derates, exceptions | the specification's | pass | run 10, `signoff` sdc, constrained, exceptions (whole run) |
-| design, bench, coverage, mutants | clean | pass (mutants 30 of 30 over all modules, 17 of 20 in control logic) | run 10, whole `signoff` run |
-| gatesim | clean | pass (24 of 24 on the synthesized and final netlist) | run 10, whole `signoff` run |
-| size, structure, equivalence | clean | pass | run 10, whole `signoff` run |
-| clock-domain crossings | every crossing listed and of its scheme | pass (7 of 7) | run 10, `signoff` crossings (--only) |
-| placement, macros, grid, power, parasitics, corners | clean | pass | run 10, whole `signoff` run |
-| slew and capacitance | Liberty's and the SDC's limits | 17 slew misses at SS in each mode, worst 333.4 ps against 320 ps on the line-bank gather; none at TT and FF; no capacitance miss (run 09: 48 at SS, 4 at TT, 3 at FF) | run 10, `signoff` electrical (whole run on the first database, and --only on run 10's database) |
-| clock slew | 60 ps at TT | pass in both modes (worst sink 66.3 ps at SS and 60.3 ps at FF, line macro 4) | run 10, `signoff` clocks and clock report |
-| netlist against the RTL | proved | open: 74 of 30,317 registers differ and 38 are undecided, 68 RTL registers have no partner (run 08: 2,295 of 30,025 not proved); macro inputs pass | run 10, `signoff` rtl (whole run, first database) |
-| global route overflow | none | 0 | run 09 |
-| routing and LVS | clean | pass (routing 6 of 6, lvs 7 of 7; the first database failed both on its GDS) | run 10, `signoff` routing and lvs (--only) |
-| DRC | clean | pass, every rule item with the default seed and with seed 2 (214 of 1,066 windows each; the first database failed 6 of 8 items) | run 10, `signoff` drc (--only) |
-| static IR drop | 3% per rail | pass: 12.8 mV (1.83%) on VDD and 12.3 mV (1.76%) on VSS at 0.70 V | run 10, `signoff` ir (whole run, first database) |
-| M7 reservation | every third track free, no wide rule | pass, 3,149 M7 signal shapes, none on a reserved track, no non-default rule | run 10, `make check-m7` |
-| scan shift | all 16 chains | pass on the final netlist (29,363 scan flip-flops on 16 chains) | run 10, `make scan-shift` |
+| cells | about 150,000 (limit 300,000 without buffers) | 148,460 synthesized, 139,240 without buffers and ties | run 12, `signoff` size |
+| utilization and outline | 52% at 1.6:1, outline fixed at RTL freeze | 50.3% of 406.134 x 253.800 um at 1.600 on the final database | run 12, `make check-floorplan` |
+| SLVT share | at most 32% of cells | 8.7% | run 12, clock report |
+| pin edges, macro orientation, halos, layers, chains | as planned | all pass | run 12, `make check-floorplan` |
+| skew, macro pins included | 80 ps at SS | 121.9 ps (run 10: 124.0 ps, run 08: 80.2 ps) | run 12, clock report on the final SPEF |
+| insertion delay | 350 ps at SS | 373.8 ps (run 10: 374.4 ps, run 08: 333.8 ps) | run 12, clock report on the final SPEF |
+| macro clock lead over its flops | 0 to 20 ps | 10.8 ps lead at most, 55.3 ps lag at most (line macro 3) | run 12, clock report on the final SPEF |
+| hold-buffer area | under 10% of cell area | 7.4% | run 12, clock report |
+| port budgets, uncertainty, derates, exceptions | the specification's | pass | run 12, `signoff` sdc, constrained, exceptions |
+| design, bench, coverage, mutants | clean | pass (mutants 30 of 30 over all modules; 17 of 20 in control logic on run 12's RTL, 16 of 20 on the changed RTL) | run 12, whole `signoff` run; the changed RTL by `signoff run --only` |
+| gatesim | clean | pass (24 of 24 on the synthesized and final netlist) | run 12, whole `signoff` run |
+| size, structure, equivalence | clean | pass | run 12, whole `signoff` run |
+| clock-domain crossings | every crossing listed and of its scheme | pass (7 of 7) | run 12, whole `signoff` run |
+| placement, macros, grid, power, parasitics, corners | clean | pass | run 12, whole `signoff` run |
+| slew and capacitance | Liberty's and the SDC's limits | pass: no pin over at SS, TT or FF in either mode, worst 302.9 ps against 320 ps at SS; no capacitance miss (run 11: 1 pin, run 10: 17) | run 12, `signoff` electrical |
+| clock slew | 60 ps at TT | pass in both modes (49.5 ps at TT; worst sink 64.6 ps at SS and 58.7 ps at FF, line macro 4) | run 12, `signoff` clocks and clock report |
+| netlist against the RTL | proved | run 12 (RTL before the change): open, 74 of 30,317 registers differ, as on run 10; the changed RTL: pass, all 30,240 registers proved and paired on its placed database | run 12, whole `signoff` run; the changed RTL by `signoff run --only rtl` |
+| global route overflow | none | 0 | run 12 |
+| routing and LVS | clean | pass (routing 6 of 6, lvs 7 of 7) | run 12, whole `signoff` run |
+| DRC | clean | pass, every rule item (214 of 1,066 windows with the default seed) | run 12, whole `signoff` run |
+| static IR drop | 3% per rail | pass: 12.8 mV (1.83%) on VDD and 12.3 mV (1.76%) on VSS at 0.70 V | run 12, whole `signoff` run |
+| M7 reservation | every third track free, no wide rule | pass, 3,202 M7 signal shapes, none on a reserved track, no non-default rule | run 12, `make check-m7` |
+| scan shift | all 16 chains | pass on the final netlist (16 chains, 15 of about 1,930 flip-flops and one of 405) | run 12, `make scan-shift` |
 
 ## Status
 
-The RTL was frozen at commit cd67f34. Three changes followed, each with a
+The RTL was frozen at commit cd67f34. Four changes followed, each with a
 report or a failing check as its reason: `dir_search` arrays are packed and
 `dbk_ingress` keeps one register per value, so that sign-off's `rtl` check
 can pair the netlist's registers with the RTL by name, and the `dir_search`
@@ -77,30 +78,43 @@ because Icarus could not compile the whole-array form in the four-state
 reset check. The last change keeps the register names, and a Yosys
 equivalence run (`equiv_make`, `equiv_simple`, `equiv_induct`) proved the
 module equal to the one before it on all 7,218 points; that run is not
-kept as a target. Run 08 was built from the RTL before the change. Run 05 was the first full pass, run 06
+kept as a target. Run 08 was built from the RTL before the change. The
+fourth change (commits 7f57b69, 27c935c and 175e625, after run 12) holds
+as constants the bits that stay constant once loaded and have no reset:
+the low bits of each lane's preset index at four and eight lanes, of the
+window's row and column bounds with their copies, reach values and pass
+information, and of the carry rows in `sgr_proj`. Synthesis had turned
+them into constants while the RTL's copies started free, so sign-off's
+`rtl` check found 74 registers whose next states differ (run 11 record).
+On the changed RTL's placed database the check proves all 30,240
+registers, none undecided and none without a partner. Run 05 was the first full pass, run 06
 the first with a clean detailed route, run 07 the first with the designed
 clock tree, run 08 the first with repair margins before routing, and run
 09 the first with repair at global route and every RTL register kept in
 synthesis. Run 10 is run 09 after the ECO stage, and the first run whose
-setup and hold pass sign-off in both modes at every corner.
+setup and hold pass sign-off in both modes at every corner. Run 12 is the
+first whose slack and electrical checks pass in full: setup, hold, slew
+and capacitance in both modes at SS, TT and FF.
 
 Closed:
 - The specification, interface, review table and reference model.
 - The RTL of every unit at full size, the twelve-run bench against the
   model, line and branch coverage of 99.8% and 99.2%, and the mutation run
-  (30 of 30 mutants caught over all modules, 17 of 20 in control logic),
-  all in CI.
+  (30 of 30 mutants caught over all modules, 16 of 20 in control logic on
+  the changed RTL), all in CI.
 - Constraints for both modes, and the flow to GDS on the designed
   floorplan with scan, clock gates, a clean detailed route and an ECO
-  stage by threshold-voltage swaps. Setup and hold pass sign-off in func
-  and shift at SS, TT and FF (run 10). `make
+  stage that swaps threshold-voltage flavours and then routes the nets of
+  its buffers alone. Setup, hold, slew and capacitance pass sign-off in
+  func and shift at SS, TT and FF (run 12), and so do every other
+  sign-off check on run 12 but `rtl`, whose fix came after it. `make
   signoff` rebuilt run 06 from a clean checkout and ran the own checks and
   the whole sign-off command on it.
 - The clock tree is designed from its leaves (specification section 9):
   clock gates cloned per placement cluster, ungated and macro leaf buffers
   at the same depth, a root buffer at the pin and the builder's H-tree
-  above the leaves, with no delay chains. It meets the macro lead (10.0 ps
-  at most) and hold-buffer area (7.4%) on run 10's final database, and
+  above the leaves, with no delay chains. It meets the macro lead (10.8 ps
+  at most) and hold-buffer area (7.4%) on run 12's final database, and
   met insertion delay on run 08's (333.8 ps). Global routing has had no
   overflow since run 07.
 - The project's own checks, each seen to fail on its bad case: the
@@ -109,24 +123,21 @@ Closed:
   four-state reset check in Icarus.
 
 Open:
-- Run 10 meets setup and hold in both modes at every corner (sign-off's
-  slack check), but 17 pins at SS still exceed the slew limit, by up to
-  13.4 ps, on the line-bank gather (sign-off's electrical check). They are
-  the loads of four placement buffers (BUFx2 to BUFx5, eight loads over
-  about 36 fF of wire each) that the ECO stage already made SLVT. Mending
-  them needs a larger buffer or a split net, and so a new route. The ECO
-  stage (`make eco`, `flow/eco.tcl` and `flow/eco_apply.tcl`) swaps cells
-  between threshold-voltage flavours only, because the flavours share one
-  layout and a swap needs no new wire: it took run 09's 48 slew misses at
-  SS to 17 and its hold miss of -8.6 ps at FF to +0.7 ps with 17 swaps. An
-  incremental reroute after buffer repairs, which would mend the rest,
-  reached 3.5 million violations at 60% of its first pass on run 09, and a
-  route of every net from its guides takes as long as the first detailed
-  route (run 10 record).
-- The clock tree misses skew (124.0 ps against 80 ps), insertion delay
-  (374.4 ps against 350 ps) and the macro lead, with line macro 3 lagging
-  its launching flip-flops by 56.9 ps (run 10, as run 09: the ECO stage
-  swaps no clock cell). The line macros stand upright with their clock
+- The ECO stage (`make eco`, `flow/eco.tcl` and `flow/eco_apply.tcl`)
+  first swaps cells between threshold-voltage flavours, which share one
+  layout, and then lists each miss that a swap cannot mend: a slew pin
+  whose driver is already SLVT, and a hold endpoint under 4 ps at FF with
+  100 ps of setup room. It inserts a buffer for each, legalizes only the
+  new cells, and routes only their nets, since every other signal net
+  keeps its wires and loses its route guides. On run 12 it added 12
+  buffers, routed 24 nets clean in 17.5 min, and took the last slew pin
+  (348.9 ps) and hold miss (-0.3 ps at FF) of run 11's flow to none.
+  Earlier trials that left the guides of every net in place rerouted every
+  net over the kept wires (run 08 and run 09 records).
+- The clock tree misses skew (121.9 ps against 80 ps), insertion delay
+  (373.8 ps against 350 ps) and the macro lead, with line macro 3 lagging
+  its launching flip-flops by 55.3 ps (run 12; run 10: 124.0, 374.4 and
+  56.9 ps). The line macros stand upright with their clock
   pins at the core's top edge, and the builder reaches each macro buffer
   there over a 125 um hop from an H-tree buffer that also drives 16 other
   loads. Two trials at the clock-tree stage did not help enough: macro
@@ -138,23 +149,17 @@ Open:
   needs a shorter trunk. Splitting sparse leaf clusters took the worst
   clock slew from 119.1 ps to 66.3 ps at SS and 60.3 ps at FF (run 09),
   and sign-off's `clocks` check passes every item, clock slew at TT
-  included (run 10).
-- Sign-off DRC passes every rule item on run 10's database with the
-  default seed and with `--seed 2` (214 of 1,066 windows each, at most 428
-  windows drawn of 1,066; not every window has been checked).
-- Sign-off's `rtl` check finds 74 of 30,317 registers whose next states
-  differ from the RTL and leaves 38 undecided, and 68 RTL registers have
-  no partner (whole run on run 10's first database; run 08: 2,295 of
-  30,025 not proved). Synthesis keeps every RTL register as its own
-  flip-flop since run 09, which took the rest. The differing registers
-  are lanes 1 to 3 of the `cdef_engine` preset (36 bits) and `pixel_window`
-  reach, row, mask and info fields (38 bits). The preset and reach bits
-  have no reset and hold a constant once loaded, so synthesis reduces
-  them; they are left as the RTL has them, and the other fields were not
-  traced. The undecided ones are `cdef_engine` `current_unit` and
-  `next_unit`, lane 0 and 1 `out_error`, and bits of `sgr_proj` and
-  `wiener_corr`. The `equiv` check between the final and the synthesized
-  netlist passes (run 10).
+  included (run 12, 49.5 ps).
+- Sign-off DRC passes every rule item on run 12's database with the
+  default seed (214 of 1,066 windows), and passed on run 10's with the
+  default seed and with `--seed 2`; not every window has been checked.
+- Sign-off's `rtl` check fails on run 12, as on run 10, with 74 of
+  30,317 registers whose next states differ from the RTL, 38 undecided
+  and 68 RTL registers without a partner, because run 12 was built from
+  the RTL before the fourth change. On the changed RTL the check passes
+  on its placed database, and a full run of the changed RTL has not been
+  made. The `equiv` check between the final and the synthesized netlist
+  passes (run 12).
 - Four control mutants survive the bench: `gen_ready` stuck at 1 in the
   `pixel_window` step advance, the generator's chroma reach
   (`gd_reach_c_high` in `pixel_window`) loaded in every cycle, `next_rows`
@@ -268,12 +273,12 @@ Open:
   proves that the lost reset of a `dir_search` valid flop changes no
   output.
 - The scan chains are stitched by location in 10 um bands, not yet
-  ordered along the clock tree's leaves; hold at FF passes on run 10 with
-  0.7 ps to spare on the worst scan hop.
-- `make ci` took 33 min on a clean clone with an empty HOME (commit
-  0fcc1a0), run at low priority beside sign-off runs on the same machine;
-  synthesis took 12 min and global placement 8 min of it, against the aim
-  of about 20 min.
+  ordered along the clock tree's leaves. Hold at FF passes on run 12 with
+  4.1 ps to spare on the worst scan hop, after the ECO stage put a buffer
+  on ten scan hops.
+- `.ci/run` took 24 min 45 s on a clean clone with an empty HOME (commit
+  00fa5d2), at low priority beside a sign-off run on the same machine,
+  against the aim of about 20 min.
 - The design is about three times the planned cell count (run 01), so the
   outline fixed at RTL freeze (406.134 x 253.800 um) is larger than the
   plan's 327 x 205 um.
@@ -332,7 +337,7 @@ placed database. Other targets:
 | `make check-m7`, `make check-m7-bad` | the free M7 tracks of the routed database, and its bad case |
 | `make scan-shift`, `make scan-shift-bad` | the scan shift simulation of the final netlist through all 16 chains, and its bad case |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each saving its database |
-| `make eco` | the ECO stage on the routed database: slew drivers to SLVT and cells on short paths one flavour slower, listed in one session and made on a fresh copy of the database in a second, with no new wire |
+| `make eco` | the ECO stage on the routed database: slew drivers to SLVT and cells on short paths one flavour slower, then a buffer for each miss that swaps cannot mend, listed in one session and made on a fresh copy of the database in a second, where the new cells' nets alone are routed again |
 | `make signoff` | the whole flow to GDS from this checkout with the ECO stage, then the own checks beside the whole `signoff` run (4 h 5 min on 8 threads in run 06, outside CI) |
 | `make picture` | the layout picture above from a placed database |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases` |
