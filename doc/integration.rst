@@ -12,14 +12,14 @@ an AXI4-Stream output, and is configured over AHB-Lite. The core runs on
 ``clk`` at 1.0625 GHz and the register port on ``hclk`` at 400 MHz. The
 block is not yet signed off.
 
-Every figure in these notes names the run that produced it. Run 10 is the
-latest run to GDS: run 09's routed database after the ECO stage, whose
-threshold-voltage swaps move no cell, pin or wire. Its figures come from
-the clock report, ``make check-m7`` and sign-off's timing and IR checks on
-that database (the whole sign-off run on its first database, whose cells,
-grid and clock tree are the same; see its run record). The pin groups
-below are those of run 06; the pin script places them by query and has
-not changed since, but their centres were not read back from run 10.
+Every figure in these notes names the run that produced it. Run 12 is the
+latest run to GDS. Its floorplan, pins, grid and clock tree are those of
+runs 09 and 10, and its ECO stage swapped 7 cells and added 12 buffers on
+the routed database. Figures of run 10 that run 12 did not measure again are
+given as run 10's (the layer wire lengths and the mean clock arrivals).
+The pin groups below are those of run 06; the pin script places them by
+query and has not changed since, but their centres were not read back
+from a later run.
 
 2 Deliverables
 ==============
@@ -190,13 +190,13 @@ M7 runs vertically on a 0.064 um pitch, with 6,380 tracks across the die
 whose first centre is at x 0.016. Every third track, starting with the
 first, is left to chip buses that cross the core. The free tracks have
 their centres at x = 0.016 + 0.192 k (k = 0 to 2,126), a 0.192 um period
-with 2,127 tracks (run 10, ``make check-m7``).
+with 2,127 tracks (run 12, ``make check-m7``).
 
 In the block's database each free track is covered by an M7 obstruction of
 one track width (0.032 um) over the die's whole height. The block keeps
 every M7 shape at least 0.048 um from a free track's centre, which is the
 minimum spacing of 0.032 um from a wire of minimum width on that track. Run
-10 has 3,149 M7 signal shapes and 7,296 M7 power shapes, none on a free track,
+12 has 3,202 M7 signal shapes and 7,296 M7 power shapes, none on a free track,
 and no non-default rule on any net. The power grid's via stacks to M8 land
 on M7 pads of one track width between the free tracks.
 
@@ -232,7 +232,7 @@ power of the sustained workload (216 mW in all) and 5 mW added for each
 fakeram_256x128 and 2 mW for each fakeregfile_128x64.
 
 =====  ================  ==================  ===============================
-rail   block, run 10     left to the top     at 0.70 V
+rail   block, run 12     left to the top     at 0.70 V
 =====  ================  ==================  ===============================
 VDD    12.8 mV, 1.83%    1.17%               8.2 mV
 VSS    12.3 mV, 1.76%    1.24%               8.7 mV
@@ -267,9 +267,9 @@ clock      SS          TT          FF
 ``hclk``   149.0 ps    111.4 ps    91.6 ps
 =========  ==========  ==========  ==========
 
-The clock tree of run 10 misses the specification's limits at SS (skew
-124.0 ps, insertion delay 374.4 ps, and line macro 3 lags its launching
-flip-flops by 56.9 ps), as the Amasya-CDEF clock report gives in full.
+The clock tree of run 12 misses the specification's limits at SS (skew
+121.9 ps, insertion delay 373.8 ps, and line macro 3 lags its launching
+flip-flops by 55.3 ps), as the Amasya-CDEF clock report gives in full.
 
 ``rst_n`` can be asserted at any time. It is synchronized inside the block,
 and ``clk`` must run while it is asserted, because the core registers reset
