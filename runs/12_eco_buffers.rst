@@ -114,7 +114,14 @@ clock slew 49.5 ps at TT. Both rows are removed. The ``rtl`` check gives
 run 10's figures (74 of 30,317 registers differ, 38 undecided, 68 without
 a partner), since run 12 was built from the RTL before its fix; on the
 changed RTL the check proves all 30,240 registers on its placed database.
-The DRC deck passed on the default seed's 214 of 1,066 windows.
+The DRC deck passed on the default seed's 214 of 1,066 windows, and on
+another 214 with ``signoff run --only drc --seed 2`` (23 min)::
+
+   PASS  drc          3 of 3 items passed, 1372 s
+
+The views were built from the final database and read back by ``make
+views-check``, which passed, and ``make views-check-bad`` rejected each
+damaged view (both within ``make own-checks``).
 
 The project's own checks on the final database (``make own-checks``):
 floorplan and scan 8 of 8 (utilization 50.3%, aspect 1.600), M7 tracks 7
@@ -152,9 +159,7 @@ sign-off checks passed       not run in full    24 (slack and
 Not run on run 12
 =================
 
-The DRC deck on other windows (``--seed 2``) was started after the whole
-run; its result is in the README if it finished before this record was
-committed. ``make signoff`` from a clean checkout was not run: run 12 was
+``make signoff`` from a clean checkout was not run: run 12 was
 built stage by stage in one clone, with the ECO stage updated in that
 clone between the route and the ECO stage. The changed RTL has not been
 routed.

@@ -62,7 +62,7 @@ them. Every miss stands in `signoff/pending`.
 | netlist against the RTL | proved | run 12 (RTL before the change): open, 74 of 30,317 registers differ, as on run 10; the changed RTL: pass, all 30,240 registers proved and paired on its placed database | run 12, whole `signoff` run; the changed RTL by `signoff run --only rtl` |
 | global route overflow | none | 0 | run 12 |
 | routing and LVS | clean | pass (routing 6 of 6, lvs 7 of 7) | run 12, whole `signoff` run |
-| DRC | clean | pass, every rule item (214 of 1,066 windows with the default seed) | run 12, whole `signoff` run |
+| DRC | clean | pass, every rule item with the default seed and with seed 2 (214 of 1,066 windows each) | run 12, whole `signoff` run, and `signoff` drc (--only, --seed 2) |
 | static IR drop | 3% per rail | pass: 12.8 mV (1.83%) on VDD and 12.3 mV (1.76%) on VSS at 0.70 V | run 12, whole `signoff` run |
 | M7 reservation | every third track free, no wide rule | pass, 3,202 M7 signal shapes, none on a reserved track, no non-default rule | run 12, `make check-m7` |
 | scan shift | all 16 chains | pass on the final netlist (16 chains, 15 of about 1,930 flip-flops and one of 405) | run 12, `make scan-shift` |
@@ -151,8 +151,8 @@ Open:
   and sign-off's `clocks` check passes every item, clock slew at TT
   included (run 12, 49.5 ps).
 - Sign-off DRC passes every rule item on run 12's database with the
-  default seed (214 of 1,066 windows), and passed on run 10's with the
-  default seed and with `--seed 2`; not every window has been checked.
+  default seed and with `--seed 2` (214 of 1,066 windows each, at most 428
+  of 1,066 drawn; not every window has been checked).
 - Sign-off's `rtl` check fails on run 12, as on run 10, with 74 of
   30,317 registers whose next states differ from the RTL, 38 undecided
   and 68 RTL registers without a partner, because run 12 was built from
@@ -286,18 +286,22 @@ Open:
 ## Release
 
 Release 1.0 has not been made. It needs one `make signoff` of a clean
-checkout that ends SIGNOFF PASS with nothing open, and the misses above
-stand: 17 slew misses at SS, the clock tree's skew, insertion delay and
-macro lag, and the `rtl` check's 74 differing registers. The hand-off
-views (`make views`) were built from run 10's final database, and `make
+checkout of the changed RTL that ends SIGNOFF PASS with nothing open, and
+the clock tree's skew, insertion delay and macro lag still miss their
+limits. On an otherwise idle machine run 12 took 1 h 47 min on 12 threads
+from synthesis to the routed database, 23 min for the ECO stage, 17 min
+for the finishing stages and 56 min for the whole sign-off run on 8
+threads, so that `make signoff` takes about four hours. The hand-off
+views (`make views`) were built from run 12's final database, and `make
 views-check` passed on all of them (the abstract LEF, the five timing
 models in a small top, and the netlist with its SPEF at four mode and
 corner pairs, each against flat timing of the same database), and `make
-views-check-bad` rejected each damaged view. The Liberty models are written with
+views-check-bad` rejected each damaged view (run 12, `make own-checks`,
+where every own check passed but the clock report's three misses). The Liberty models are written with
 ideal inputs, with no driving cell or input transition at any pin, clocks
 included, so that the top's own drivers and clock tree give the delay into
 the block. The SDC views keep the constraints' BUFx4 driving cells for the
-top. Written with those driving cells, the func SS model carried 6.2 ps
+top. Written with those driving cells, the func SS model of run 10 carried 6.2 ps
 (clk) and 22.1 ps (hclk) of BUFx4 delay in every clock-to-output arc and
 moved the input checks by up to 24.7 ps. `make views-check` holds each
 model to flat timing with ideal inputs. It passes for all five models and
