@@ -43,7 +43,7 @@ them. Every miss stands in `signoff/pending`.
 | hold at SS and FF | >= 0 | met in func and shift at SS, TT and FF; +4.1 ps at FF (run 11: -0.3 ps, run 10: +0.7 ps) | run 12, `signoff` slack |
 | throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, run 12's whole `signoff` run, and on the changed RTL |
 | three and eight lanes | reported | 16,507 and 12,429 cycles | `make sim-lanes` on commit b7790c5 |
-| cells | about 150,000 (limit 300,000 without buffers) | 148,460 synthesized, 139,240 without buffers and ties | run 12, `signoff` size |
+| cells | about 150,000 (limit 300,000 without buffers) | 1.4846e+05 synthesized, 1.3924e+05 without buffers and ties (sign-off's figures) | run 12, `signoff` size |
 | utilization and outline | 52% at 1.6:1, outline fixed at RTL freeze | 50.3% of 406.134 x 253.800 um at 1.600 on the final database | run 12, `make check-floorplan` |
 | SLVT share | at most 32% of cells | 8.7% | run 12, clock report |
 | pin edges, macro orientation, halos, layers, chains | as planned | all pass | run 12, `make check-floorplan` |
