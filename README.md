@@ -276,9 +276,10 @@ Open:
   ordered along the clock tree's leaves. Hold at FF passes on run 12 with
   4.1 ps to spare on the worst scan hop, after the ECO stage put a buffer
   on ten scan hops.
-- `.ci/run` took 24 min 45 s on a clean clone with an empty HOME (commit
-  00fa5d2), at low priority beside a sign-off run on the same machine,
-  against the aim of about 20 min.
+- `.ci/run` took 19 min 24 s on a clean clone with an empty HOME (commit
+  9782b00), at low priority beside a flow run on the same machine, and
+  24 min 45 s at commit 00fa5d2 beside a sign-off run, against the aim of
+  about 20 min.
 - The design is about three times the planned cell count (run 01), so the
   outline fixed at RTL freeze (406.134 x 253.800 um) is larger than the
   plan's 327 x 205 um.
