@@ -162,4 +162,14 @@ Not run on run 12
 ``make signoff`` from a clean checkout was not run: run 12 was
 built stage by stage in one clone, with the ECO stage updated in that
 clone between the route and the ECO stage. The changed RTL has not been
-routed.
+routed. A clean clone of it (commit 9782b00, 12 threads) reached the clock
+tree before this record was committed, beside other runs::
+
+   synthesized cells                 147,933        (run 12: 148,480)
+   setup at SS after placement       +1.9 ps        (run 12: +2.2 ps)
+   setup at SS after the tree        +30.0 ps       (run 12: +29.8 ps)
+   hold buffers after the tree       16,602         (run 12: 9,593)
+
+The tree of the changed RTL needed 73% more hold buffers, which may bring
+the hold-buffer share (7.4% on run 12, limit 10%) near its limit; the
+cause was not traced, and its global route had not ended.

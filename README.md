@@ -158,7 +158,11 @@ Open:
   and 68 RTL registers without a partner, because run 12 was built from
   the RTL before the fourth change. On the changed RTL the check passes
   on its placed database, and a full run of the changed RTL has not been
-  made. The `equiv` check between the final and the synthesized netlist
+  made. A clean clone of the changed RTL reached the clock tree with
+  setup as run 12's (+30.0 ps at SS), but with 16,602 hold buffers after
+  the tree against run 12's 9,593, which may bring the hold-buffer share
+  (7.4% on run 12) near its 10% limit; the cause was not traced (run 12
+  record). The `equiv` check between the final and the synthesized netlist
   passes (run 12).
 - Four control mutants survive the bench: `gen_ready` stuck at 1 in the
   `pixel_window` step advance, the generator's chroma reach
