@@ -135,21 +135,64 @@ if {[llength $buffers]} {
       }
     }
   }
-  dict for {name net} $eco_nets {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+  # The nets to route again lose their wires inside an incremental global
+  # route, which gives them new guides, and every other signal net loses its
+  # guides afterwards.
+  proc eco_reroute {block eco_nets} {
+    log_cmd global_route -start_incremental
+    dict for {name net} $eco_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    log_cmd global_route -end_incremental
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && ![dict exists $eco_nets [$net getName]]} {
+        $net clearGuides
+      }
     }
   }
-  log_cmd global_route -end_incremental
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL" && ![dict exists $eco_nets [$net getName]]} {
-      $net clearGuides
+  # The router can stop in its pin access step with DRT-1231 on a pin of an
+  # untouched net beside a new cell (run 14: the scan enable of a register
+  # next to a hold buffer). Such pins are written to a file and the stage
+  # fails; make then starts this script again in a new session, which routes
+  # those pins' nets again too. A second detailed route in the same session
+  # after the error started from a wrong state (thousands of violations).
+  set access_file $::env(OBJECTS_DIR)/5_5_eco_access_pins.txt
+  if {[file exists $access_file]} {
+    set handle [open $access_file]
+    foreach pin [split [string trim [read $handle]] "\n"] {
+      set slash [string last / $pin]
+      set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 972 "ECO: no instance for the pin $pin."
+      }
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        dict set eco_nets [[$iterm getNet] getName] [$iterm getNet]
+        utl::report "ECO: $pin had no access point, net [[$iterm getNet] getName] is routed again"
+      }
     }
+    close $handle
   }
+  eco_reroute $block $eco_nets
   utl::report "ECO cells added [llength $new_cells], nets routed again [dict size $eco_nets]"
 
   set drc_report $::env(REPORTS_DIR)/5_5_eco_drc.rpt
-  log_cmd detailed_route -output_drc $drc_report -verbose 1
+  utl::teeStringBegin
+  set failed [catch {log_cmd detailed_route -output_drc $drc_report -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {[llength $pins]} {
+      set handle [open $access_file a]
+      foreach {line pin} $pins {
+        puts $handle $pin
+      }
+      close $handle
+    }
+    error $message
+  }
   if {![design_is_routed]} {
     utl::error FLW 970 "The ECO route left nets open."
   }
