@@ -268,6 +268,11 @@ foreach iterm [$clock_net getITerms] {
 $root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [$core yMin]
 $root setPlacementStatus PLACED
 
+# A drawn H-tree above the leaves (a trial, on with CLOCK_HTREE=1)
+if {[info exists ::env(CLOCK_HTREE)] && $::env(CLOCK_HTREE)} {
+  source [file join $::env(FLOW_DIR) clock_htree.tcl]
+}
+
 global_connect
 utl::info FLW 931 "Leaf level: [expr {[llength $gates] + $clones}] gates ($clones clones), $index register buffers, [llength $macro_pins] macro buffers."
 

@@ -14,6 +14,14 @@ set lead_target 8e-12
 set sizes {BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
            BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
+# On the drawn H-tree the macro buffers hang on their taps and arrive early,
+# and in a trial the loop took BUFx3 and BUFx4f, whose edge at the 25 fF
+# pin was 93.9 ps at SS (about 72 ps at TT against 60). There the sizes
+# start at BUFx8.
+if {[info exists ::env(CLOCK_HTREE)] && $::env(CLOCK_HTREE)} {
+  set sizes [lrange $sizes [lsearch -exact $sizes BUFx8_ASAP7_75t_SL] end]
+}
+
 estimate_parasitics -placement
 sta::find_timing_cmd 1
 

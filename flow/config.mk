@@ -108,6 +108,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -do
                   -distance_between_buffers 100 \
                   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
                   -root_buf BUFx12_ASAP7_75t_SL
+# CLOCK_HTREE = 1 draws the tree above the leaves as an H-tree of its own
+# (flow/clock_htree.tcl) in place of the builder's; the builder then makes
+# the tree of hclk only.
+export CLOCK_HTREE ?= 0
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_leaves.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -160,5 +164,6 @@ $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/report_slack.tcl $(LAYER_PARASITICS_FILE)
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/report_slack.tcl
-$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_macro_trim.tcl $(SDC_SOURCE)
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_macro_trim.tcl \
+                              $(FLOW_DIR)/clock_htree.tcl $(SDC_SOURCE)
 $(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)
