@@ -709,6 +709,19 @@ chains to balance gated against ungated branches.
   buffer at least every 100 um and no non-default rule. The leaf nets are
   excluded from its build.
 
+A second form of the upper tree is built when the flow runs with
+``CLOCK_HTREE=1`` (``flow/clock_htree.tcl``), and it is a trial until a
+whole sign-off run has been made with it. There the levels above the leaf
+drivers are drawn rather than built: a binary H-tree from the centre of the
+leaf region (without its outer 1% on each side) down to 64 taps on an
+8 x 8 grid, each node a buffer at the centre of its rectangle that drives
+the centres of its two halves on one straight wire (BUFx24 over 60 um,
+BUFx16f over 30 um, else BUFx12), a BUFx12 tap in each grid cell, and
+BUFx8 cluster buffers of at most six leaf drivers within 25 um under each
+tap. Macro buffers hang on their taps and are sized from BUFx8 up. The
+builder then makes only the tree of ``hclk``. Its measured figures stand
+in the run 15 record.
+
 Cloning spreads each gate's enable net over its clusters (the gate of the
 next window's registers has about 50 copies over 290 um of half
 perimeter). Design repair after the build buffers these nets, and the

@@ -239,7 +239,9 @@ report_eco after
 # had already mended by a swap, so the buffers take a wider margin than the
 # swaps. A hold buffer goes only where the endpoint keeps 100 ps of setup
 # slack at the slow corner, since the buffer adds to the setup path as well.
-set buffer_hold_margin 4.0
+# Run 14 missed hold at sign-off by 1.1 ps at FF on a regfile data input
+# that this stage read at 4 ps or more, so the margin is 8 ps (not yet run).
+set buffer_hold_margin 8.0
 set buffer_setup_room  100.0
 
 set buffers {}
