@@ -153,34 +153,37 @@ parasitics of nets that share a name with a cell (``STA-1652``, ``pin
 clock_leaf_93:55 not found``) and gave 230.9 ps of insertion; it is void.
 
 =================================  =========  =========================  =========================
-figure                             limit      run 15, routed, extracted  run 12, final database
+figure                             limit      run 15, routed, extracted  run 14, final database
 =================================  =========  =========================  =========================
-skew at SS, macro pins included    80 ps      79.5 ps                    121.9 ps
-insertion delay at SS              350 ps     357.5 ps                   373.8 ps
-largest macro lead                 20 ps      28.8 ps (copy macro 4)     10.8 ps
-largest macro lag                  0 ps       20.1 ps (line macro 3)     55.3 ps
-skew at FF                                    59.9 ps                    109.6 ps
-hold buffers                       under 10%  6.7%                       7.4%
-clock slew at SS, worst sink       (60 at TT) 91.0 ps (line macro 6)     64.6 ps
+skew at SS, macro pins included    80 ps      79.5 ps                    98.5 ps
+insertion delay at SS              350 ps     357.5 ps                   349.3 ps
+largest macro lead                 20 ps      28.8 ps (copy macro 4)     20.7 ps (line macro 3)
+largest macro lag                  0 ps       20.1 ps (line macro 3)     39.0 ps (line macro 2)
+skew at FF                                    59.9 ps                    82.6 ps
+hold buffers                       under 10%  6.7%                       7.3%
+clock slew at SS, worst sink                  91.0 ps (line macro 6)     81.6 ps (line macro 6)
 =================================  =========  =========================  =========================
 
-The drawn tree takes skew from 121.9 ps to 79.5 ps, insertion from 373.8 ps
-to 357.5 ps and the largest macro lag from 55.3 ps to 20.1 ps, but it
-meets only skew, by 0.5 ps, and it loses the macro lead and the clock slew
-at the line macros: 91.0 ps at SS where run 12 had 64.6 ps, which at
-about 0.77 times for TT (run 12: 64.6 ps at SS, 49.5 ps at TT) would miss
-sign-off's 60 ps. Both skew ends now lie in the line bank
+Run 14 has the same placement with the builder's tree, and its figures come
+from its final database (clock report of ``make own-checks``). Against it
+the drawn tree takes skew from 98.5 ps to 79.5 ps and the largest macro
+lag from 39.0 ps to 20.1 ps, but it adds 8.2 ps of insertion, which then
+misses its limit by 7.5 ps, and it worsens the macro lead (28.8 ps) and
+the clock slew at the line macros (91.0 ps at SS, where run 14's 81.6 ps
+passed sign-off's clock slew item at TT; run 15's was not judged at TT).
+It meets only skew, by 0.5 ps. Both skew ends now lie in the line bank
 (``u_line_bank.hold_q[803]`` and ``hold_q[227]``), whose registers stand
 in the channels between the line macros, away from the grid's tap
 points. The placement wire model read the tree's insertion 1.09 times
 too long (389.1 ps at the tree against 357.5 ps routed), where it read
-the builder's tree 1.22 times too long.
+the builder's tree 1.22 times too long, so the trials at the tree stage
+favoured the drawn tree more than routing did.
 
 What the next trial needs, from these figures: macro buffers on a BUFx16f
 floor at the line macros, or their own tap at the top edge, for the clock
 slew; taps placed at the centroid of their cell's leaves rather than its
 centre, with the parent wires kept equal by moving the parents with them,
-for the line bank's channels; and about 10 ps less insertion, for example
+for the line bank's channels; and about 15 ps less insertion, for example
 from one binary level fewer (32 taps) where the taps' loads allow. The
 flow keeps the builder's tree (``CLOCK_HTREE`` is 0), and the H-tree stays
 a trial.

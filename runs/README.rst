@@ -31,6 +31,9 @@ run    what                            stage reached      WNS        TNS        
 10     ECO on run 09 by Vt swaps       GDS, clean route   +7.3 ps    0          +0.7 ps    0         (6)     51,827
 11     slew margin 25% at global rte   GDS, clean route   +14.7 ps   0          -0.3 ps    0         0       51,875
 12     ECO buffers routed alone        GDS, clean route   +15.3 ps   0          +4.1 ps    0         0       51,876
+14     release, changed RTL            GDS, clean route   +24.9 ps   0          -1.1 ps    0         0       51,741
+15     drawn H-tree (trial)            clock tree         +30.1 ps   0          (7)                          51,497
+15     same, routed                    detailed route     +17.6 ps   0          -3.3 ps    0         0       51,497
 =====  ==============================  =================  =========  =========  =========  ========  ======  =========================
 
 Run 02 gives the worst front-end path group after design repair, without
@@ -54,9 +57,14 @@ the written database, and its DRC column is in its record. Run 11's
 figures are sign-off's slack on its final database (hold at FF) and its
 DRC column is the detailed router's count; sign-off's drc was not run.
 Run 12's figures are the whole sign-off run's on its final database (hold
-at FF), and its DRC column is sign-off's drc.
+at FF), and its DRC column is sign-off's drc; so are run 14's. Run 13 (the
+changed RTL to the clock tree, run 12 record) has no row. (7) Hold repair
+after run 15's tree stopped at -14.6 ps against its 20 ps margin (run 14:
+-42.7 ps). Run 15's routed row is the flow's own reading before the ECO
+stage (hold at FF), its DRC column the detailed router's count, and its
+area the one at global route; run 15 has no final database.
 
 ``signoff.csv`` is written by ``signoff run signoff/amasya_cdef.toml
 --record`` (by ``make signoff``, or by that command alone) and is not
-edited by hand. It holds the figures of the whole sign-off run on run 12's
+edited by hand. It holds the figures of the whole sign-off run on run 14's
 final database, against which later runs are compared.

@@ -23,48 +23,46 @@ block's pins.
 
 ## Targets and results
 
-The design is not signed off. Run 12 is the latest full run: every stage
-to the routed database in a clean clone of commit 77b659a on 12 threads
-(the flow of run 11, with repair at global route, no global-route
-overflow and a clean detailed route), then the ECO stage of commit
-c584b2b (`make eco`), which swapped 7 cells and inserted 12 buffers whose
-nets alone were routed again, then `make finish`. The whole `signoff` run
-(`signoff run signoff/amasya_cdef.toml -j 8 --record`, 56 min) and the
-project's own checks (`make own-checks`) were run on run 12's final
-database. The RTL was changed after run 12 (see Status), and that change
-has been checked by the bench, coverage, the mutation run, the four-state
-reset check and sign-off's `rtl` check on its placed database, but has not
-yet been routed. The figures below name the run and the tool that made
-them. Every miss stands in `signoff/pending`.
+The design is not signed off. Run 14 is the release run and the latest
+full run: `make signoff NUM_CORES=12` in a clean clone, which built every
+stage to the routed database from commit 85059b5 and, after its ECO stage
+stopped on a router error that commit 95213fc mends, ran the ECO stage,
+the finishing stages, the project's own checks and the whole `signoff`
+run from commit 95213fc in the same folder (run 14 record). Its RTL is
+the changed RTL (see Status). The whole sign-off run ended SIGNOFF FAIL
+with one miss: hold at FF by 1.1 ps on one regfile data input, in func
+and shift. The clock report misses skew, insertion delay and the macro
+lag. The figures below name the run and the tool that made them. Every
+miss stands in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 941 ps, WNS >= 0 | met in func and shift at SS, TT and FF; +15.3 ps at SS (run 10: +7.3 ps) | run 12, `signoff` slack |
-| hold at SS and FF | >= 0 | met in func and shift at SS, TT and FF; +4.1 ps at FF (run 11: -0.3 ps, run 10: +0.7 ps) | run 12, `signoff` slack |
-| throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, run 12's whole `signoff` run, and on the changed RTL |
+| core clock, setup at SS | 941 ps, WNS >= 0 | met in func and shift at SS, TT and FF; +24.9 ps at SS in func (run 12: +15.3 ps) | run 14, `signoff` slack |
+| hold at SS and FF | >= 0 | missed at FF by 1.1 ps on one endpoint in func and shift (`u_sgr_proj.u_odd_rows.u_macro/wdata_in[47]`); met at SS (+22.2 ps) and TT (+11.8 ps); run 12: +4.1 ps at FF | run 14, `signoff` slack |
+| throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, run 14's whole `signoff` run |
 | three and eight lanes | reported | 16,507 and 12,429 cycles | `make sim-lanes` on commit b7790c5 |
-| cells | about 150,000 (limit 300,000 without buffers) | 1.4846e+05 synthesized, 1.3924e+05 without buffers and ties (sign-off's figures) | run 12, `signoff` size |
-| utilization and outline | 52% at 1.6:1, outline fixed at RTL freeze | 50.3% of 406.134 x 253.800 um at 1.600 on the final database | run 12, `make check-floorplan` |
-| SLVT share | at most 32% of cells | 8.7% | run 12, clock report |
-| pin edges, macro orientation, halos, layers, chains | as planned | all pass | run 12, `make check-floorplan` |
-| skew, macro pins included | 80 ps at SS | 121.9 ps (run 10: 124.0 ps, run 08: 80.2 ps) | run 12, clock report on the final SPEF |
-| insertion delay | 350 ps at SS | 373.8 ps (run 10: 374.4 ps, run 08: 333.8 ps) | run 12, clock report on the final SPEF |
-| macro clock lead over its flops | 0 to 20 ps | 10.8 ps lead at most, 55.3 ps lag at most (line macro 3) | run 12, clock report on the final SPEF |
-| hold-buffer area | under 10% of cell area | 7.4% | run 12, clock report |
-| port budgets, uncertainty, derates, exceptions | the specification's | pass | run 12, `signoff` sdc, constrained, exceptions |
-| design, bench, coverage, mutants | clean | pass (mutants 30 of 30 over all modules; 17 of 20 in control logic on run 12's RTL, 16 of 20 on the changed RTL) | run 12, whole `signoff` run; the changed RTL by `signoff run --only` |
-| gatesim | clean | pass (24 of 24 on the synthesized and final netlist) | run 12, whole `signoff` run |
-| size, structure, equivalence | clean | pass | run 12, whole `signoff` run |
-| clock-domain crossings | every crossing listed and of its scheme | pass (7 of 7) | run 12, whole `signoff` run |
-| placement, macros, grid, power, parasitics, corners | clean | pass | run 12, whole `signoff` run |
-| slew and capacitance | Liberty's and the SDC's limits | pass: no pin over at SS, TT or FF in either mode, worst 302.9 ps against 320 ps at SS; no capacitance miss (run 11: 1 pin, run 10: 17) | run 12, `signoff` electrical |
-| clock slew | 60 ps at TT | pass in both modes (49.5 ps at TT; worst sink 64.6 ps at SS and 58.7 ps at FF, line macro 4) | run 12, `signoff` clocks and clock report |
-| netlist against the RTL | proved | run 12 (RTL before the change): open, 74 of 30,317 registers differ, as on run 10; the changed RTL: pass, all 30,240 registers proved and paired on its placed database | run 12, whole `signoff` run; the changed RTL by `signoff run --only rtl` |
-| global route overflow | none | 0 | run 12 |
-| routing and LVS | clean | pass (routing 6 of 6, lvs 7 of 7) | run 12, whole `signoff` run |
-| DRC | clean | pass, every rule item with the default seed and with seed 2 (214 of 1,066 windows each) | run 12, whole `signoff` run, and `signoff` drc (--only, --seed 2) |
-| static IR drop | 3% per rail | pass: 12.8 mV (1.83%) on VDD and 12.3 mV (1.76%) on VSS at 0.70 V | run 12, whole `signoff` run |
-| M7 reservation | every third track free, no wide rule | pass, 3,202 M7 signal shapes, none on a reserved track, no non-default rule | run 12, `make check-m7` |
+| cells | about 150,000 (limit 300,000 without buffers) | 147,913 synthesized, 138,776 without buffers and ties, 176,290 placed (sign-off's figures) | run 14, `signoff` size |
+| utilization and outline | 52% at 1.6:1, outline fixed at RTL freeze | 50.2% of 406.134 x 253.800 um at 1.600 on the final database | run 14, `make check-floorplan` |
+| SLVT share | at most 32% of cells | 8.1% | run 14, clock report |
+| pin edges, macro orientation, halos, layers, chains | as planned | all pass | run 14, `make check-floorplan` |
+| skew, macro pins included | 80 ps at SS | 98.5 ps (run 12: 121.9 ps; run 15's drawn H-tree, routed: 79.5 ps) | run 14, clock report on the final SPEF |
+| insertion delay | 350 ps at SS | 349.3 ps (run 12: 373.8 ps) | run 14, clock report on the final SPEF |
+| macro clock lead over its flops | 0 to 20 ps | 20.7 ps lead at most (line macro 3), 39.0 ps lag at most (line macro 2); run 12: 10.8 and 55.3 ps | run 14, clock report on the final SPEF |
+| hold-buffer area | under 10% of cell area | 7.3% | run 14, clock report |
+| port budgets, uncertainty, derates, exceptions | the specification's | pass | run 14, `signoff` sdc, constrained, exceptions |
+| design, bench, coverage, mutants | clean | pass (lines 99.8%, branches 99.2%; mutants 30 of 30 over all modules, 16 of 20 in control logic) | run 14, whole `signoff` run |
+| gatesim | clean | pass (24 of 24 on the synthesized and final netlist) | run 14, whole `signoff` run |
+| size, structure, equivalence | clean | pass | run 14, whole `signoff` run |
+| clock-domain crossings | every crossing listed and of its scheme | pass (7 of 7) | run 14, whole `signoff` run |
+| placement, macros, grid, power, parasitics, corners | clean | pass | run 14, whole `signoff` run |
+| slew and capacitance | Liberty's and the SDC's limits | pass: no pin over at SS, TT or FF in either mode, worst 312.7 ps against 320 ps at SS; worst load 11.6 fF against 23.04 fF | run 14, `signoff` electrical |
+| clock slew | 60 ps at TT | pass in both modes (46.9 ps at TT; worst sink 81.6 ps at SS and 76.5 ps at FF, line macro 6) | run 14, `signoff` clocks and clock report |
+| netlist against the RTL | proved | pass (6 of 6 items) | run 14, whole `signoff` run |
+| global route overflow | none | 0 | run 14 |
+| routing and LVS | clean | pass (routing 6 of 6, lvs 7 of 7) | run 14, whole `signoff` run |
+| DRC | clean | pass with the default seed (214 of 1,066 windows; run 12 also passed with seed 2) | run 14, whole `signoff` run |
+| static IR drop | 3% per rail | pass: 12.8 mV (1.83%) on VDD and 12.3 mV (1.76%) on VSS | run 14, whole `signoff` run |
+| M7 reservation | every third track free, no wide rule | pass, 2,133 M7 signal shapes, none on a reserved track, no non-default rule | run 14, `make check-m7` |
 | scan shift | all 16 chains | pass on the final netlist (16 chains, 15 of about 1,930 flip-flops and one of 405) | run 12, `make scan-shift` |
 
 ## Status
@@ -94,7 +92,9 @@ clock tree, run 08 the first with repair margins before routing, and run
 synthesis. Run 10 is run 09 after the ECO stage, and the first run whose
 setup and hold pass sign-off in both modes at every corner. Run 12 is the
 first whose slack and electrical checks pass in full: setup, hold, slew
-and capacitance in both modes at SS, TT and FF.
+and capacitance in both modes at SS, TT and FF. Run 14 is the release run
+and the first full run of the changed RTL, on which every sign-off check
+passes but one hold endpoint at FF (1.1 ps).
 
 Closed:
 - The specification, interface, review table and reference model.
@@ -106,17 +106,15 @@ Closed:
   floorplan with scan, clock gates, a clean detailed route and an ECO
   stage that swaps threshold-voltage flavours and then routes the nets of
   its buffers alone. Setup, hold, slew and capacitance pass sign-off in
-  func and shift at SS, TT and FF (run 12), and so do every other
-  sign-off check on run 12 but `rtl`, whose fix came after it. `make
-  signoff` rebuilt run 06 from a clean checkout and ran the own checks and
-  the whole sign-off command on it.
+  func and shift at SS, TT and FF (run 12). On run 14, made by `make
+  signoff` in a clean clone, every sign-off check passes, `rtl` included,
+  but `slack`, which misses hold at FF by 1.1 ps on one endpoint.
 - The clock tree is designed from its leaves (specification section 9):
   clock gates cloned per placement cluster, ungated and macro leaf buffers
   at the same depth, a root buffer at the pin and the builder's H-tree
-  above the leaves, with no delay chains. It meets the macro lead (10.8 ps
-  at most) and hold-buffer area (7.4%) on run 12's final database, and
-  met insertion delay on run 08's (333.8 ps). Global routing has had no
-  overflow since run 07.
+  above the leaves, with no delay chains. It meets insertion delay
+  (349.3 ps) and hold-buffer area (7.3%) on run 14's final database. Global
+  routing has had no overflow since run 07.
 - The project's own checks, each seen to fail on its bad case: the
   floorplan and scan check, the clock report, the free M7 tracks, the scan
   shift simulation of the gate-level netlist (16 chains) and the
@@ -126,18 +124,26 @@ Open:
 - The ECO stage (`make eco`, `flow/eco.tcl` and `flow/eco_apply.tcl`)
   first swaps cells between threshold-voltage flavours, which share one
   layout, and then lists each miss that a swap cannot mend: a slew pin
-  whose driver is already SLVT, and a hold endpoint under 4 ps at FF with
-  100 ps of setup room. It inserts a buffer for each, legalizes only the
+  whose driver is already SLVT, and a hold endpoint under 8 ps at FF (4 ps
+  through run 14) with 100 ps of setup room. It inserts a buffer for each, legalizes only the
   new cells, and routes only their nets, since every other signal net
   keeps its wires and loses its route guides. On run 12 it added 12
   buffers, routed 24 nets clean in 17.5 min, and took the last slew pin
   (348.9 ps) and hold miss (-0.3 ps at FF) of run 11's flow to none.
   Earlier trials that left the guides of every net in place rerouted every
-  net over the kept wires (run 08 and run 09 records).
-- The clock tree misses skew (121.9 ps against 80 ps), insertion delay
-  (373.8 ps against 350 ps) and the macro lead, with line macro 3 lagging
-  its launching flip-flops by 55.3 ps (run 12; run 10: 124.0, 374.4 and
-  56.9 ps). The line macros stand upright with their clock
+  net over the kept wires (run 08 and run 09 records). On run 14 the
+  router stopped in its pin access step (DRT-1231) on the scan enable of a
+  register beside a new buffer; the stage now lists such pins and runs
+  again in a new session with their nets routed too, which passed on run
+  14 and went past pin access on run 15 (run 14 record). Its buffers take
+  hold endpoints under 8 ps at FF since run 14, which missed sign-off's
+  hold by 1.1 ps at an endpoint that the stage had read at 4 ps or more;
+  the 8 ps margin has not yet been run.
+- The clock tree misses skew (98.5 ps against 80 ps) and the macro lead,
+  with line macro 2 lagging its launching flip-flops by 39.0 ps and line
+  macro 3 leading by 20.7 ps (run 14; run 12: 121.9 ps of skew, 55.3 ps of
+  lag, and 373.8 ps of insertion, which run 14 meets at 349.3 ps). The
+  line macros stand upright with their clock
   pins at the core's top edge, and the builder reaches each macro buffer
   there over a 125 um hop from an H-tree buffer that also drives 16 other
   loads. Two trials at the clock-tree stage did not help enough: macro
@@ -146,24 +152,30 @@ Open:
   only 8 ps while the clock slew at a line macro rose to 112.7 ps (run 10
   record; `flow/clock_macro_feed.tcl`, off in the flow). The H-tree alone
   reaches its last level at about 300 ps at SS, so the insertion limit
-  needs a shorter trunk. Splitting sparse leaf clusters took the worst
+  leaves little room. Splitting sparse leaf clusters took the worst
   clock slew from 119.1 ps to 66.3 ps at SS and 60.3 ps at FF (run 09),
   and sign-off's `clocks` check passes every item, clock slew at TT
-  included (run 12, 49.5 ps).
+  included (run 14, 46.9 ps). A stage-by-stage reading of run 12's tree
+  found the cause of most of the skew: the builder leaves one buffer
+  driving 16 taps over up to 171 um of one net (41 ps between near and
+  far taps) and hangs the line bank's leaves on one tap spanning 138 um
+  (run 15 record). A drawn H-tree above the leaves (`flow/clock_htree.tcl`,
+  on with `CLOCK_HTREE=1`) was routed in run 15 from run 14's placement:
+  against run 14's builder tree it takes skew from 98.5 to 79.5 ps and the
+  largest macro lag from 39.0 to 20.1 ps, but insertion rises from 349.3
+  to 357.5 ps and the macro lead from 20.7 to 28.8 ps. It stays a trial,
+  and the flow keeps the builder's tree.
 - Sign-off DRC passes every rule item on run 12's database with the
-  default seed and with `--seed 2` (214 of 1,066 windows each, at most 428
-  of 1,066 drawn; not every window has been checked).
-- Sign-off's `rtl` check fails on run 12, as on run 10, with 74 of
-  30,317 registers whose next states differ from the RTL, 38 undecided
-  and 68 RTL registers without a partner, because run 12 was built from
-  the RTL before the fourth change. On the changed RTL the check passes
-  on its placed database, and a full run of the changed RTL has not been
-  made. A clean clone of the changed RTL reached the clock tree with
-  setup as run 12's (+30.0 ps at SS), but with 16,602 hold buffers after
-  the tree against run 12's 9,593, which may bring the hold-buffer share
-  (7.4% on run 12) near its 10% limit; the cause was not traced (run 12
-  record). The `equiv` check between the final and the synthesized netlist
-  passes (run 12).
+  default seed and with `--seed 2`, and on run 14's with the default seed
+  (214 of 1,066 windows each, at most 428 of 1,066 drawn on one database;
+  not every window has been checked).
+- Sign-off's `rtl` check passes on run 14, the first full run of the
+  changed RTL (it failed on runs 10 and 12 with 74 registers whose next
+  states differed, before the fourth change). The 16,602 hold buffers that
+  the clock tree stage reported for this RTL (run 13) are a count of the
+  repair's own, not of cells: the databases after the tree hold 24,641
+  hold buffers in run 14 and 25,434 in run 12, and the hold-buffer share
+  on run 14's final database is 7.3% (run 14 record).
 - Four control mutants survive the bench: `gen_ready` stuck at 1 in the
   `pixel_window` step advance, the generator's chroma reach
   (`gd_reach_c_high` in `pixel_window`) loaded in every cycle, `next_rows`
@@ -277,9 +289,10 @@ Open:
   proves that the lost reset of a `dir_search` valid flop changes no
   output.
 - The scan chains are stitched by location in 10 um bands, not yet
-  ordered along the clock tree's leaves. Hold at FF passes on run 12 with
+  ordered along the clock tree's leaves. Hold at FF passed on run 12 with
   4.1 ps to spare on the worst scan hop, after the ECO stage put a buffer
-  on ten scan hops.
+  on ten scan hops; on run 14 the one hold miss is a regfile data input,
+  not a scan hop.
 - `.ci/run` took 19 min 24 s on a clean clone with an empty HOME (commit
   9782b00), at low priority beside a flow run on the same machine, and
   24 min 45 s at commit 00fa5d2 beside a sign-off run, against the aim of
@@ -290,29 +303,38 @@ Open:
 
 ## Release
 
-Release 1.0 has not been made. It needs one `make signoff` of a clean
-checkout of the changed RTL that ends SIGNOFF PASS with nothing open, and
-the clock tree's skew, insertion delay and macro lag still miss their
-limits. On an otherwise idle machine run 12 took 1 h 47 min on 12 threads
-from synthesis to the routed database, 23 min for the ECO stage, 17 min
-for the finishing stages and 56 min for the whole sign-off run on 8
-threads, so that `make signoff` takes about four hours. The hand-off
-views (`make views`) were built from run 12's final database, and `make
-views-check` passed on all of them (the abstract LEF, the five timing
-models in a small top, and the netlist with its SPEF at four mode and
-corner pairs, each against flat timing of the same database), and `make
-views-check-bad` rejected each damaged view (run 12, `make own-checks`,
-where every own check passed but the clock report's three misses). The Liberty models are written with
-ideal inputs, with no driving cell or input transition at any pin, clocks
-included, so that the top's own drivers and clock tree give the delay into
-the block. The SDC views keep the constraints' BUFx4 driving cells for the
-top. Written with those driving cells, the func SS model of run 10 carried 6.2 ps
-(clk) and 22.1 ps (hclk) of BUFx4 delay in every clock-to-output arc and
-moved the input checks by up to 24.7 ps. `make views-check` holds each
-model to flat timing with ideal inputs. It passes for all five models and
-rejects one written with the driving cells. The models assume an ideal edge
-at the clock pins, and a 20 ps transition at clk adds 4.7 ps of latency
-that they leave out.
+Release 1.0 is run 14, and the block is not signed off. `make signoff
+NUM_CORES=12` ran in a clean clone on this machine: synthesis to the
+routed database from commit 85059b5 (1 h 47 min, 23:48 to 01:35), then,
+after its ECO stage stopped on DRT-1231, the ECO stage, the finishing
+stages, the own checks and the whole sign-off run from commit 95213fc in
+the same folder (02:48 to 04:25 for the sign-off run's verdict), beside
+other runs (run 14 record). Commit 95213fc changes only the ECO stage's
+script and rule, so every database up to routing is the one that 95213fc
+builds. The verdict was SIGNOFF FAIL with 26 checks passed and one failed:
+`slack`, whose hold at FF misses by 1.1 ps on one endpoint in func and
+shift. `runs/signoff.csv` holds that run's figures. Because something was
+open, `signoff run --release` was not run. The misses, each with its
+figure, are:
+
+- hold at FF, -1.1 ps at `u_sgr_proj.u_odd_rows.u_macro/wdata_in[47]`
+  (sign-off `slack`);
+- clock skew 98.5 ps against 80 ps (clock report);
+- macro clock lead 20.7 ps against 20 ps at line macro 3, and lag 39.0 ps
+  against 0 ps at line macro 2 (clock report).
+
+The hand-off views (`make views`) were built from run 14's final database
+by its own checks; see the run 14 record for their read-back. The Liberty
+models are written with ideal inputs, one mode and corner per session,
+with no driving cell or input transition at any pin, clocks included, so
+that the top's own drivers and clock tree give the delay into the block.
+The SDC views keep the constraints' BUFx4 driving cells for the top.
+Written with those driving cells, the func SS model of run 10 carried
+6.2 ps (clk) and 22.1 ps (hclk) of BUFx4 delay in every clock-to-output
+arc and moved the input checks by up to 24.7 ps. `make views-check` holds
+each model to flat timing with ideal inputs and rejects one written with
+the driving cells. The models assume an ideal edge at the clock pins, and
+a 20 ps transition at clk adds 4.7 ps of latency that they leave out.
 
 ## Use
 
