@@ -12,11 +12,10 @@ an AXI4-Stream output, and is configured over AHB-Lite. The core runs on
 ``clk`` at 1.0625 GHz and the register port on ``hclk`` at 400 MHz. The
 block is not yet signed off.
 
-Every figure in these notes names the run that produced it. Run 12 is the
-latest run to GDS. Its floorplan, pins, grid and clock tree are those of
-runs 09 and 10, and its ECO stage swapped 7 cells and added 12 buffers on
-the routed database. Figures of run 10 that run 12 did not measure again are
-given as run 10's (the layer wire lengths and the mean clock arrivals).
+Every figure in these notes names the run that produced it. Run 14 is the
+latest run to GDS and the release run (release 1.0, not signed off). Its
+floorplan, pins, grid and clock tree are those of runs 09 to 12, and its
+ECO stage swapped 17 cells and added 10 buffers on the routed database.
 The pin groups below are those of run 06; the pin script places them by
 query and has not changed since, but their centres were not read back
 from a later run.
@@ -161,20 +160,20 @@ the line bank and the source bank, and of the source bank.
 ------------------
 
 Signals are routed on M1 to M7, and M8 and M9 carry only the block's power
-grid. The layers and the signal wire length of run 10 (the detailed
-router's figures of run 09, whose wires run 10 keeps) are listed below.
+grid. The layers and the signal wire length of run 14 (sign-off's
+figures on its final database) are listed below.
 
 =====  ==========  ========  ================================  ================
-layer  direction   pitch     use in the block                  wire, run 10
+layer  direction   pitch     use in the block                  wire, run 14
 =====  ==========  ========  ================================  ================
 M1     vertical    0.036 um  cells, power rails                0 um
-M2     horizontal  0.036 um  signals, power rails              315,799 um
-M3     vertical    0.036 um  signals                           452,158 um
-M4     horizontal  0.048 um  signals, west and east pins       247,630 um
-M5     vertical    0.048 um  signals, north and south pins,    122,152 um
+M2     horizontal  0.036 um  signals, power rails              310,346 um
+M3     vertical    0.036 um  signals                           444,026 um
+M4     horizontal  0.048 um  signals, west and east pins       243,396 um
+M5     vertical    0.048 um  signals, north and south pins,    113,132 um
                              power straps
-M6     horizontal  0.064 um  signals, power straps             118,649 um
-M7     vertical    0.064 um  signals on two tracks of three    17,190 um
+M6     horizontal  0.064 um  signals, power straps             117,511 um
+M7     vertical    0.064 um  signals on two tracks of three    13,788 um
 M8     horizontal  0.080 um  power mesh                        0 um
 M9     vertical    0.080 um  power mesh and supply pins        0 um
 =====  ==========  ========  ================================  ================
@@ -190,7 +189,7 @@ M7 runs vertically on a 0.064 um pitch, with 6,380 tracks across the die
 whose first centre is at x 0.016. Every third track, starting with the
 first, is left to chip buses that cross the core. The free tracks have
 their centres at x = 0.016 + 0.192 k (k = 0 to 2,126), a 0.192 um period
-with 2,127 tracks (run 12, ``make check-m7``).
+with 2,127 tracks (run 14, ``make check-m7``).
 
 In the block's database each free track is covered by an M7 obstruction of
 one track width (0.032 um) over the die's whole height. The block keeps
@@ -232,7 +231,7 @@ power of the sustained workload (216 mW in all) and 5 mW added for each
 fakeram_256x128 and 2 mW for each fakeregfile_128x64.
 
 =====  ================  ==================  ===============================
-rail   block, run 12     left to the top     at 0.70 V
+rail   block, run 14     left to the top     at 0.70 V
 =====  ================  ==================  ===============================
 VDD    12.8 mV, 1.83%    1.17%               8.2 mV
 VSS    12.3 mV, 1.76%    1.24%               8.7 mV
@@ -256,20 +255,21 @@ The port budgets are counted from the mean arrival of each clock at the
 block's flip-flops, not from the clock pin, so the top must balance its own
 clock to the neighbouring blocks against that arrival. The Liberty models
 give it from an ideal edge at the clock pin (section 2). The mean arrivals
-at the flip-flops of run 10 (sign-off's timing sessions in func mode, one
+at the flip-flops of run 14 (sign-off's timing sessions in func mode, one
 corner each) are listed below, and they include the constraints' BUFx4 at
 the clock pin.
 
 =========  ==========  ==========  ==========
 clock      SS          TT          FF
 =========  ==========  ==========  ==========
-``clk``    290.1 ps    230.7 ps    198.9 ps
-``hclk``   149.0 ps    111.4 ps    91.6 ps
+``clk``    287.7 ps    228.8 ps    197.4 ps
+``hclk``   157.5 ps    117.4 ps    96.0 ps
 =========  ==========  ==========  ==========
 
-The clock tree of run 12 misses the specification's limits at SS (skew
-121.9 ps, insertion delay 373.8 ps, and line macro 3 lags its launching
-flip-flops by 55.3 ps), as the Amasya-CDEF clock report gives in full.
+The clock tree of run 14 misses the specification's limits at SS (skew
+98.5 ps; line macro 2 lags its launching flip-flops by 39.0 ps and line
+macro 3 leads them by 20.7 ps) and meets insertion delay (349.3 ps), as
+the Amasya-CDEF clock report gives in full.
 
 ``rst_n`` can be asserted at any time. It is synchronized inside the block,
 and ``clk`` must run while it is asserted, because the core registers reset
