@@ -368,7 +368,8 @@ placed database. Other targets:
 | `make check-m7`, `make check-m7-bad` | the free M7 tracks of the routed database, and its bad case |
 | `make scan-shift`, `make scan-shift-bad` | the scan shift simulation of the final netlist through all 16 chains, and its bad case |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each saving its database |
-| `make eco` | the ECO stage on the routed database: slew drivers to SLVT and cells on short paths one flavour slower, then a buffer for each miss that swaps cannot mend, listed in one session and made on a fresh copy of the database in a second, where the new cells' nets alone are routed again |
+| `make eco` | the ECO stage on the routed database: slew drivers to SLVT and cells on short paths one flavour slower, then a buffer for each miss that swaps cannot mend, listed in one session and made on a fresh copy of the database in a second, where the new cells' nets alone are routed again; if the router finds pins without access points, the second session runs again with their nets routed too |
+| `CLOCK_HTREE=1 make cts` | the clock tree with the drawn H-tree above the leaves (`flow/clock_htree.tcl`), a trial (run 15 record) |
 | `make signoff` | the whole flow to GDS from this checkout with the ECO stage, then the own checks beside the whole `signoff` run (4 h 5 min on 8 threads in run 06, outside CI) |
 | `make picture` | the layout picture above from a placed database |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases` |
