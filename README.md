@@ -293,10 +293,9 @@ Open:
   4.1 ps to spare on the worst scan hop, after the ECO stage put a buffer
   on ten scan hops; on run 14 the one hold miss is a regfile data input,
   not a scan hop.
-- `.ci/run` took 19 min 24 s on a clean clone with an empty HOME (commit
-  9782b00), at low priority beside a flow run on the same machine, and
-  24 min 45 s at commit 00fa5d2 beside a sign-off run, against the aim of
-  about 20 min.
+- `.ci/run` took 18 min 34 s on a clean clone with an empty HOME (commit
+  2e829df), beside run 14's own checks, and 19 min 24 s at commit 9782b00
+  beside a flow run, against the aim of about 20 min.
 - The design is about three times the planned cell count (run 01), so the
   outline fixed at RTL freeze (406.134 x 253.800 um) is larger than the
   plan's 327 x 205 um.
