@@ -136,3 +136,8 @@ Own checks
 * Floorplan and scan check: 8 of 8 (utilization 50.2%, aspect 1.600, SLVT
   8.1%); free M7 tracks: pass, 2,133 M7 signal shapes, no non-default
   rule; both bad cases rejected.
+* Scan shift simulation of the final netlist: all 16 chains pass (29,351
+  scan flip-flops; compile 432 s, run 2 s), and the bad case fails on
+  chain 9 as it must. Four-state reset check and its bad case: as
+  expected. The clock report's and its generator's bad cases were
+  rejected.

@@ -63,7 +63,7 @@ miss stands in `signoff/pending`.
 | DRC | clean | pass with the default seed (214 of 1,066 windows; run 12 also passed with seed 2) | run 14, whole `signoff` run |
 | static IR drop | 3% per rail | pass: 12.8 mV (1.83%) on VDD and 12.3 mV (1.76%) on VSS | run 14, whole `signoff` run |
 | M7 reservation | every third track free, no wide rule | pass, 2,133 M7 signal shapes, none on a reserved track, no non-default rule | run 14, `make check-m7` |
-| scan shift | all 16 chains | pass on the final netlist (16 chains, 15 of about 1,930 flip-flops and one of 405) | run 12, `make scan-shift` |
+| scan shift | all 16 chains | pass on the final netlist (16 chains, 15 of 1,929 or 1,930 flip-flops and one of 405) | run 14, `make scan-shift` |
 
 ## Status
 
