@@ -141,3 +141,11 @@ Own checks
   chain 9 as it must. Four-state reset check and its bad case: as
   expected. The clock report's and its generator's bad cases were
   rejected.
+* Hand-off views built from the final database and read back (``make
+  views-check``): the abstract LEF, the five timing models in a small top
+  (func at SS, TT and FF, shift at SS and FF) and the netlist with its SPEF
+  at four mode and corner pairs, each against flat timing, all pass;
+  ``make views-check-bad`` rejected every damaged view for every listed
+  reason.
+* The own checks' last line: ``Own checks failed: clock-report`` (its three
+  misses above); every other own check passed.

@@ -323,7 +323,12 @@ figure, are:
   against 0 ps at line macro 2 (clock report).
 
 The hand-off views (`make views`) were built from run 14's final database
-by its own checks; see the run 14 record for their read-back. The Liberty
+by its own checks, and `make views-check` passed on all of them (the
+abstract LEF, the five timing models in a small top, and the netlist with
+its SPEF at four mode and corner pairs, each against flat timing of the
+same database), while `make views-check-bad` rejected each damaged view.
+Every own check passed on run 14 but the clock report, with the three
+misses above. The Liberty
 models are written with ideal inputs, one mode and corner per session,
 with no driving cell or input transition at any pin, clocks included, so
 that the top's own drivers and clock tree give the delay into the block.
