@@ -55,9 +55,10 @@ finish:
 gds:
 	$(ORFS) gds
 
-# Slew and hold repair on the routed database (flow/eco.tcl): threshold-voltage
-# swaps, which keep every wire, then buffers for what swaps cannot mend, whose
-# nets alone are routed again (flow/eco_apply.tcl). It reads the router's own
+# Slew and hold repair on the routed database: the macro clock buffers'
+# flavour for their lead (flow/eco_clock.tcl), then threshold-voltage swaps
+# (flow/eco.tcl), which keep every wire, then buffers for what swaps cannot
+# mend, whose nets alone are routed again (flow/eco_apply.tcl). It reads the router's own
 # result and writes 5_route.odb,
 # which the finishing stages read, so it runs again whenever route or the
 # script changes. make signoff runs it ahead of the finishing stages.
@@ -75,8 +76,9 @@ eco:
 # and only while the list grows.
 ECO_ACCESS = $(WORK_HOME)/objects/asap7/amasya_cdef/base/5_5_eco_access_pins.txt
 
-$(ECO_DONE): $(wildcard $(RESULTS)/5_3_fillcell.odb) flow/eco.tcl flow/eco_apply.tcl
+$(ECO_DONE): $(wildcard $(RESULTS)/5_3_fillcell.odb) flow/eco_clock.tcl flow/eco.tcl flow/eco_apply.tcl
 	rm -f $@ $(ECO_ACCESS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	for attempt in 1 2 3; do \
 	  before=$$(cat $(ECO_ACCESS) 2>/dev/null | wc -l); \

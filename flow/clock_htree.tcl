@@ -43,6 +43,13 @@ namespace eval clock_htree {
   }
   variable tap_master BUFx12_ASAP7_75t_SL
   variable cluster_master BUFx8_ASAP7_75t_SL
+  # Where a tap and the nodes above it stand: "centre" puts each at the
+  # centre of its rectangle of the grid (run 15); "centroid" puts a tap at
+  # the centroid of its loads and each node above at the midpoint of its two
+  # children, so that a node's two wires stay equal in length while the taps
+  # follow the leaves (the line bank's registers stand in the channels
+  # between the line macros, away from the cells' centres).
+  variable place centre
   variable nets {}
 }
 
@@ -50,7 +57,7 @@ namespace eval clock_htree {
 # CLOCK_HTREE_CLUSTER, for trials
 foreach {name variable} {CLOCK_HTREE_MASTERS masters CLOCK_HTREE_TAP tap_master
                          CLOCK_HTREE_CLUSTER cluster_master
-                         CLOCK_HTREE_QUANTILE region_quantile} {
+                         CLOCK_HTREE_QUANTILE region_quantile CLOCK_HTREE_PLACE place} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     set clock_htree::$variable $::env($name)
   }
@@ -123,11 +130,42 @@ proc clock_htree::build {root_net} {
     $load disconnect
   }
 
-  # H levels from the centre down. A node covers a rectangle of cells of the
-  # grid and stands at its centre. It drives the centres of its two halves,
-  # split across its longer side in um, so that its two loads stand at equal
-  # distances on one straight wire. A node is made only if a tap under it
-  # has loads, and a single cell is a tap.
+  # The leaves under each tap are grouped first: a macro buffer hangs on
+  # the tap itself, and the other leaf drivers go to cluster buffers of at
+  # most cluster_loads drivers within cluster_span, at their centroid.
+  set groups [dict create]
+  dict for {key group} $by_tap {
+    set macros {}
+    set others {}
+    foreach load $group {
+      if {[string match clock_macro_* [[$load getInst] getName]]} {
+        lappend macros $load
+      } else {
+        lappend others $load
+      }
+    }
+    set clusters {}
+    if {[llength $others]} {
+      set parts [expr {max(1, ([llength $others] + $cluster_loads - 1) / $cluster_loads)}]
+      set clusters [split_wide [split_sinks $others $parts] [expr {round($cluster_span * $dbu)}]]
+    }
+    dict set groups $key [list $macros $clusters]
+  }
+
+  # Positions, from the taps up. A node covers a rectangle of cells of the
+  # grid and drives its two halves, split across its longer side in um. A
+  # node is made only if a tap under it has loads, and a single cell is a
+  # tap. With place "centre", every node stands at its rectangle's centre,
+  # so that its two loads stand at equal distances on one straight wire.
+  # With "centroid", a tap stands at the centroid of its cluster buffers and
+  # macro buffers, and a node at the midpoint of its two children, which
+  # keeps its two wires equal; a node with one child takes the centre of the
+  # empty half as the other end.
+  variable plan
+  set plan [dict create]
+  plan_node $groups 0 0 $side $side $x0 $y0 $step_x $step_y
+
+  # Cells from the centre down, level by level
   set frontier [list [list 0 0 $side $side $root_net]]
   set taps {}
   set level 0
@@ -135,26 +173,16 @@ proc clock_htree::build {root_net} {
     set next {}
     foreach node $frontier {
       lassign $node i0 j0 w h input_net
-      set used 0
-      dict for {key group} $by_tap {
-        lassign $key i j
-        if {$i >= $i0 && $i < $i0 + $w && $j >= $j0 && $j < $j0 + $h} {
-          set used 1
-          break
-        }
-      }
-      if {!$used} {
+      set key "$i0 $j0 $w $h"
+      if {![dict exists $plan $key]} {
         continue
       }
-      set x [expr {$x0 + ($i0 + $w / 2.0) * $step_x}]
-      set y [expr {$y0 + ($j0 + $h / 2.0) * $step_y}]
+      lassign [dict get $plan $key] x y reach
       if {$w == 1 && $h == 1} {
         set net [new_node $block $tap_master "clock_htree_tap_${i0}_${j0}" $x $y $input_net]
         lappend taps [list $i0 $j0 $net]
         continue
       }
-      set across_x [expr {$w > 1 && ($h == 1 || $w * $step_x >= $h * $step_y)}]
-      set reach [expr {($across_x ? $w * $step_x : $h * $step_y) / 4.0 / $dbu}]
       set master [lindex $masters end]
       foreach {distance name} $masters {
         if {$reach >= $distance} {
@@ -163,12 +191,8 @@ proc clock_htree::build {root_net} {
         }
       }
       set net [new_node $block $master "clock_htree_${level}_${i0}_${j0}" $x $y $input_net]
-      if {$across_x} {
-        set half [expr {$w / 2}]
-        lappend next [list $i0 $j0 $half $h $net] [list [expr {$i0 + $half}] $j0 $half $h $net]
-      } else {
-        set half [expr {$h / 2}]
-        lappend next [list $i0 $j0 $w $half $net] [list $i0 [expr {$j0 + $half}] $w $half $net]
+      foreach child [halves $i0 $j0 $w $h $step_x $step_y] {
+        lappend next [concat $child [list $net]]
       }
     }
     set frontier $next
@@ -179,29 +203,14 @@ proc clock_htree::build {root_net} {
   set clusters 0
   foreach tap $taps {
     lassign $tap i j tap_net
-    set group {}
-    foreach load [dict get $by_tap "$i $j"] {
-      if {[string match clock_macro_* [[$load getInst] getName]]} {
-        $load connect $tap_net
-      } else {
-        lappend group $load
-      }
+    lassign [dict get $groups "$i $j"] macros cluster_list
+    foreach load $macros {
+      $load connect $tap_net
     }
-    if {![llength $group]} {
-      continue
-    }
-    set parts [expr {max(1, ([llength $group] + $cluster_loads - 1) / $cluster_loads)}]
-    foreach cluster [split_wide [split_sinks $group $parts] [expr {round($cluster_span * $dbu)}]] {
-      set sx 0
-      set sy 0
-      foreach load $cluster {
-        lassign [iterm_xy $load] x y
-        incr sx $x
-        incr sy $y
-      }
+    foreach cluster $cluster_list {
+      lassign [centroid $cluster] sx sy
       set name "clock_htree_cluster_[incr clusters]"
-      set net [new_node $block $cluster_master $name [expr {$sx / [llength $cluster]}] \
-                 [expr {$sy / [llength $cluster]}] $tap_net]
+      set net [new_node $block $cluster_master $name $sx $sy $tap_net]
       foreach load $cluster {
         $load connect $net
       }
@@ -209,6 +218,94 @@ proc clock_htree::build {root_net} {
   }
   utl::info FLW 946 "H-tree: [llength $taps] taps, $clusters cluster buffers."
   return [concat [list [$root_net getName]] $nets]
+}
+
+# Centroid of some pins, in database units
+proc clock_htree::centroid {pins} {
+  set sx 0
+  set sy 0
+  foreach pin $pins {
+    lassign [iterm_xy $pin] x y
+    incr sx $x
+    incr sy $y
+  }
+  return [list [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]]
+}
+
+# The two halves of a rectangle of cells, split across its longer side in um
+proc clock_htree::halves {i0 j0 w h step_x step_y} {
+  set across_x [expr {$w > 1 && ($h == 1 || $w * $step_x >= $h * $step_y)}]
+  if {$across_x} {
+    set half [expr {$w / 2}]
+    return [list [list $i0 $j0 $half $h] [list [expr {$i0 + $half}] $j0 $half $h]]
+  }
+  set half [expr {$h / 2}]
+  return [list [list $i0 $j0 $w $half] [list $i0 [expr {$j0 + $half}] $w $half]]
+}
+
+# Position of a node and the distance to its loads in um, stored in plan by
+# its rectangle; returns the position, or "" where no tap under it has loads.
+proc clock_htree::plan_node {groups i0 j0 w h x0 y0 step_x step_y} {
+  variable plan
+  variable place
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set centre_x [expr {$x0 + ($i0 + $w / 2.0) * $step_x}]
+  set centre_y [expr {$y0 + ($j0 + $h / 2.0) * $step_y}]
+  if {$w == 1 && $h == 1} {
+    if {![dict exists $groups "$i0 $j0"]} {
+      return ""
+    }
+    lassign [dict get $groups "$i0 $j0"] macros clusters
+    if {$place eq "centroid"} {
+      set points {}
+      foreach load $macros {
+        lappend points [iterm_xy $load]
+      }
+      foreach cluster $clusters {
+        lappend points [centroid $cluster]
+      }
+      set sx 0
+      set sy 0
+      foreach point $points {
+        lassign $point px py
+        set sx [expr {$sx + $px}]
+        set sy [expr {$sy + $py}]
+      }
+      set position [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
+    } else {
+      set position [list $centre_x $centre_y]
+    }
+    dict set plan "$i0 $j0 $w $h" [concat $position 0]
+    return $position
+  }
+  set children {}
+  set used {}
+  foreach half [halves $i0 $j0 $w $h $step_x $step_y] {
+    lassign $half hi hj hw hh
+    set child [plan_node $groups $hi $hj $hw $hh $x0 $y0 $step_x $step_y]
+    if {$child ne ""} {
+      lappend used $child
+      lappend children $child
+    } else {
+      lappend children [list [expr {$x0 + ($hi + $hw / 2.0) * $step_x}] \
+                             [expr {$y0 + ($hj + $hh / 2.0) * $step_y}]]
+    }
+  }
+  if {![llength $used]} {
+    return ""
+  }
+  if {$place eq "centroid"} {
+    lassign [lindex $children 0] ax ay
+    lassign [lindex $children 1] bx by
+    set position [list [expr {($ax + $bx) / 2.0}] [expr {($ay + $by) / 2.0}]]
+    set reach [expr {(abs($ax - $bx) + abs($ay - $by)) / 2.0 / $dbu}]
+  } else {
+    set position [list $centre_x $centre_y]
+    set across_x [expr {$w > 1 && ($h == 1 || $w * $step_x >= $h * $step_y)}]
+    set reach [expr {($across_x ? $w * $step_x : $h * $step_y) / 4.0 / $dbu}]
+  }
+  dict set plan "$i0 $j0 $w $h" [concat $position $reach]
+  return $position
 }
 
 set clock_leaf_nets [concat $clock_leaf_nets [clock_htree::build $root_net]]

@@ -24,6 +24,35 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
+# Masters as routed, against which the swap list is written
+set block_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set block_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Macro clock buffers take the flavour that eco_clock.tcl chose for their
+# lead, before this session times anything, so that the hold repair below
+# sees the final clock. A swap in the clock tree within this session left
+# the timer in a state in which it crashed later (STA, in Path::vertex)
+# while it listed the hold endpoints (a trial on run 14's routed
+# database).
+set clock_swaps 0
+set handle [open $::env(OBJECTS_DIR)/5_4_eco_clock_swaps.txt]
+foreach line [split [read $handle] "\n"] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  lassign $line name old new
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old} {
+    utl::error FLW 974 "Clock swap list: $name is not $old in the routed database."
+  }
+  replace_cell $name $new
+  incr clock_swaps
+}
+close $handle
+utl::report "ECO macro clock swaps applied $clock_swaps"
+
 # Shift mode times the chain ports for hold at a minimum delay of 0, but the
 # functional constraints that the database carries give them no hold check,
 # so that run 08 kept a hold miss of 38 ps at SS from scan_in[6] in shift.
@@ -83,11 +112,6 @@ report_eco before
 # ============================================================================
 # Swaps
 # ============================================================================
-
-set block_masters [dict create]
-foreach inst [$block getInsts] {
-  dict set block_masters [$inst getName] [[$inst getMaster] getName]
-}
 
 # Master of another flavour of a cell, or "" where the kit has none
 proc flavour {inst vt} {
@@ -248,11 +272,19 @@ set buffers {}
 foreach name [slew_violators] {
   lappend buffers [list slew $name]
 }
+# The endpoints are all listed before any setup slack is read. Reading a
+# slack brings the timer up to date after the swaps, which frees the paths
+# of the path ends not yet visited: on run 14's routed database with the
+# 8 ps margin, the next path end's pin then crashed the timer (STA, in
+# Path::vertex). The slack of a path end itself is not read either: after
+# the swaps, reading it crashed the timer on run 12.
+set hold_pins {}
 foreach path_end [find_timing_paths -scenes fast -path_delay min -group_path_count 100000 \
                     -endpoint_path_count 1 -slack_max $buffer_hold_margin] {
-  # The slack of a path end is not read here: after the swaps, reading it
-  # crashed the timer on run 12.
-  set pin [$path_end pin]
+  lappend hold_pins [get_full_name [$path_end pin]]
+}
+foreach name $hold_pins {
+  set pin [get_pins $name]
   set setup [get_property $pin slack_max]
   if {[string is double -strict $setup] && $setup < $buffer_setup_room} {
     utl::warn FLW 968 "Hold at [get_full_name $pin] left: setup slack $setup ps."

@@ -1,0 +1,180 @@
+# ============================================================================
+# eco_clock.tcl
+# Macro clock buffers' flavour for the lead, on the routed design
+# ============================================================================
+
+# The clock-tree stage sizes each macro clock buffer for a lead of 10 ps
+# over the mean arrival at the registers that launch into the macro, on
+# estimated wires; once routed, the pins moved by up to 10 ps from that
+# (run 15 record). Here each macro buffer takes the flavour of its own cell
+# (the same layout, so no wire changes) whose lead, read on the routed
+# parasitics at SS as the clock report reads it, lies nearest the middle of
+# the specification's window of 0 to 20 ps.
+#
+# The stage reads the router's own result (5_3_fillcell.odb) and writes only
+# the list of swaps, 5_4_eco_clock_swaps.txt, one line of cell, routed
+# master and new master each. eco.tcl makes them before it times anything,
+# and lists them with its own swaps for eco_apply.tcl.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set_thread_count $::env(NUM_CORES)
+load_design 5_3_fillcell.odb 5_route.sdc
+source [file join $::env(FLOW_DIR) cell_names.tcl]
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+set routed_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set routed_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# ============================================================================
+# Routed parasitics, as eco.tcl reads them
+# ============================================================================
+
+set spef_file $::env(OBJECTS_DIR)/5_4_eco_clock.spef
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+log_cmd write_spef $spef_file
+foreach net [$block getNets] {
+  $net destroyParasitics
+}
+foreach corner {slow fast} {
+  log_cmd read_spef -corner $corner $spef_file
+}
+
+# Master of another flavour of a cell, or "" where the kit has none
+proc flavour {inst vt} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base]} {
+    return ""
+  }
+  if {[[ord::get_db] findMaster $base$vt] eq "NULL"} {
+    return ""
+  }
+  return $base$vt
+}
+
+# ============================================================================
+# Leads
+# ============================================================================
+
+set lead_middle 10.0
+
+# Mean of the early and late arrival of the rising clock at a pin at SS, in
+# ps, or "" where the clock does not reach it
+proc slow_clock_arrival {pin} {
+  set times {}
+  foreach min_max {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $min_max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ slow .*clock prop} [$path tag]]} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {[llength $times] < 2} {
+    return ""
+  }
+  return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 * 1e12}]
+}
+
+# Lead of a macro clock pin over the mean of its launching registers in ps
+proc macro_lead {macro_pin launch} {
+  sta::find_timing_cmd 0
+  set pin_time [slow_clock_arrival $macro_pin]
+  set times {}
+  foreach pin $launch {
+    set time [slow_clock_arrival $pin]
+    if {$time ne ""} {
+      lappend times $time
+    }
+  }
+  if {$pin_time eq "" || ![llength $times]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $pin_time}]
+}
+
+# Clock pins of the registers that launch into the data inputs timed
+# against one macro clock pin (as clock_leaves.tcl finds them)
+proc macro_launch_pins {clock_pin} {
+  set inputs {}
+  set edges [[lindex [$clock_pin vertices] 0] out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] eq "setup"} {
+      lappend inputs [$edge to_pin]
+    }
+  }
+  $edges finish
+  if {![llength $inputs]} {
+    return {}
+  }
+  set pins {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set macro_swaps 0
+foreach inst [$block getInsts] {
+  if {![string match clock_macro_* [$inst getName]]} {
+    continue
+  }
+  set macro_pin ""
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      set macro_pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set launch [macro_launch_pins $macro_pin]
+  set start [[$inst getMaster] getName]
+  set best $start
+  set best_lead [macro_lead $macro_pin $launch]
+  if {$best_lead eq ""} {
+    utl::warn FLW 973 "No lead for [get_full_name $macro_pin]; its buffer keeps $start."
+    continue
+  }
+  set first_lead $best_lead
+  foreach vt {R L SL} {
+    set master [flavour $inst $vt]
+    if {$master eq "" || $master eq $start} {
+      continue
+    }
+    replace_cell [$inst getName] $master
+    set lead [macro_lead $macro_pin $launch]
+    if {$lead ne "" && abs($lead - $lead_middle) < abs($best_lead - $lead_middle)} {
+      set best $master
+      set best_lead $lead
+    }
+  }
+  if {[[$inst getMaster] getName] ne $best} {
+    replace_cell [$inst getName] $best
+  }
+  if {$best ne $start} {
+    incr macro_swaps
+  }
+  utl::report [format "ECO macro clock %s: %s -> %s, lead %.1f -> %.1f ps" \
+    [get_full_name $macro_pin] $start $best $first_lead $best_lead]
+}
+utl::report "ECO macro clock swaps $macro_swaps"
+
+# ============================================================================
+# Result
+# ============================================================================
+
+set handle [open $::env(OBJECTS_DIR)/5_4_eco_clock_swaps.txt w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict get $routed_masters [$inst getName]] ne $master} {
+    puts $handle [list [$inst getName] [dict get $routed_masters [$inst getName]] $master]
+  }
+}
+close $handle
+utl::report "ECO wrote $::env(OBJECTS_DIR)/5_4_eco_clock_swaps.txt"
