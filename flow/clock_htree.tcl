@@ -32,6 +32,9 @@ global clock_leaf_nets
 
 namespace eval clock_htree {
   variable levels        3
+  # Taps across and up; both 1 << levels unless CLOCK_HTREE_GRID gives
+  # them, as "8 4" for 32 taps, one binary level fewer
+  variable grid          {}
   variable region_quantile 0.01
   variable cluster_loads 6
   variable cluster_span  25.0
@@ -57,7 +60,8 @@ namespace eval clock_htree {
 # CLOCK_HTREE_CLUSTER, for trials
 foreach {name variable} {CLOCK_HTREE_MASTERS masters CLOCK_HTREE_TAP tap_master
                          CLOCK_HTREE_CLUSTER cluster_master
-                         CLOCK_HTREE_QUANTILE region_quantile CLOCK_HTREE_PLACE place} {
+                         CLOCK_HTREE_QUANTILE region_quantile CLOCK_HTREE_PLACE place
+                         CLOCK_HTREE_GRID grid} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     set clock_htree::$variable $::env($name)
   }
@@ -79,6 +83,7 @@ proc clock_htree::new_node {block master name x y input_net} {
 
 proc clock_htree::build {root_net} {
   variable levels
+  variable grid
   variable region_quantile
   variable masters
   variable cluster_master
@@ -114,18 +119,22 @@ proc clock_htree::build {root_net} {
   set x1 [lindex $sorted_x $high]
   set y0 [lindex $sorted_y $low]
   set y1 [lindex $sorted_y $high]
-  set side [expr {1 << $levels}]
+  set side_x [expr {1 << $levels}]
+  set side_y $side_x
+  if {[llength $grid] == 2} {
+    lassign $grid side_x side_y
+  }
   utl::info FLW 945 [format "H-tree over %.1f x %.1f um from (%.1f, %.1f), %d leaf drivers, %d taps." \
     [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}] \
-    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [llength $loads] [expr {$side * $side}]]
+    [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] [llength $loads] [expr {$side_x * $side_y}]]
 
   # Each load goes to the tap of its grid cell.
-  set step_x [expr {double($x1 - $x0) / $side}]
-  set step_y [expr {double($y1 - $y0) / $side}]
+  set step_x [expr {double($x1 - $x0) / $side_x}]
+  set step_y [expr {double($y1 - $y0) / $side_y}]
   set by_tap [dict create]
   foreach load $loads x $xs y $ys {
-    set i [expr {max(0, min($side - 1, int(floor(($x - $x0) / max($step_x, 1.0)))))}]
-    set j [expr {max(0, min($side - 1, int(floor(($y - $y0) / max($step_y, 1.0)))))}]
+    set i [expr {max(0, min($side_x - 1, int(floor(($x - $x0) / max($step_x, 1.0)))))}]
+    set j [expr {max(0, min($side_y - 1, int(floor(($y - $y0) / max($step_y, 1.0)))))}]
     dict lappend by_tap "$i $j" $load
     $load disconnect
   }
@@ -163,10 +172,10 @@ proc clock_htree::build {root_net} {
   # empty half as the other end.
   variable plan
   set plan [dict create]
-  plan_node $groups 0 0 $side $side $x0 $y0 $step_x $step_y
+  plan_node $groups 0 0 $side_x $side_y $x0 $y0 $step_x $step_y
 
   # Cells from the centre down, level by level
-  set frontier [list [list 0 0 $side $side $root_net]]
+  set frontier [list [list 0 0 $side_x $side_y $root_net]]
   set taps {}
   set level 0
   while {[llength $frontier]} {

@@ -149,3 +149,18 @@ Own checks
   reason.
 * The own checks' last line: ``Own checks failed: clock-report`` (its three
   misses above); every other own check passed.
+
+DRC on another seed
+===================
+
+The deck draws 214 of the die's 1,066 windows from its seed. On run 14's
+final database (in its clone, at commit 95213fc), ``signoff run
+signoff/amasya_cdef.toml --only drc --seed 3 -j 3`` (its own output
+folder, 46 min) gave::
+
+   PASS  drc          3 of 3 items passed, 2750 s
+           note: the deck ran on 214 of the die's 1066 windows; --seed draws others
+
+Run 14's database has thus passed DRC on two draws of 214 windows each
+(the default seed in the whole sign-off run, and seed 3); the other
+windows were not drawn.
