@@ -70,25 +70,26 @@ eco:
 	$(ORFS) route
 	$(MAKE) --no-print-directory $(ECO_DONE)
 
-# When the ECO route stops because pins lost their access points,
-# eco_apply.tcl lists them in ECO_ACCESS and fails. It is then run again in
-# a new session, which routes those pins' nets again too, up to three runs
-# and only while the list grows.
+# When the ECO route stops because pins lost their access points, or ends
+# with violations, eco_apply.tcl lists those pins or the violations' nets
+# in ECO_ACCESS and fails. It is then run again in a new session, which
+# routes those pins' nets and those nets again too, up to five runs and
+# only while the list of distinct entries grows.
 ECO_ACCESS = $(WORK_HOME)/objects/asap7/amasya_cdef/base/5_5_eco_access_pins.txt
 
 $(ECO_DONE): $(wildcard $(RESULTS)/5_3_fillcell.odb) flow/eco_clock.tcl flow/eco.tcl flow/eco_apply.tcl
 	rm -f $@ $(ECO_ACCESS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	for attempt in 1 2 3; do \
-	  before=$$(cat $(ECO_ACCESS) 2>/dev/null | wc -l); \
+	for attempt in 1 2 3 4 5; do \
+	  before=$$(sort -u $(ECO_ACCESS) 2>/dev/null | wc -l); \
 	  if $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_apply.tcl \
 	       RUN_LOG_NAME_STEM=5_5_eco_apply$$([ $$attempt = 1 ] || echo _$$attempt); then \
 	    break; \
 	  fi; \
-	  after=$$(cat $(ECO_ACCESS) 2>/dev/null | wc -l); \
-	  if [ $$attempt = 3 ] || [ $$after -le $$before ]; then exit 1; fi; \
-	  echo "ECO route: $$((after - before)) pins without access points, run again"; \
+	  after=$$(sort -u $(ECO_ACCESS) 2>/dev/null | wc -l); \
+	  if [ $$attempt = 5 ] || [ $$after -le $$before ]; then exit 1; fi; \
+	  echo "ECO route: $$((after - before)) new pins or nets to route again, run again"; \
 	done
 	test $(RESULTS)/5_route.odb -nt $(RESULTS)/5_3_fillcell.odb
 	touch $@

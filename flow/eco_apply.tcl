@@ -135,6 +135,57 @@ if {[llength $buffers]} {
       }
     }
   }
+  # The signal nets of the cells beside each new cell are routed again too.
+  # Their pins lost their access points to a new buffer in the first session
+  # of run 14's ECO route and in the first two of run 16's (DRT-1231 on the
+  # scan enables of neighbouring registers), each found only after the
+  # router's pin access step had run.
+  set dbu    [$block getDbUnitsPerMicron]
+  set near_x [expr {round(0.25 * $dbu)}]
+  set near_y [expr {round(0.10 * $dbu)}]
+  set bin    [expr {round(5.0 * $dbu)}]
+  set bins   [dict create]
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set box [$other getBBox]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+      for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+        dict lappend bins "$bx $by" $other
+      }
+    }
+  }
+  set neighbours [dict create]
+  foreach inst $new_cells {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $near_x}]
+    set y0 [expr {[$box yMin] - $near_y}]
+    set x1 [expr {[$box xMax] + $near_x}]
+    set y1 [expr {[$box yMax] + $near_y}]
+    for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $bins "$bx $by"]} {
+          continue
+        }
+        foreach other [dict get $bins "$bx $by"] {
+          set obox [$other getBBox]
+          if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+            continue
+          }
+          dict set neighbours [$other getName] 1
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+              dict set eco_nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  set neighbours [dict size $neighbours]
+  utl::report "ECO: $neighbours cells beside the new ones, [dict size $eco_nets] nets to route again"
   # The nets to route again lose their wires inside an incremental global
   # route, which gives them new guides, and every other signal net loses its
   # guides afterwards.
@@ -162,6 +213,17 @@ if {[llength $buffers]} {
   if {[file exists $access_file]} {
     set handle [open $access_file]
     foreach pin [split [string trim [read $handle]] "\n"] {
+      if {[string match net:* $pin]} {
+        set net [$block findNet [string range $pin 4 end]]
+        if {$net eq "NULL"} {
+          utl::error FLW 976 "ECO: no net [string range $pin 4 end]."
+        }
+        if {[$net getSigType] eq "SIGNAL"} {
+          dict set eco_nets [$net getName] $net
+          utl::report "ECO: net [$net getName] kept a violation, routed again"
+        }
+        continue
+      }
       set slash [string last / $pin]
       set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
       if {$inst eq "NULL"} {
@@ -206,7 +268,19 @@ if {[llength $buffers]} {
     }
     close $handle
   }
+  # The nets of a violation that the route left are written to the same
+  # file, and the stage fails; make then runs it again in a new session,
+  # which routes those nets again as well (run 16's third session left 10
+  # end-of-line violations between rerouted nets and kept ones).
   if {$violations} {
+    set handle [open $drc_report]
+    set text [read $handle]
+    close $handle
+    set handle [open $access_file a]
+    foreach {line name} [regexp -all -inline {net:(\S+)} $text] {
+      puts $handle "net:$name"
+    }
+    close $handle
     utl::error FLW 971 "The ECO route left $violations violations ($drc_report)."
   }
   check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
