@@ -701,26 +701,34 @@ chains to balance gated against ungated branches.
   within 1 ps from 8 to 24 fF of load.
 * Macro leaves. Each macro clock pin gets a leaf buffer of its own, placed
   halfway between the pin and the registers that drive the macro inputs.
-  After the build the buffer is sized (BUFx3 to BUFx16f) so that the pin
-  leads the mean arrival of those registers by about 8 ps.
+  After the build the buffer is sized so that the pin leads the mean
+  arrival of those registers by about 10 ps, the middle of the 0 to 20 ps
+  window; a buffer that cannot reach 5 ps at its largest size hangs one
+  level higher if that brings it nearer the window. On the routed
+  database, the ECO stage gives each macro buffer the threshold-voltage
+  flavour of its cell (the same layout) whose lead lies nearest 10 ps.
 * Root and upper tree. A BUFx12 SLVT root buffer stands at the ``clk`` pin
-  at the centre of the south edge. The tree builder makes an H-tree from it
-  to the leaf drivers only, with BUFx4, BUFx8 and BUFx12 SLVT buffers, a
-  buffer at least every 100 um and no non-default rule. The leaf nets are
-  excluded from its build.
+  at the centre of the south edge. Above the leaf drivers the flow draws
+  an H-tree of its own (below). With ``CLOCK_HTREE=0`` the tree builder
+  instead makes an H-tree from the root to the leaf drivers only, with
+  BUFx4, BUFx8 and BUFx12 SLVT buffers, a buffer at least every 100 um and
+  no non-default rule; the leaf nets are excluded from its build.
 
-A second form of the upper tree is built when the flow runs with
-``CLOCK_HTREE=1`` (``flow/clock_htree.tcl``), and it is a trial until a
-whole sign-off run has been made with it. There the levels above the leaf
-drivers are drawn rather than built: a binary H-tree from the centre of the
-leaf region (without its outer 1% on each side) down to 64 taps on an
-8 x 8 grid, each node a buffer at the centre of its rectangle that drives
-the centres of its two halves on one straight wire (BUFx24 over 60 um,
-BUFx16f over 30 um, else BUFx12), a BUFx12 tap in each grid cell, and
-BUFx8 cluster buffers of at most six leaf drivers within 25 um under each
-tap. Macro buffers hang on their taps and are sized from BUFx8 up. The
-builder then makes only the tree of ``hclk``. Its measured figures stand
-in the run 15 record.
+The flow draws the levels above the leaf drivers itself
+(``flow/clock_htree.tcl``, ``CLOCK_HTREE=1``, the default since run 17): a
+binary H-tree from the centre of the leaf region (without its outer 1% on
+each side) down to 64 taps on an 8 x 8 grid. A tap stands at the centroid
+of its loads and each node above at the midpoint of its two children, so
+that the two wires of a node are equal (BUFx24 where the children are
+over 60 um from it, BUFx16f over 30 um, else BUFx12). Under each BUFx12
+tap, BUFx8 cluster buffers drive at most six leaf drivers within 25 um.
+Macro buffers hang on their taps, one level above the register leaves,
+and are sized from BUFx12 in RVT, LVT and SLVT to BUFx16f and BUFx24 in
+SLVT. The builder then makes only the tree of ``hclk``. Run 17's routed
+trial of this tree met skew (71.3 ps), insertion (347.8 ps) and every
+macro lead (1.4 to 18.2 ps) at SS; no whole sign-off run has been made
+with it yet. With ``CLOCK_HTREE=0`` the builder makes the upper tree as
+described above (runs 07 to 16).
 
 Cloning spreads each gate's enable net over its clusters (the gate of the
 next window's registers has about 50 copies over 290 um of half
@@ -728,9 +736,12 @@ perimeter). Design repair after the build buffers these nets, and the
 enable check of every copy is a setup path that sign-off times like any
 other.
 
-The levels and their delays at SS are given below. Insertion delay is
-counted from the ``clk`` port and includes the delay of the port's driving
-cell into the root buffer.
+The levels and their delays at SS are given below for the builder's
+tree, as planned. Insertion delay is counted from the ``clk`` port and
+includes the delay of the port's driving cell into the root buffer. The
+drawn H-tree has ten cells from the port to a register (root, six H-tree
+levels, tap, cluster buffer and leaf driver); routed in run 17, its latest
+sink read 347.8 ps at SS.
 
 =====  ===================================  ===========================  ============
 level  cell                                 load                         delay, SS

@@ -110,8 +110,18 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -do
                   -root_buf BUFx12_ASAP7_75t_SL
 # CLOCK_HTREE = 1 draws the tree above the leaves as an H-tree of its own
 # (flow/clock_htree.tcl) in place of the builder's; the builder then makes
-# the tree of hclk only.
-export CLOCK_HTREE ?= 0
+# the tree of hclk only. It is the flow's tree since run 17, whose routed
+# trial met every figure of the clock report (runs 14 and 16 used the
+# builder's, CLOCK_HTREE=0): taps at the centroid of their loads, and macro
+# buffers from BUFx12 in RVT, LVT and SLVT up to BUFx24, so that a pin that
+# leads too far is delayed without a weaker edge. No whole sign-off run has
+# been made with it yet.
+export CLOCK_HTREE ?= 1
+ifeq ($(CLOCK_HTREE),1)
+export CLOCK_HTREE_PLACE ?= centroid
+export CLOCK_MACRO_SIZES ?= BUFx12_ASAP7_75t_R BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_SL \
+                            BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+endif
 export PRE_CTS_TCL            = $(FLOW_DIR)/clock_leaves.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

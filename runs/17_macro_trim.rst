@@ -5,9 +5,11 @@ Run 17: the macro trim's readings, and the drawn H-tree with true leads
 Run 17 is a trial. It takes run 14's placed database through the drawn
 H-tree of run 15 (``CLOCK_HTREE=1``) with the macro clock trim mended and
 the taps at the centroid of their loads, and then through routing and
-the ECO stage, to measure the tree with the clock report on extracted
-parasitics. The flow keeps the builder's tree (``CLOCK_HTREE`` is 0), and
-no sign-off check was run on run 17.
+the ECO stage's clock step, to measure the tree with the clock report on
+extracted parasitics. No sign-off check was run on run 17. After it, the
+flow takes trial D's tree as its default (``CLOCK_HTREE=1``, taps at the
+centroid, the macro sizes of trial D, in ``flow/config.mk``); runs 14 and
+16 used the builder's tree.
 
 Cause: why the trim and the clock report disagreed
 ==================================================
@@ -97,3 +99,57 @@ buffers one level higher, and still read lags of up to 22.0 ps at line
 macros and 17.2 ps at copy macros, with those buffers at BUFx16f: over the
 line and copy banks the builder's taps arrive too late for any size, so
 the trim alone cannot close the builder's tree.
+
+Trial D, routed
+===============
+
+Trial D's tree database went on in its own clone of commit e938baa, with
+the same settings (``CLOCK_HTREE=1 CLOCK_HTREE_PLACE=centroid
+CLOCK_MACRO_SIZES="BUFx12_ASAP7_75t_R BUFx12_ASAP7_75t_L
+BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"``): global
+route on three threads beside run 16 (overflow 0 on every layer, repair
+ended at ``worst slack max 14.47`` ps with ``Inserted 354 hold buffers``),
+then the detailed route on 12 threads alone (31 min, 22.7 GB,
+``Number of violations = 0`` after four optimization passes).
+
+The ECO stage's first step, ``flow/eco_clock.tcl``, then ran on the
+routed database (``5_3_fillcell.odb``). It read leads of 2.9 to 24.2 ps,
+two of them over 20 ps (copy macros 0 and 2), and gave nine macro buffers
+another flavour::
+
+   ECO macro clock u_copy_bank.g_macro[0].u_sram.u_macro/clk: BUFx12_ASAP7_75t_SL -> BUFx12_ASAP7_75t_R, lead 24.2 -> 6.4 ps
+   ECO macro clock u_copy_bank.g_macro[2].u_sram.u_macro/clk: BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_R, lead 22.7 -> 11.4 ps
+   ECO macro clock u_copy_bank.g_macro[3].u_sram.u_macro/clk: BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL, lead 2.9 -> 10.1 ps
+   ECO macro clock swaps 9
+
+The rest of the ECO stage (hold swaps and buffers, and their route), the
+finishing stages and sign-off were not run on trial D: the hold buffers
+change no clock cell. A probe (not kept) applied the nine swaps to the
+routed database with the ECO stage's cell names and wrote it, and the
+clock report read it with the SPEF that ``eco_clock.tcl`` had extracted
+(no unmatched name):
+
+=================================  =========  ======================  =======================
+figure                             limit      trial D, routed, ECO    run 14, final database
+                                              flavours
+=================================  =========  ======================  =======================
+skew at SS, macro pins included    80 ps      71.3 ps                 98.5 ps
+insertion delay at SS              350 ps     347.8 ps                349.3 ps
+macro leads at SS                  0 to 20    1.4 to 18.2 ps          -39.0 to 20.7 ps
+skew at FF                                    46.9 ps                 82.6 ps
+hold buffers                       under 10%  6.7%                    7.3%
+SLVT cells                         32%        7.9%                    8.1%
+clock slew at SS, worst sink                  81.4 ps (line macro 6)  81.6 ps (line macro 6)
+=================================  =========  ======================  =======================
+
+Every figure that the clock report judges passes on trial D's routed
+database, the first time on any routed database of this block. Insertion
+passes by 2.2 ps: the routed tree is 0.896 times the tree stage's
+estimate (388.1 ps). At FF the largest lag is 12.8 ps (line macro 4),
+which the specification does not judge. The skew ends moved out of the
+line bank (``u_dir_search.cost[66]`` to
+``u_dbk_ingress.g_luma[1].row_q[34]``).
+
+This is a trial: it has no final database and no sign-off run, and its
+clock slew at TT (sign-off's clocks item) was not measured; run 14's tree,
+with 81.6 ps at SS at the same pin, read 46.9 ps at TT there.

@@ -1,0 +1,65 @@
+=================================================================
+Run 16: a clean make signoff of commit f317c9b, stopped by its ECO
+=================================================================
+
+Run 16 was to be release 1.0: one uninterrupted ``make signoff
+NUM_CORES=12`` of a single commit from a clean clone, with the ECO
+stage's hold margin of 8 ps that run 14 had not run. It stopped in the
+ECO stage, so release 1.0 was not made, and no sign-off verdict came from
+this command.
+
+How it was run
+==============
+
+* A clean clone of commit f317c9b in its own folder, with ``build/``
+  linked to an empty folder, started ``make signoff NUM_CORES=12`` at
+  05:30. Other runs shared the machine (15 cores): clock-tree trials on
+  three threads each, probes on two, and run 17's global route on three
+  threads beside this run's routing.
+* ``make`` ended at 08:27 with exit status 2, in the ECO stage (below).
+
+Stages
+======
+
+Every stage to the routed database gave the same database as run 14, to
+the checksums that the flow's log prints (``3_5_place_dp`` c45f6526,
+``4_1_cts`` a0909784, ``5_2_route`` 96ce4134): the flow repeats exactly at
+12 threads. The flow's own lines are therefore run 14's: placement
+``slow setup WNS 1.9 ps``, after the tree ``slow setup WNS 30.0 ps``,
+global route overflow 0 and ``14.924`` ps of setup, detailed route clean.
+Stage times: synthesis 5 min 54 s, placement 26 min, clock tree 16 min
+18 s, global route 35 min 39 s, detailed route 38 min 26 s (22.2 GB).
+
+The ECO stage
+=============
+
+With the 8 ps hold margin the ECO stage listed 17 threshold-voltage swaps
+(as in run 14) and 89 hold buffers (run 14, at 4 ps: 10). Its route of the
+174 nets of those buffers then went as follows:
+
+=======  ==========================================================  ============================
+session  ended                                                       log
+=======  ==========================================================  ============================
+1        ``DRT-1231``: ``u_dir_search.held[160]$_DFF_P_/SE`` has no   ``5_5_eco_apply.log``
+         access point (the pin of run 14's first session)
+2        after 25 optimization passes (135 violations at the first),  ``5_5_eco_apply_2.log``
+         ``DRT-1231`` on ``u_cdef_engine.u_accum.g_preset[4].
+         chroma_head_low[2]$_DFF_P_/SE``
+3        ``FLW-0971``: ``The ECO route left 10 violations``, 9       ``5_5_eco_apply_3.log``
+         ``Lef58EolKeepOut`` and 1 ``Lef58SpacingEndOfLine`` on M2
+         and M4, between rerouted and kept nets near (272, 84) um
+=======  ==========================================================  ============================
+
+The stage allowed three sessions, so ``make signoff`` stopped there,
+before the finishing stages, the own checks and the sign-off run.
+
+Cause and fix
+=============
+
+Each new session learns of one more pin only after the router's pin
+access step has failed, and the router cannot mend a violation against a
+net whose guides the stage cleared. Commit e1e4c43 routes again, from the
+first session, the signal nets of every cell within 0.25 um of a new
+cell, and writes the nets of any violation left to the same list, so that
+the next session routes them as well (up to five sessions, while the list
+of distinct entries grows).
