@@ -63,3 +63,33 @@ first session, the signal nets of every cell within 0.25 um of a new
 cell, and writes the nets of any violation left to the same list, so that
 the next session routes them as well (up to five sessions, while the list
 of distinct entries grows).
+
+The ECO stage again, with the fix
+=================================
+
+Run 16's routed database is run 14's, and the ECO stage had never passed
+on it with the 8 ps margin. To see the fix work and to get sign-off's
+figures with that margin, run 16's clone was moved to commit e1e4c43 and
+its sources dated back, so that make took every stage up to the routed
+database as made, and ``make signoff NUM_CORES=12`` was started again in
+the same folder at 08:50. This part is therefore not a clean run either:
+its database up to routing is commit f317c9b's, and its ECO, finishing
+stages, own checks and sign-off are commit e1e4c43's (whose clock-tree
+and macro-trim changes act before routing and so were not used). From
+08:56 to 09:04 its ECO session was held (``SIGSTOP``) while run 17's
+detailed route ran, so that the two would not share the memory.
+
+* ``flow/eco_clock.tcl`` read the builder tree's leads as the clock
+  report does (-39.0 ps at line macro 2 to 20.7 ps at line macro 3) and
+  gave line macro 3's buffer LVT (``BUFx6f_ASAP7_75t_SL`` to ``_L``, lead
+  14.1 ps); the other buffers lag at SLVT, which no flavour mends.
+* ``flow/eco.tcl``: before, ``fast hold WNS -6.8 ps`` on 10 endpoints;
+  17 hold swaps; after, ``fast hold WNS 2.2 ps``; 18 cells swapped with the
+  clock swap, and 89 hold buffers listed under the 8 ps margin.
+* ``flow/eco_apply.tcl``: 333 cells beside the new ones, 746 nets to route
+  again. The first session stopped with DRT-1231 on
+  ``u_dir_search.held[160]$_DFF_P_/SE`` once more (the pin of every ECO
+  route on this database; it stands further than 0.25 um from every new
+  cell, since its net was not among the 746); the second
+  session routed that pin's net too and ended clean
+  (``Number of violations = 0`` after five passes, 10 min 22 s, 22.9 GB).

@@ -34,6 +34,9 @@ run    what                            stage reached      WNS        TNS        
 14     release, changed RTL            GDS, clean route   +24.9 ps   0          -1.1 ps    0         0       51,741
 15     drawn H-tree (trial)            clock tree         +30.1 ps   0          (7)                          51,497
 15     same, routed                    detailed route     +17.6 ps   0          -3.3 ps    0         0       51,497
+16     clean make signoff, f317c9b     ECO route stopped  (8)
+17     H-tree, mended macro trim       clock tree         +28.5 ps   0          (9)                          51,491
+17     same, routed (trial D)          detailed route     +14.5 ps   0                     0         0       51,491
 =====  ==============================  =================  =========  =========  =========  ========  ======  =========================
 
 Run 02 gives the worst front-end path group after design repair, without
@@ -63,6 +66,14 @@ after run 15's tree stopped at -14.6 ps against its 20 ps margin (run 14:
 -42.7 ps). Run 15's routed row is the flow's own reading before the ECO
 stage (hold at FF), its DRC column the detailed router's count, and its
 area the one at global route; run 15 has no final database.
+
+(8) Run 16 repeated run 14's databases to the routed one exactly (the
+same checksums); its ECO stage, with the 8 ps hold margin, stopped after
+three route sessions (run 16 record). (9) Hold repair after run 17's tree
+(trial D) inserted 22,835 buffers and stopped at -11.9 ps against its
+20 ps margin. Its routed row gives the setup slack at the end of repair
+at global route, the detailed router's count, and the area at global
+route; the rest of the ECO stage was not run on it.
 
 ``signoff.csv`` is written by ``signoff run signoff/amasya_cdef.toml
 --record`` (by ``make signoff``, or by that command alone) and is not

@@ -121,54 +121,50 @@ Closed:
   four-state reset check in Icarus.
 
 Open:
-- The ECO stage (`make eco`, `flow/eco.tcl` and `flow/eco_apply.tcl`)
-  first swaps cells between threshold-voltage flavours, which share one
-  layout, and then lists each miss that a swap cannot mend: a slew pin
-  whose driver is already SLVT, and a hold endpoint under 8 ps at FF (4 ps
-  through run 14) with 100 ps of setup room. It inserts a buffer for each, legalizes only the
-  new cells, and routes only their nets, since every other signal net
-  keeps its wires and loses its route guides. On run 12 it added 12
-  buffers, routed 24 nets clean in 17.5 min, and took the last slew pin
-  (348.9 ps) and hold miss (-0.3 ps at FF) of run 11's flow to none.
-  Earlier trials that left the guides of every net in place rerouted every
-  net over the kept wires (run 08 and run 09 records). On run 14 the
-  router stopped in its pin access step (DRT-1231) on the scan enable of a
-  register beside a new buffer; the stage now lists such pins and runs
-  again in a new session with their nets routed too, which passed on run
-  14 and went past pin access on run 15 (run 14 record). Its buffers take
-  hold endpoints under 8 ps at FF since run 14, which missed sign-off's
-  hold by 1.1 ps at an endpoint that the stage had read at 4 ps or more;
-  the 8 ps margin has not yet been run.
-- The clock tree misses skew (98.5 ps against 80 ps) and the macro lead,
-  with line macro 2 lagging its launching flip-flops by 39.0 ps and line
-  macro 3 leading by 20.7 ps (run 14; run 12: 121.9 ps of skew, 55.3 ps of
-  lag, and 373.8 ps of insertion, which run 14 meets at 349.3 ps). The
-  line macros stand upright with their clock
-  pins at the core's top edge, and the builder reaches each macro buffer
-  there over a 125 um hop from an H-tree buffer that also drives 16 other
-  loads. Two trials at the clock-tree stage did not help enough: macro
-  buffers at their launching registers made the lags larger (run 09
-  record), and macro buffers fed one level higher cut the largest lag by
-  only 8 ps while the clock slew at a line macro rose to 112.7 ps (run 10
-  record; `flow/clock_macro_feed.tcl`, off in the flow). The H-tree alone
-  reaches its last level at about 300 ps at SS, so the insertion limit
-  leaves little room. Splitting sparse leaf clusters took the worst
-  clock slew from 119.1 ps to 66.3 ps at SS and 60.3 ps at FF (run 09),
-  and sign-off's `clocks` check passes every item, clock slew at TT
-  included (run 14, 46.9 ps). A stage-by-stage reading of run 12's tree
-  found the cause of most of the skew: the builder leaves one buffer
-  driving 16 taps over up to 171 um of one net (41 ps between near and
-  far taps) and hangs the line bank's leaves on one tap spanning 138 um
-  (run 15 record). A drawn H-tree above the leaves (`flow/clock_htree.tcl`,
-  on with `CLOCK_HTREE=1`) was routed in run 15 from run 14's placement:
-  against run 14's builder tree it takes skew from 98.5 to 79.5 ps and the
-  largest macro lag from 39.0 to 20.1 ps, but insertion rises from 349.3
-  to 357.5 ps and the macro lead from 20.7 to 28.8 ps. It stays a trial,
-  and the flow keeps the builder's tree.
+- The ECO stage (`make eco`) first gives each macro clock buffer the
+  threshold-voltage flavour of its cell whose lead, read on the routed
+  parasitics, lies nearest 10 ps (`flow/eco_clock.tcl`, since run 17),
+  then swaps cells between flavours for slew and hold (`flow/eco.tcl`),
+  which share one layout, and lists each miss that a swap cannot mend: a
+  slew pin whose driver is already SLVT, and a hold endpoint under 8 ps at
+  FF (4 ps through run 14) with 100 ps of setup room. It inserts a buffer
+  for each, legalizes only the new cells, and routes only their nets and
+  those of the cells beside them (`flow/eco_apply.tcl`). On run 12 it added
+  12 buffers and routed them clean in 17.5 min. On run 14 the router
+  stopped in its pin access step (DRT-1231) on the scan enable of a
+  register beside a new buffer, and a second session that routed that
+  pin's net passed. Run 16, the clean release attempt with the 8 ps
+  margin, listed 89 buffers; two sessions stopped with DRT-1231 on two
+  scan enables and the third left 10 end-of-line violations, so `make
+  signoff` stopped there (run 16 record). The stage now routes the nets of
+  every cell within 0.25 um of a new one from the first session, and a
+  session that leaves violations lists their nets for the next, up to
+  five sessions. The ECO of run 16 was then run again with this fix in
+  the same folder (run 16 record).
+- The clock tree of the latest full runs (14 and 16, the builder's tree
+  above designed leaves) misses skew (98.5 ps against 80 ps) and the macro
+  lead, with line macro 2 lagging its launching flip-flops by 39.0 ps and
+  line macro 3 leading by 20.7 ps; it meets insertion at 349.3 ps. Three
+  attempts came before the one that met the figures: macro buffers at
+  their launching registers (run 09) or one level higher (run 10), the
+  builder with branch-point buffers, split drivers and sizing (run 15
+  record), and a drawn H-tree (run 15: skew 79.5 ps, but insertion
+  357.5 ps and a lead of 28.8 ps). Run 17 found why the macro trim never
+  hit its target: its swaps dropped the estimated parasitics of the
+  buffer's nets, so it read pins up to 15 ps early. With the trim mended,
+  taps at the centroid of their loads, slower flavours of one size for
+  the macro buffers and a flavour step on the routed database, run 17's
+  routed trial met every figure the clock report judges: skew 71.3 ps,
+  insertion 347.8 ps, macro leads 1.4 to 18.2 ps, hold buffers 6.7%
+  (run 17 record). That tree is now the flow's default (`CLOCK_HTREE=1`
+  in `flow/config.mk`), but no whole sign-off run has been made with it:
+  its clock slew at TT, its ECO stage and its sign-off are not yet seen,
+  and insertion passes by only 2.2 ps. Sign-off's `clocks` check passes
+  every item on run 14's tree (clock slew at TT 46.9 ps).
 - Sign-off DRC passes every rule item on run 12's database with the
   default seed and with `--seed 2`, and on run 14's with the default seed
-  (214 of 1,066 windows each, at most 428 of 1,066 drawn on one database;
-  not every window has been checked).
+  and with `--seed 3` (214 of 1,066 windows each, 428 of 1,066 drawn on
+  each of the two databases; not every window has been checked).
 - Sign-off's `rtl` check passes on run 14, the first full run of the
   changed RTL (it failed on runs 10 and 12 with 74 registers whose next
   states differed, before the fourth change). The 16,602 hold buffers that
