@@ -122,9 +122,14 @@ another flavour::
    ECO macro clock u_copy_bank.g_macro[3].u_sram.u_macro/clk: BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL, lead 2.9 -> 10.1 ps
    ECO macro clock swaps 9
 
-The rest of the ECO stage (hold swaps and buffers, and their route), the
-finishing stages and sign-off were not run on trial D: the hold buffers
-change no clock cell. A probe (not kept) applied the nine swaps to the
+The ECO stage's second step (``flow/eco.tcl``, with the nine clock swaps
+applied first) then read trial D's routed timing: ``slow setup WNS
+23.6 ps``, ``fast hold WNS -1.1 ps`` on 2 endpoints (run 14's routed
+database: 24.7 ps, and -6.8 ps on 10 endpoints), 3 hold swaps to
+``fast hold WNS 2.0 ps``, and 60 hold buffers listed under the 8 ps margin
+(run 14's database: 89). The route of those buffers (``eco_apply.tcl``),
+the finishing stages and sign-off were not run on trial D; the hold
+buffers change no clock cell. A probe (not kept) applied the nine swaps to the
 routed database with the ECO stage's cell names and wrote it, and the
 clock report read it with the SPEF that ``eco_clock.tcl`` had extracted
 (no unmatched name):
