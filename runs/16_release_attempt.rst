@@ -93,3 +93,66 @@ detailed route ran, so that the two would not share the memory.
   cell, since its net was not among the 746); the second
   session routed that pin's net too and ended clean
   (``Number of violations = 0`` after five passes, 10 min 22 s, 22.9 GB).
+
+Sign-off on the continued run
+=============================
+
+``make signoff`` then ran the finishing stages, the own checks and
+``signoff run signoff/amasya_cdef.toml -j 12 --record`` (39 min)::
+
+   SIGNOFF FAIL amasya_cdef (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   FAIL  slack        42 of 43 items passed, 962 s
+           fail pending/hold/*: nothing fails under the pending row amasya_cdef:slack:hold/*: remove the row
+
+Every timing item passed; the one failure is the pending row of run 14's
+hold miss, which the 8 ps margin mended. Figures from its report:
+
+====================================  ==========================  ==========================
+figure                                run 16 (continued)          run 14
+====================================  ==========================  ==========================
+setup at SS, func                     +24.7 ps                    +24.9 ps
+hold at FF (func and shift)           +3.6 ps, at copy macro 3's  -1.1 ps, 1 endpoint
+                                      ``wd_in[20]``
+hold at SS and TT                     +22.9 and +15.6 ps          +22.2 and +11.8 ps
+worst slew at SS                      312.7 ps (limit 320)        312.7 ps
+clock slew at TT                      46.9 ps (limit 60)          46.9 ps
+IR drop, VDD and VSS                  1.83% and 1.76%             1.83% and 1.76%
+cells without buffers and ties        138,780                     138,776
+DRC (default seed)                    pass                        pass
+mutants, all and control              100% and 80% (16 of 20)     100% and 80%
+``rtl``                               pass, 6 of 6                pass, 6 of 6
+====================================  ==========================  ==========================
+
+``record`` wrote these figures to ``runs/signoff.csv``. The row was then
+removed from ``signoff/pending`` (commit 01d09c4), and in the same folder,
+with only that file taken from the later commit, a second whole
+``signoff run signoff/amasya_cdef.toml -j 12`` (its own output folder,
+without ``--record``) ran on the same database:
+
+10:21 to 10:58::
+
+   PASS  slack        42 of 42 items passed, 826 s
+   SIGNOFF PASS amasya_cdef: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``signoff run --only drc --seed 4 -j 3`` on the same database (its own
+output folder): ``PASS  drc  3 of 3 items passed, 2264 s``.
+
+The clock report of ``make own-checks`` on the final database (the
+builder's tree of run 14, with line macro 3's buffer at LVT):
+
+=================================  =========  ==================  ==================
+figure                             limit      run 16 (continued)  run 14
+=================================  =========  ==================  ==================
+skew at SS, macro pins included    80 ps      98.4 ps (fail)      98.5 ps
+insertion delay at SS              350 ps     349.2 ps            349.3 ps
+largest macro lead                 20 ps      14.0 ps             20.7 ps (fail)
+largest macro lag                  0 ps       39.0 ps (fail)      39.0 ps
+hold buffers                       under 10%  7.3%                7.3%
+SLVT cells                         32%        8.1%                8.1%
+=================================  =========  ==================  ==================
+
+``doc/clock_report.rst`` is generated from this report.
+
+The own checks' last line: ``Own checks failed: clock-report`` (its two
+misses above); every other own check, views and scan shift included,
+passed, and ``make signoff`` exited 2 for that reason.

@@ -23,45 +23,51 @@ block's pins.
 
 ## Targets and results
 
-The design is not signed off. Run 14 is the release run and the latest
-full run: `make signoff NUM_CORES=12` in a clean clone, which built every
-stage to the routed database from commit 85059b5 and, after its ECO stage
-stopped on a router error that commit 95213fc mends, ran the ECO stage,
-the finishing stages, the project's own checks and the whole `signoff`
-run from commit 95213fc in the same folder (run 14 record). Its RTL is
-the changed RTL (see Status). The whole sign-off run ended SIGNOFF FAIL
-with one miss: hold at FF by 1.1 ps on one regfile data input, in func
-and shift. The clock report misses skew, insertion delay and the macro
-lag. The figures below name the run and the tool that made them. Every
-miss stands in `signoff/pending`.
+The design is not signed off, and release 1.0 in the form the project
+asks for (one uninterrupted `make signoff` of one commit from a clean
+clone) has not been made. Run 16 was that attempt, from commit f317c9b:
+it rebuilt run 14's databases exactly up to routing and stopped in its
+ECO stage, whose route met DRT-1231 twice and then left 10 violations
+(run 16 record). Commit e1e4c43 mends the ECO route, and `make signoff
+NUM_CORES=12` was run again in the same folder from that commit: the ECO
+stage routed clean, and the whole `signoff` run ended SIGNOFF FAIL with
+26 checks passed and only `slack` failed, because hold now passes at
+every corner and its pending row had nothing left under it. A second
+whole `signoff` run on the same database with that row removed is below
+(Release). The figures below come from that database (run 16) unless
+another run is named. The clock report still misses skew and the macro
+lag with the builder's tree; the drawn H-tree that is now the flow's
+default met every clock-report figure in run 17's routed trial, but no
+whole sign-off run has been made with it. Every miss stands in
+`signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 941 ps, WNS >= 0 | met in func and shift at SS, TT and FF; +24.9 ps at SS in func (run 12: +15.3 ps) | run 14, `signoff` slack |
-| hold at SS and FF | >= 0 | missed at FF by 1.1 ps on one endpoint in func and shift (`u_sgr_proj.u_odd_rows.u_macro/wdata_in[47]`); met at SS (+22.2 ps) and TT (+11.8 ps); run 12: +4.1 ps at FF | run 14, `signoff` slack |
-| throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, run 14's whole `signoff` run |
+| core clock, setup at SS | 941 ps, WNS >= 0 | met in func and shift at SS, TT and FF; +24.7 ps at SS in func (run 14: +24.9 ps) | run 16, `signoff` slack |
+| hold at SS and FF | >= 0 | met in func and shift: +3.6 ps at FF (`u_copy_bank.g_macro[3].u_sram.u_macro/wd_in[20]`), +22.9 ps at SS, +15.6 ps at TT (run 14, ECO margin 4 ps: -1.1 ps at FF) | run 16, `signoff` slack |
+| throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, run 16's whole `signoff` run |
 | three and eight lanes | reported | 16,507 and 12,429 cycles | `make sim-lanes` on commit b7790c5 |
-| cells | about 150,000 (limit 300,000 without buffers) | 147,913 synthesized, 138,776 without buffers and ties, 176,290 placed (sign-off's figures) | run 14, `signoff` size |
+| cells | about 150,000 (limit 300,000 without buffers) | 147,913 synthesized, 138,780 without buffers and ties (sign-off's figures) | run 16, `signoff` size |
 | utilization and outline | 52% at 1.6:1, outline fixed at RTL freeze | 50.2% of 406.134 x 253.800 um at 1.600 on the final database | run 14, `make check-floorplan` |
 | SLVT share | at most 32% of cells | 8.1% | run 14, clock report |
 | pin edges, macro orientation, halos, layers, chains | as planned | all pass | run 14, `make check-floorplan` |
-| skew, macro pins included | 80 ps at SS | 98.5 ps (run 12: 121.9 ps; run 15's drawn H-tree, routed: 79.5 ps) | run 14, clock report on the final SPEF |
-| insertion delay | 350 ps at SS | 349.3 ps (run 12: 373.8 ps) | run 14, clock report on the final SPEF |
-| macro clock lead over its flops | 0 to 20 ps | 20.7 ps lead at most (line macro 3), 39.0 ps lag at most (line macro 2); run 12: 10.8 and 55.3 ps | run 14, clock report on the final SPEF |
-| hold-buffer area | under 10% of cell area | 7.3% | run 14, clock report |
-| port budgets, uncertainty, derates, exceptions | the specification's | pass | run 14, `signoff` sdc, constrained, exceptions |
-| design, bench, coverage, mutants | clean | pass (lines 99.8%, branches 99.2%; mutants 30 of 30 over all modules, 16 of 20 in control logic) | run 14, whole `signoff` run |
-| gatesim | clean | pass (24 of 24 on the synthesized and final netlist) | run 14, whole `signoff` run |
-| size, structure, equivalence | clean | pass | run 14, whole `signoff` run |
-| clock-domain crossings | every crossing listed and of its scheme | pass (7 of 7) | run 14, whole `signoff` run |
-| placement, macros, grid, power, parasitics, corners | clean | pass | run 14, whole `signoff` run |
-| slew and capacitance | Liberty's and the SDC's limits | pass: no pin over at SS, TT or FF in either mode, worst 312.7 ps against 320 ps at SS; worst load 11.6 fF against 23.04 fF | run 14, `signoff` electrical |
-| clock slew | 60 ps at TT | pass in both modes (46.9 ps at TT; worst sink 81.6 ps at SS and 76.5 ps at FF, line macro 6) | run 14, `signoff` clocks and clock report |
-| netlist against the RTL | proved | pass (6 of 6 items) | run 14, whole `signoff` run |
+| skew, macro pins included | 80 ps at SS | 98.4 ps with the builder's tree (run 14: 98.5 ps); 71.3 ps on run 17's routed trial of the drawn H-tree | run 16, clock report on the final SPEF; run 17 |
+| insertion delay | 350 ps at SS | 349.2 ps (run 14: 349.3 ps); 347.8 ps on run 17's routed trial | run 16, clock report on the final SPEF; run 17 |
+| macro clock lead over its flops | 0 to 20 ps | 14.0 ps lead at most (line macro 3, after the ECO flavour step; run 14: 20.7 ps), 39.0 ps lag at most (line macro 2); 1.4 to 18.2 ps on run 17's routed trial | run 16, clock report on the final SPEF; run 17 |
+| hold-buffer area | under 10% of cell area | 7.3% | run 16, clock report |
+| port budgets, uncertainty, derates, exceptions | the specification's | pass | run 16, `signoff` sdc, constrained, exceptions |
+| design, bench, coverage, mutants | clean | pass (lines 99.8%, branches 99.2%; mutants 30 of 30 over all modules, 16 of 20 in control logic) | run 16, whole `signoff` run |
+| gatesim | clean | pass (24 of 24 on the synthesized and final netlist) | run 16, whole `signoff` run |
+| size, structure, equivalence | clean | pass | run 16, whole `signoff` run |
+| clock-domain crossings | every crossing listed and of its scheme | pass (7 of 7) | run 16, whole `signoff` run |
+| placement, macros, grid, power, parasitics, corners | clean | pass | run 16, whole `signoff` run |
+| slew and capacitance | Liberty's and the SDC's limits | pass: no pin over at SS, TT or FF in either mode, worst 312.7 ps against 320 ps at SS; worst load 11.6 fF against 23.04 fF | run 16, `signoff` electrical |
+| clock slew | 60 ps at TT | pass in both modes (46.9 ps at TT) | run 16, `signoff` clocks |
+| netlist against the RTL | proved | pass (6 of 6 items) | run 16, whole `signoff` run |
 | global route overflow | none | 0 | run 14 |
-| routing and LVS | clean | pass (routing 6 of 6, lvs 7 of 7) | run 14, whole `signoff` run |
-| DRC | clean | pass with the default seed (214 of 1,066 windows; run 12 also passed with seed 2) | run 14, whole `signoff` run |
-| static IR drop | 3% per rail | pass: 12.8 mV (1.83%) on VDD and 12.3 mV (1.76%) on VSS | run 14, whole `signoff` run |
+| routing and LVS | clean | pass (routing 6 of 6, lvs 7 of 7) | run 16, whole `signoff` run |
+| DRC | clean | pass with the default seed and with `--seed 4` (214 of 1,066 windows each; run 14 also with seed 3, run 12 with seed 2) | run 16, whole `signoff` run and `--only drc --seed 4` |
+| static IR drop | 3% per rail | pass: 12.8 mV (1.83%) on VDD and 12.3 mV (1.76%) on VSS | run 16, whole `signoff` run |
 | M7 reservation | every third track free, no wide rule | pass, 2,133 M7 signal shapes, none on a reserved track, no non-default rule | run 14, `make check-m7` |
 | scan shift | all 16 chains | pass on the final netlist (16 chains, 15 of 1,929 or 1,930 flip-flops and one of 405) | run 14, `make scan-shift` |
 
@@ -164,7 +170,8 @@ Open:
 - Sign-off DRC passes every rule item on run 12's database with the
   default seed and with `--seed 2`, and on run 14's with the default seed
   and with `--seed 3` (214 of 1,066 windows each, 428 of 1,066 drawn on
-  each of the two databases; not every window has been checked).
+  each of the two databases, and on run 16's with the default seed and
+  `--seed 4`; not every window has been checked).
 - Sign-off's `rtl` check passes on run 14, the first full run of the
   changed RTL (it failed on runs 10 and 12 with 74 registers whose next
   states differed, before the fourth change). The 16,602 hold buffers that
@@ -298,28 +305,55 @@ Open:
 
 ## Release
 
-Release 1.0 is run 14, and the block is not signed off. `make signoff
-NUM_CORES=12` ran in a clean clone on this machine: synthesis to the
-routed database from commit 85059b5 (1 h 47 min, 23:48 to 01:35), then,
-after its ECO stage stopped on DRT-1231, the ECO stage, the finishing
-stages, the own checks and the whole sign-off run from commit 95213fc in
-the same folder (02:48 to 04:25 for the sign-off run's verdict), beside
-other runs (run 14 record). Commit 95213fc changes only the ECO stage's
-script and rule, so every database up to routing is the one that 95213fc
-builds. The verdict was SIGNOFF FAIL with 26 checks passed and one failed:
-`slack`, whose hold at FF misses by 1.1 ps on one endpoint in func and
-shift. `runs/signoff.csv` holds that run's figures. Because something was
-open, `signoff run --release` was not run. The misses, each with its
-figure, are:
+Release 1.0 has not been made as the project asks: no uninterrupted `make
+signoff` of one commit from a clean clone has ended with its own checks
+and sign-off. The block is not signed off.
 
-- hold at FF, -1.1 ps at `u_sgr_proj.u_odd_rows.u_macro/wdata_in[47]`
-  (sign-off `slack`);
-- clock skew 98.5 ps against 80 ps (clock report);
-- macro clock lead 20.7 ps against 20 ps at line macro 3, and lag 39.0 ps
-  against 0 ps at line macro 2 (clock report).
+- Run 14 (commit 85059b5 to routing, then 95213fc from the ECO stage on,
+  in the same folder) was recorded as release 1.0 in the last release
+  notes: SIGNOFF FAIL, 26 passed, hold at FF missed by 1.1 ps (run 14
+  record).
+- Run 16 was the clean attempt: `make signoff NUM_CORES=12` of commit
+  f317c9b in a clean clone, 05:30 to 08:27. It rebuilt run 14's databases
+  exactly up to routing and stopped in the ECO stage's route (exit 2), so
+  it gave no verdict (run 16 record).
+- Run 16 continued: the same folder moved to commit e1e4c43, whose ECO
+  route fix is the only change that acts after routing, and `make signoff
+  NUM_CORES=12` again from 08:50 (its ECO session held for 8 min while
+  another route ran). The ECO stage routed clean in its second session,
+  and the whole `signoff` run (`-j 12 --record`) ended::
+
+      SIGNOFF FAIL amasya_cdef (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+  whose one failed item is the pending row for hold, which had nothing
+  failing under it: hold passes at FF by 3.6 ps, at SS by 22.9 ps and at
+  TT by 15.6 ps, and setup at SS by 24.7 ps. `runs/signoff.csv` holds this
+  run's figures. The row was removed (commit 01d09c4), and a second whole
+  `signoff` run on the same database gave the verdict given below.
+
+It ended (10:21 to 10:58, `-j 12`, its own output folder)::
+
+    SIGNOFF PASS amasya_cdef: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+This is the first SIGNOFF PASS of the block, on a database that was not
+made by one uninterrupted command (above). DRC also passed on that
+database with `--seed 4` (another 214 of 1,066 windows, 2,264 s). The own
+checks of the continued run passed but the clock report (`Own checks
+failed: clock-report`).
+
+`signoff run --release` was not run, because the release was not made by
+one clean command and the clock report still misses two figures. What is
+open, each with its figure:
+
+- clock skew 98.4 ps against 80 ps, and the lag of line macro 2 behind
+  its launching flip-flops, 39.0 ps against 0 (clock report, builder's
+  tree; run 17's routed trial of the drawn H-tree, now the flow's default,
+  met both, with no sign-off run);
+- one uninterrupted `make signoff` of one commit, now with the drawn
+  H-tree, which takes about four hours on this machine.
 
 The hand-off views (`make views`) were built from run 14's final database
-by its own checks, and `make views-check` passed on all of them (the
+by its own checks, and again from run 16's by its own checks, and `make views-check` passed on all of them (the
 abstract LEF, the five timing models in a small top, and the netlist with
 its SPEF at four mode and corner pairs, each against flat timing of the
 same database), while `make views-check-bad` rejected each damaged view.
