@@ -293,7 +293,7 @@ foreach name $hold_pins {
   lappend buffers [list hold [get_full_name $pin]]
 }
 foreach buffer $buffers {
-  utl::report "ECO buffer for $buffer"
+  utl::report "ECO buffer for [join $buffer]"
 }
 
 set changed 0
