@@ -10,15 +10,17 @@ loop-restoration statistics of every AV1 superblock. It takes deblocked and
 source pixels on two AXI4-Stream inputs, sends one record per superblock on
 an AXI4-Stream output, and is configured over AHB-Lite. The core runs on
 ``clk`` at 1.0625 GHz and the register port on ``hclk`` at 400 MHz. The
-block is not yet signed off.
+block passes sign-off in release 1.0 (run 18), and misses the project's
+own utilization band by 0.04 points (49.96% of the fixed core).
 
-Every figure in these notes names the run that produced it. Run 14 is the
-latest run to GDS and the release run (release 1.0, not signed off). Its
-floorplan, pins, grid and clock tree are those of runs 09 to 12, and its
-ECO stage swapped 17 cells and added 10 buffers on the routed database.
+Every figure in these notes names the run that produced it. Run 18 is the
+latest run to GDS and the release run (release 1.0, commit 0747d00). Its
+floorplan, pins and grid are those of runs 09 to 17, its clock tree is the
+drawn H-tree of run 17, and its ECO stage swapped 12 cells and added 60
+buffers on the routed database.
 The pin groups below are those of run 06; the pin script places them by
-query and has not changed since, but their centres were not read back
-from a later run.
+query and has not changed since. Of their centres, only the scan pins
+were read back from a later run (run 18, section 6).
 
 2 Deliverables
 ==============
@@ -160,20 +162,20 @@ the line bank and the source bank, and of the source bank.
 ------------------
 
 Signals are routed on M1 to M7, and M8 and M9 carry only the block's power
-grid. The layers and the signal wire length of run 14 (sign-off's
+grid. The layers and the signal wire length of run 18 (sign-off's
 figures on its final database) are listed below.
 
 =====  ==========  ========  ================================  ================
-layer  direction   pitch     use in the block                  wire, run 14
+layer  direction   pitch     use in the block                  wire, run 18
 =====  ==========  ========  ================================  ================
 M1     vertical    0.036 um  cells, power rails                0 um
-M2     horizontal  0.036 um  signals, power rails              310,346 um
-M3     vertical    0.036 um  signals                           444,026 um
-M4     horizontal  0.048 um  signals, west and east pins       243,396 um
-M5     vertical    0.048 um  signals, north and south pins,    113,132 um
+M2     horizontal  0.036 um  signals, power rails              309,211 um
+M3     vertical    0.036 um  signals                           442,939 um
+M4     horizontal  0.048 um  signals, west and east pins       242,165 um
+M5     vertical    0.048 um  signals, north and south pins,    111,142 um
                              power straps
-M6     horizontal  0.064 um  signals, power straps             117,511 um
-M7     vertical    0.064 um  signals on two tracks of three    13,788 um
+M6     horizontal  0.064 um  signals, power straps             117,145 um
+M7     vertical    0.064 um  signals on two tracks of three    15,824 um
 M8     horizontal  0.080 um  power mesh                        0 um
 M9     vertical    0.080 um  power mesh and supply pins        0 um
 =====  ==========  ========  ================================  ================
@@ -189,13 +191,13 @@ M7 runs vertically on a 0.064 um pitch, with 6,380 tracks across the die
 whose first centre is at x 0.016. Every third track, starting with the
 first, is left to chip buses that cross the core. The free tracks have
 their centres at x = 0.016 + 0.192 k (k = 0 to 2,126), a 0.192 um period
-with 2,127 tracks (run 14, ``make check-m7``).
+with 2,127 tracks (run 18, ``make check-m7``).
 
 In the block's database each free track is covered by an M7 obstruction of
 one track width (0.032 um) over the die's whole height. The block keeps
 every M7 shape at least 0.048 um from a free track's centre, which is the
 minimum spacing of 0.032 um from a wire of minimum width on that track. Run
-12 has 3,202 M7 signal shapes and 7,296 M7 power shapes, none on a free track,
+18 has 2,341 M7 signal shapes and 7,296 M7 power shapes, none on a free track,
 and no non-default rule on any net. The power grid's via stacks to M8 land
 on M7 pads of one track width between the free tracks.
 
@@ -227,11 +229,11 @@ The requirement holds static IR drop within 3% on each rail, and in a
 hierarchy that limit is divided between the levels, because their drops add.
 The block is signed off against the whole 3% counted from its M9 pins. Its
 measured share is listed below, at the typical supply of 0.70 V with the
-power of the sustained workload (216 mW in all) and 5 mW added for each
+power of the sustained workload (212.9 mW in all, run 18) and 5 mW added for each
 fakeram_256x128 and 2 mW for each fakeregfile_128x64.
 
 =====  ================  ==================  ===============================
-rail   block, run 14     left to the top     at 0.70 V
+rail   block, run 18     left to the top     at 0.70 V
 =====  ================  ==================  ===============================
 VDD    12.8 mV, 1.83%    1.17%               8.2 mV
 VSS    12.3 mV, 1.76%    1.24%               8.7 mV
@@ -255,21 +257,21 @@ The port budgets are counted from the mean arrival of each clock at the
 block's flip-flops, not from the clock pin, so the top must balance its own
 clock to the neighbouring blocks against that arrival. The Liberty models
 give it from an ideal edge at the clock pin (section 2). The mean arrivals
-at the flip-flops of run 14 (sign-off's timing sessions in func mode, one
+at the flip-flops of run 18 (sign-off's timing sessions in func mode, one
 corner each) are listed below, and they include the constraints' BUFx4 at
 the clock pin.
 
 =========  ==========  ==========  ==========
 clock      SS          TT          FF
 =========  ==========  ==========  ==========
-``clk``    287.7 ps    228.8 ps    197.4 ps
-``hclk``   157.5 ps    117.4 ps    96.0 ps
+``clk``    307.9 ps    243.6 ps    208.8 ps
+``hclk``   158.6 ps    118.1 ps    96.5 ps
 =========  ==========  ==========  ==========
 
-The clock tree of run 14 misses the specification's limits at SS (skew
-98.5 ps; line macro 2 lags its launching flip-flops by 39.0 ps and line
-macro 3 leads them by 20.7 ps) and meets insertion delay (349.3 ps), as
-the Amasya-CDEF clock report gives in full.
+The clock tree of run 18 meets the specification's limits at SS: skew
+71.3 ps with the macro clock pins, insertion delay 347.8 ps, and each
+macro clock pin 1.4 to 18.1 ps ahead of the flip-flops that launch into it,
+as the Amasya-CDEF clock report gives in full.
 
 ``rst_n`` can be asserted at any time. It is synchronized inside the block,
 and ``clk`` must run while it is asserted, because the core registers reset
@@ -359,31 +361,33 @@ gated branch is clocked during shift. The ``rst_n`` reset synchronizer is
 the only logic outside the chains, and with ``test_mode`` at 1 the core
 reset is taken straight from ``rst_n``.
 
-The chains of run 09 (scan stitching at placement) are listed below with
-their south-edge pins. A load or unload takes 1,931 shift cycles, which is
-9.7 us at 200 MHz.
+The chains of run 18 (scan stitching at placement; lengths from ``make
+scan-shift``, pin centres read from the final database by
+``scripts/pin_centres.tcl``) are listed below
+with their south-edge pins. A load or unload takes 1,930 shift cycles,
+which is 9.7 us at 200 MHz.
 
 =====  ========  ===========  =================  ==================
 chain  clock     flip-flops   ``scan_in`` x      ``scan_out`` x
 =====  ========  ===========  =================  ==================
-0      ``clk``   1,930        12.780             12.972
-1      ``clk``   1,931        38.268             38.460
+0      ``clk``   1,929        12.780             12.972
+1      ``clk``   1,930        38.268             38.460
 2      ``clk``   1,930        63.804             63.996
-3      ``clk``   1,931        89.292             89.484
+3      ``clk``   1,929        89.292             89.484
 4      ``clk``   1,930        118.956            119.148
-5      ``clk``   1,931        140.364            140.556
+5      ``clk``   1,930        140.364            140.556
 6      ``clk``   1,930        165.852            166.044
-7      ``clk``   1,931        191.388            191.580
+7      ``clk``   1,929        191.388            191.580
 8      ``clk``   1,930        216.924            217.116
-9      ``clk``   1,931        242.412            242.604
+9      ``clk``   1,930        242.412            242.604
 10     ``clk``   1,930        267.948            268.140
-11     ``clk``   1,931        293.484            293.676
+11     ``clk``   1,929        293.484            293.676
 12     ``clk``   1,930        318.972            319.164
-13     ``clk``   1,931        344.508            344.700
-14     ``clk``   1,931        369.996            370.188
+13     ``clk``   1,930        344.508            344.700
+14     ``clk``   1,930        369.996            370.188
 15     ``hclk``  405          395.532            395.724
 =====  ========  ===========  =================  ==================
 
 Each ``clk`` chain takes a strip of the core, so its two pins sit together
-below that strip. The chains hold 28,958 flip-flops on ``clk`` and 405 on
-``hclk`` (run 09).
+below that strip. The chains hold 28,946 flip-flops on ``clk`` and 405 on
+``hclk`` (run 18).

@@ -37,6 +37,7 @@ run    what                            stage reached      WNS        TNS        
 16     clean make signoff, f317c9b     ECO route stopped  (8)
 17     H-tree, mended macro trim       clock tree         +28.5 ps   0          (9)                          51,491
 17     same, routed (trial D)          detailed route     +14.5 ps   0                     0         0       51,491
+18     release 1.0, clean signoff      GDS, clean route   +23.6 ps   0          +8.0 ps    0         0       51,091 (10)
 =====  ==============================  =================  =========  =========  =========  ========  ======  =========================
 
 Run 02 gives the worst front-end path group after design repair, without
@@ -73,9 +74,14 @@ three route sessions (run 16 record). (9) Hold repair after run 17's tree
 (trial D) inserted 22,835 buffers and stopped at -11.9 ps against its
 20 ps margin. Its routed row gives the setup slack at the end of repair
 at global route, the detailed router's count, and the area at global
-route; the rest of the ECO stage was not run on it.
+route; the rest of the ECO stage was not run on it. (10) Run 18 is one
+uninterrupted ``make signoff`` of commit 0747d00 from a clean clone. Its
+tree and routed databases equal run 17's trial D (the same checksums), and
+its row gives the whole sign-off run's figures on its final database (hold
+at FF), with sign-off's drc in the DRC column and cells plus macros as the
+area.
 
 ``signoff.csv`` is written by ``signoff run signoff/amasya_cdef.toml
 --record`` (by ``make signoff``, or by that command alone) and is not
-edited by hand. It holds the figures of the whole sign-off run on run 14's
-final database, against which later runs are compared.
+edited by hand. It holds the figures of the whole sign-off run of run 18
+(release 1.0), against which later runs are compared.

@@ -120,7 +120,7 @@ foreach inst [$block getInsts] {
 set core_area   [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set aspect      [expr {($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
-puts [format "Utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), aspect %.3f" \
+puts [format "Utilization %.2f%% (cells %.0f um2, macros %.0f um2, core %.0f um2), aspect %.3f" \
   $utilization $cell_area $macro_area $core_area $aspect]
 
 # The outline was fixed at RTL freeze so that the routed design fills 52% of
@@ -136,7 +136,7 @@ foreach net [$block getNets] {
 lassign [expr {$routed ? $routed_band : $placed_band}] low high
 set faults {}
 if {$utilization < $low || $utilization > $high} {
-  lappend faults [format "utilization %.1f%% of a %s design, expected %.0f%% to %.0f%%" \
+  lappend faults [format "utilization %.2f%% of a %s design, expected %.0f%% to %.0f%%" \
     $utilization [expr {$routed ? "routed" : "placed"}] $low $high]
 }
 lassign $outline outline_w outline_h

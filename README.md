@@ -13,8 +13,8 @@ fakeram_256x128 and 2 fakeregfile_128x64 macros, clocked at 1.0625 GHz
 
 ![Layout at global route](doc/img/placed.png)
 
-The picture is run 11 at global route (`make picture`), whose placement
-and macros are those of runs 09, 10 and 12: the copy bank on
+The picture is run 18 at global route (`make picture`), whose placement
+and macros are those of runs 09 to 17: the copy bank on
 the west, the line bank as four facing pairs on the north with their read
 data pins turned down, the source bank on the east and the two coefficient
 regfiles at the south centre. Red edges are the macros' signal pins, orange
@@ -23,53 +23,45 @@ block's pins.
 
 ## Targets and results
 
-The design is not signed off, and release 1.0 in the form the project
-asks for (one uninterrupted `make signoff` of one commit from a clean
-clone) has not been made. Run 16 was that attempt, from commit f317c9b:
-it rebuilt run 14's databases exactly up to routing and stopped in its
-ECO stage, whose route met DRT-1231 twice and then left 10 violations
-(run 16 record). Commit e1e4c43 mends the ECO route, and `make signoff
-NUM_CORES=12` was run again in the same folder from that commit: the ECO
-stage routed clean, and the whole `signoff` run ended SIGNOFF FAIL with
-26 checks passed and only `slack` failed, because hold now passes at
-every corner and its pending row had nothing left under it. A second
-whole `signoff` run on the same database with that row removed is below
-(Release). The figures below come from that database (run 16) unless
-another run is named. The clock report still misses skew and the macro
-lag with the builder's tree; the drawn H-tree that is now the flow's
-default met every clock-report figure in run 17's routed trial, but no
-whole sign-off run has been made with it. Every miss stands in
-`signoff/pending`.
+Release 1.0 is run 18: one uninterrupted `make signoff NUM_CORES=12` of
+commit 0747d00 from a clean clone, with the drawn H-tree. Sign-off passed
+(SIGNOFF PASS, 27 checks passed), and every own check passed but one: the
+floorplan check reads 49.96% utilization of the fixed core against the
+project's routed band of 50% to 54% (the requirement's 52%), so `make
+signoff` ended with exit status 2 after every stage and check had run
+(run 18 record). That miss stands in `signoff/pending`, and `signoff run
+--release` was not run. The figures below come from run 18's final
+database unless another run is named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 941 ps, WNS >= 0 | met in func and shift at SS, TT and FF; +24.7 ps at SS in func (run 14: +24.9 ps) | run 16, `signoff` slack |
-| hold at SS and FF | >= 0 | met in func and shift: +3.6 ps at FF (`u_copy_bank.g_macro[3].u_sram.u_macro/wd_in[20]`), +22.9 ps at SS, +15.6 ps at TT (run 14, ECO margin 4 ps: -1.1 ps at FF) | run 16, `signoff` slack |
-| throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, run 16's whole `signoff` run |
+| core clock, setup at SS | 941 ps, WNS >= 0 | met in func and shift at SS, TT and FF; +23.6 ps at SS in func (run 16: +24.7 ps) | run 18, `signoff` slack |
+| hold at SS and FF | >= 0 | met in func and shift: +8.0 ps at FF (a scan hop in `u_wiener_corr`), +31.2 ps at SS, +17.0 ps at TT (run 16: +3.6, +22.9, +15.6 ps) | run 18, `signoff` slack |
+| throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, run 18's `signoff` run |
 | three and eight lanes | reported | 16,507 and 12,429 cycles | `make sim-lanes` on commit b7790c5 |
-| cells | about 150,000 (limit 300,000 without buffers) | 147,913 synthesized, 138,780 without buffers and ties (sign-off's figures) | run 16, `signoff` size |
-| utilization and outline | 52% at 1.6:1, outline fixed at RTL freeze | 50.2% of 406.134 x 253.800 um at 1.600 on the final database | run 14, `make check-floorplan` |
-| SLVT share | at most 32% of cells | 8.1% | run 14, clock report |
-| pin edges, macro orientation, halos, layers, chains | as planned | all pass | run 14, `make check-floorplan` |
-| skew, macro pins included | 80 ps at SS | 98.4 ps with the builder's tree (run 14: 98.5 ps); 71.3 ps on run 17's routed trial of the drawn H-tree | run 16, clock report on the final SPEF; run 17 |
-| insertion delay | 350 ps at SS | 349.2 ps (run 14: 349.3 ps); 347.8 ps on run 17's routed trial | run 16, clock report on the final SPEF; run 17 |
-| macro clock lead over its flops | 0 to 20 ps | 14.0 ps lead at most (line macro 3, after the ECO flavour step; run 14: 20.7 ps), 39.0 ps lag at most (line macro 2); 1.4 to 18.2 ps on run 17's routed trial | run 16, clock report on the final SPEF; run 17 |
-| hold-buffer area | under 10% of cell area | 7.3% | run 16, clock report |
-| port budgets, uncertainty, derates, exceptions | the specification's | pass | run 16, `signoff` sdc, constrained, exceptions |
-| design, bench, coverage, mutants | clean | pass (lines 99.8%, branches 99.2%; mutants 30 of 30 over all modules, 16 of 20 in control logic) | run 16, whole `signoff` run |
-| gatesim | clean | pass (24 of 24 on the synthesized and final netlist) | run 16, whole `signoff` run |
-| size, structure, equivalence | clean | pass | run 16, whole `signoff` run |
-| clock-domain crossings | every crossing listed and of its scheme | pass (7 of 7) | run 16, whole `signoff` run |
-| placement, macros, grid, power, parasitics, corners | clean | pass | run 16, whole `signoff` run |
-| slew and capacitance | Liberty's and the SDC's limits | pass: no pin over at SS, TT or FF in either mode, worst 312.7 ps against 320 ps at SS; worst load 11.6 fF against 23.04 fF | run 16, `signoff` electrical |
-| clock slew | 60 ps at TT | pass in both modes (46.9 ps at TT) | run 16, `signoff` clocks |
-| netlist against the RTL | proved | pass (6 of 6 items) | run 16, whole `signoff` run |
-| global route overflow | none | 0 | run 14 |
-| routing and LVS | clean | pass (routing 6 of 6, lvs 7 of 7) | run 16, whole `signoff` run |
-| DRC | clean | pass with the default seed and with `--seed 4` (214 of 1,066 windows each; run 14 also with seed 3, run 12 with seed 2) | run 16, whole `signoff` run and `--only drc --seed 4` |
-| static IR drop | 3% per rail | pass: 12.8 mV (1.83%) on VDD and 12.3 mV (1.76%) on VSS | run 16, whole `signoff` run |
-| M7 reservation | every third track free, no wide rule | pass, 2,133 M7 signal shapes, none on a reserved track, no non-default rule | run 14, `make check-m7` |
-| scan shift | all 16 chains | pass on the final netlist (16 chains, 15 of 1,929 or 1,930 flip-flops and one of 405) | run 14, `make scan-shift` |
+| cells | about 150,000 (limit 300,000 without buffers) | 147,913 synthesized, 138,776 without buffers and ties (sign-off's figures) | run 18, `signoff` size |
+| utilization and outline | 52% at 1.6:1, outline fixed at RTL freeze | **miss**: 49.96% of 406.134 x 253.800 um at 1.600 on the final database, below the check's routed band of 50% to 54% (run 14: 50.2%) | run 18, `make check-floorplan` and `signoff` figures |
+| SLVT share | at most 32% of cells | 7.9% | run 18, clock report |
+| pin edges, macro orientation, halos, layers, chains | as planned | all pass | run 18, `make check-floorplan` |
+| skew, macro pins included | 80 ps at SS | 71.3 ps with the drawn H-tree (run 16, builder's tree: 98.4 ps) | run 18, clock report on the final SPEF |
+| insertion delay | 350 ps at SS | 347.8 ps (run 16: 349.2 ps) | run 18, clock report on the final SPEF |
+| macro clock lead over its flops | 0 to 20 ps | 1.4 to 18.1 ps lead, no lag (run 16: 39.0 ps lag at line macro 2) | run 18, clock report on the final SPEF |
+| hold-buffer area | under 10% of cell area | 6.7% | run 18, clock report |
+| port budgets, uncertainty, derates, exceptions | the specification's | pass | run 18, `signoff` sdc, constrained, exceptions |
+| design, bench, coverage, mutants | clean | pass (lines 99.8%, branches 99.2%; mutants 30 of 30 over all modules, 16 of 20 in control logic) | run 18, `signoff` run |
+| gatesim | clean | pass (24 of 24 on the synthesized and final netlist) | run 18, `signoff` run |
+| size, structure, equivalence | clean | pass | run 18, `signoff` run |
+| clock-domain crossings | every crossing listed and of its scheme | pass (7 of 7) | run 18, `signoff` run |
+| placement, macros, grid, power, parasitics, corners | clean | pass | run 18, `signoff` run |
+| slew and capacitance | Liberty's and the SDC's limits | pass: no pin over at SS, TT or FF in either mode, worst 316.4 ps against 320 ps at SS; worst load 12.6 fF against 23.04 fF | run 18, `signoff` electrical |
+| clock slew | 60 ps at TT | pass in both modes (46.4 ps at TT, 0 of 29,353 pins over) | run 18, `signoff` clocks |
+| netlist against the RTL | proved | pass (6 of 6 items) | run 18, `signoff` run |
+| global route overflow | none | 0 | run 18 |
+| routing and LVS | clean | pass (routing 6 of 6, lvs 7 of 7) | run 18, `signoff` run |
+| DRC | clean | pass with the default seed (214 of 1,066 windows); run 16 also with `--seed 4`, run 14 with seed 3, run 12 with seed 2 | run 18, `signoff` run |
+| static IR drop | 3% per rail | pass: 12.8 mV (1.83%) on VDD and 12.3 mV (1.76%) on VSS | run 18, `signoff` run |
+| M7 reservation | every third track free, no wide rule | pass, 2,341 M7 signal shapes, none on a reserved track, no non-default rule | run 18, `make check-m7` |
+| scan shift | all 16 chains | pass on the final netlist (16 chains, 15 of 1,929 or 1,930 flip-flops and one of 405) | run 18, `make scan-shift` |
 
 ## Status
 
@@ -98,9 +90,10 @@ clock tree, run 08 the first with repair margins before routing, and run
 synthesis. Run 10 is run 09 after the ECO stage, and the first run whose
 setup and hold pass sign-off in both modes at every corner. Run 12 is the
 first whose slack and electrical checks pass in full: setup, hold, slew
-and capacitance in both modes at SS, TT and FF. Run 14 is the release run
-and the first full run of the changed RTL, on which every sign-off check
-passes but one hold endpoint at FF (1.1 ps).
+and capacitance in both modes at SS, TT and FF. Run 14 was
+the first full run of the changed RTL, on which every sign-off check
+passed but one hold endpoint at FF (1.1 ps). Run 18, release 1.0, is the
+first run in which one uninterrupted `make signoff` gave SIGNOFF PASS.
 
 Closed:
 - The specification, interface, review table and reference model.
@@ -111,16 +104,22 @@ Closed:
 - Constraints for both modes, and the flow to GDS on the designed
   floorplan with scan, clock gates, a clean detailed route and an ECO
   stage that swaps threshold-voltage flavours and then routes the nets of
-  its buffers alone. Setup, hold, slew and capacitance pass sign-off in
-  func and shift at SS, TT and FF (run 12). On run 14, made by `make
-  signoff` in a clean clone, every sign-off check passes, `rtl` included,
-  but `slack`, which misses hold at FF by 1.1 ps on one endpoint.
+  its buffers and their neighbours. On run 18, made by one `make signoff`
+  in a clean clone, every sign-off check passes (SIGNOFF PASS, 27 passed).
 - The clock tree is designed from its leaves (specification section 9):
   clock gates cloned per placement cluster, ungated and macro leaf buffers
-  at the same depth, a root buffer at the pin and the builder's H-tree
-  above the leaves, with no delay chains. It meets insertion delay
-  (349.3 ps) and hold-buffer area (7.3%) on run 14's final database. Global
-  routing has had no overflow since run 07.
+  at the same depth, a root buffer at the pin and a drawn H-tree with taps
+  at the centroid of their loads above the leaves, with no delay chains,
+  and macro buffer flavours trimmed on the placement model and again on the
+  routed parasitics. On run 18's final database it meets every figure the
+  clock report judges: skew 71.3 ps, insertion 347.8 ps, macro leads 1.4 to
+  18.1 ps with no lag, hold buffers 6.7%, and sign-off's clock slew at TT
+  (46.4 ps). Insertion passes by 2.2 ps only. Three attempts came before
+  it: macro buffers at their launching registers (run 09) or one level
+  higher (run 10), the builder with branch-point buffers, split drivers and
+  sizing (run 15), and a first drawn H-tree (run 15); run 17 found that the
+  macro trim dropped its buffers' estimated parasitics. Global routing has
+  had no overflow since run 07.
 - The project's own checks, each seen to fail on its bad case: the
   floorplan and scan check, the clock report, the free M7 tracks, the scan
   shift simulation of the gate-level netlist (16 chains) and the
@@ -129,50 +128,25 @@ Closed:
 Open:
 - The ECO stage (`make eco`) first gives each macro clock buffer the
   threshold-voltage flavour of its cell whose lead, read on the routed
-  parasitics, lies nearest 10 ps (`flow/eco_clock.tcl`, since run 17),
-  then swaps cells between flavours for slew and hold (`flow/eco.tcl`),
-  which share one layout, and lists each miss that a swap cannot mend: a
-  slew pin whose driver is already SLVT, and a hold endpoint under 8 ps at
-  FF (4 ps through run 14) with 100 ps of setup room. It inserts a buffer
-  for each, legalizes only the new cells, and routes only their nets and
-  those of the cells beside them (`flow/eco_apply.tcl`). On run 12 it added
-  12 buffers and routed them clean in 17.5 min. On run 14 the router
-  stopped in its pin access step (DRT-1231) on the scan enable of a
-  register beside a new buffer, and a second session that routed that
-  pin's net passed. Run 16, the clean release attempt with the 8 ps
-  margin, listed 89 buffers; two sessions stopped with DRT-1231 on two
-  scan enables and the third left 10 end-of-line violations, so `make
-  signoff` stopped there (run 16 record). The stage now routes the nets of
-  every cell within 0.25 um of a new one from the first session, and a
-  session that leaves violations lists their nets for the next, up to
-  five sessions. The ECO of run 16 was then run again with this fix in
-  the same folder (run 16 record).
-- The clock tree of the latest full runs (14 and 16, the builder's tree
-  above designed leaves) misses skew (98.5 ps against 80 ps) and the macro
-  lead, with line macro 2 lagging its launching flip-flops by 39.0 ps and
-  line macro 3 leading by 20.7 ps; it meets insertion at 349.3 ps. Three
-  attempts came before the one that met the figures: macro buffers at
-  their launching registers (run 09) or one level higher (run 10), the
-  builder with branch-point buffers, split drivers and sizing (run 15
-  record), and a drawn H-tree (run 15: skew 79.5 ps, but insertion
-  357.5 ps and a lead of 28.8 ps). Run 17 found why the macro trim never
-  hit its target: its swaps dropped the estimated parasitics of the
-  buffer's nets, so it read pins up to 15 ps early. With the trim mended,
-  taps at the centroid of their loads, slower flavours of one size for
-  the macro buffers and a flavour step on the routed database, run 17's
-  routed trial met every figure the clock report judges: skew 71.3 ps,
-  insertion 347.8 ps, macro leads 1.4 to 18.2 ps, hold buffers 6.7%
-  (run 17 record). That tree is now the flow's default (`CLOCK_HTREE=1`
-  in `flow/config.mk`), but no whole sign-off run has been made with it:
-  its clock slew at TT, its ECO stage and its sign-off are not yet seen,
-  and insertion passes by only 2.2 ps. Sign-off's `clocks` check passes
-  every item on run 14's tree (clock slew at TT 46.9 ps).
-- Sign-off DRC passes every rule item on run 12's database with the
-  default seed and with `--seed 2`, and on run 14's with the default seed
-  and with `--seed 3` (214 of 1,066 windows each, 428 of 1,066 drawn on
-  each of the two databases, and on run 16's with the default seed and
-  `--seed 4`; not every window has been checked).
-- Sign-off's `rtl` check passes on run 14, the first full run of the
+  parasitics, lies nearest 10 ps (`flow/eco_clock.tcl`), then swaps cells
+  between flavours for slew and hold (`flow/eco.tcl`), which share one
+  layout, and lists each miss that a swap cannot mend: a slew pin whose
+  driver is already SLVT, and a hold endpoint under 8 ps at FF with 100 ps
+  of setup room. It inserts a buffer for each, legalizes only the new
+  cells, and routes their nets and those of the cells within 0.25 um of
+  them (`flow/eco_apply.tcl`); a session that stops on a pin without access
+  points, or leaves violations, lists their nets for the next, up to five
+  sessions. Run 18 listed 60 buffers and routed clean in its fourth
+  session (run 18 record), so little room is left: run 16, with three
+  sessions then allowed, stopped. Until commit 9679573, after release 1.0,
+  `eco.tcl` logged one `LOG ERROR` of the logger and none of its `ECO buffer
+  for` lines (its buffer list was complete).
+- The deck samples 214 of the 1,066 windows a run. Sign-off DRC passes
+  every rule item on run 18's database with the default seed, on run 16's
+  with the default seed and `--seed 4`, on run 14's with the default seed
+  and `--seed 3`, and on run 12's with the default seed and `--seed 2`; not
+  every window of any one database has been checked.
+- Sign-off's `rtl` check passes on runs 14 to 18; run 14 was the first full run of the
   changed RTL (it failed on runs 10 and 12 with 74 registers whose next
   states differed, before the fourth change). The 16,602 hold buffers that
   the clock tree stage reported for this RTL (run 13) are a count of the
@@ -291,11 +265,15 @@ Open:
   second core reset three cycles after the first, and `make mutant-proof`
   proves that the lost reset of a `dir_search` valid flop changes no
   output.
-- The scan chains are stitched by location in 10 um bands, not yet
-  ordered along the clock tree's leaves. Hold at FF passed on run 12 with
-  4.1 ps to spare on the worst scan hop, after the ECO stage put a buffer
-  on ten scan hops; on run 14 the one hold miss is a regfile data input,
-  not a scan hop.
+- The scan chains are stitched by location in 10 um bands, not ordered
+  along the clock tree's leaves. Hold passes at every corner on run 18
+  (+8.0 ps at FF on a scan hop), after its ECO stage put a buffer on 59
+  scan inputs.
+- Utilization: the outline was fixed at RTL freeze for 52% with run 05's
+  cells, and run 18's routed design fills 49.96% of it, below the
+  floorplan check's routed band of 50% to 54% (run 18 record). The outline
+  is fixed, so the band is left as it was and the miss stands in
+  `signoff/pending`.
 - `.ci/run` took 18 min 34 s on a clean clone with an empty HOME (commit
   2e829df), beside run 14's own checks, and 19 min 24 s at commit 9782b00
   beside a flow run, against the aim of about 20 min.
@@ -305,70 +283,48 @@ Open:
 
 ## Release
 
-Release 1.0 has not been made as the project asks: no uninterrupted `make
-signoff` of one commit from a clean clone has ended with its own checks
-and sign-off. The block is not signed off.
+Release 1.0 is run 18: commit 0747d00, `make signoff NUM_CORES=12` once in
+a clean clone with `build/` linked to an empty folder, 12:24 to 16:39
+(4 h 15 min). Every stage ran in that one command, the ECO stage's route
+in four sessions. The whole `signoff` run (`-j 12 --record`) ended::
 
-- Run 14 (commit 85059b5 to routing, then 95213fc from the ECO stage on,
-  in the same folder) was recorded as release 1.0 in the last release
-  notes: SIGNOFF FAIL, 26 passed, hold at FF missed by 1.1 ps (run 14
-  record).
-- Run 16 was the clean attempt: `make signoff NUM_CORES=12` of commit
-  f317c9b in a clean clone, 05:30 to 08:27. It rebuilt run 14's databases
-  exactly up to routing and stopped in the ECO stage's route (exit 2), so
-  it gave no verdict (run 16 record).
-- Run 16 continued: the same folder moved to commit e1e4c43, whose ECO
-  route fix is the only change that acts after routing, and `make signoff
-  NUM_CORES=12` again from 08:50 (its ECO session held for 8 min while
-  another route ran). The ECO stage routed clean in its second session,
-  and the whole `signoff` run (`-j 12 --record`) ended::
+    SIGNOFF PASS amasya_cdef: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-      SIGNOFF FAIL amasya_cdef (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+(`record` is not applicable in a run that writes `runs/signoff.csv`,
+which holds this run's figures.) The own checks beside it passed but one
+(`Own checks failed: check-floorplan`): the utilization of the fixed core
+is 49.96%, below the check's routed band of 50% to 54%. So `make signoff`
+ended with exit status 2, and `signoff run --release` was not run, because
+that miss is open (`signoff/pending`). The block passes sign-off; the
+project's own floorplan target is missed as stated.
 
-  whose one failed item is the pending row for hold, which had nothing
-  failing under it: hold passes at FF by 3.6 ps, at SS by 22.9 ps and at
-  TT by 15.6 ps, and setup at SS by 24.7 ps. `runs/signoff.csv` holds this
-  run's figures. The row was removed (commit 01d09c4), and a second whole
-  `signoff` run on the same database gave the verdict given below.
+Earlier attempts: run 14 (commit 85059b5, resumed at 95213fc) ended
+SIGNOFF FAIL with hold missed at FF by 1.1 ps; run 16 (commit f317c9b)
+stopped in its ECO route, and its folder, moved to commit e1e4c43, gave
+the block's first SIGNOFF PASS on a database not made by one command
+(run 16 record).
 
-It ended (10:21 to 10:58, `-j 12`, its own output folder)::
+Commits after 0747d00 change records and documents, print the floorplan
+check's utilization to two decimals, and mend the ECO stage's log lines
+(commit 9679573, whose listing gave run 18's swaps and buffers unchanged);
+none has had a flow run of its own.
 
-    SIGNOFF PASS amasya_cdef: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-
-This is the first SIGNOFF PASS of the block, on a database that was not
-made by one uninterrupted command (above). DRC also passed on that
-database with `--seed 4` (another 214 of 1,066 windows, 2,264 s). The own
-checks of the continued run passed but the clock report (`Own checks
-failed: clock-report`).
-
-`signoff run --release` was not run, because the release was not made by
-one clean command and the clock report still misses two figures. What is
-open, each with its figure:
-
-- clock skew 98.4 ps against 80 ps, and the lag of line macro 2 behind
-  its launching flip-flops, 39.0 ps against 0 (clock report, builder's
-  tree; run 17's routed trial of the drawn H-tree, now the flow's default,
-  met both, with no sign-off run);
-- one uninterrupted `make signoff` of one commit, now with the drawn
-  H-tree, which takes about four hours on this machine.
-
-The hand-off views (`make views`) were built from run 14's final database
-by its own checks, and again from run 16's by its own checks, and `make views-check` passed on all of them (the
-abstract LEF, the five timing models in a small top, and the netlist with
-its SPEF at four mode and corner pairs, each against flat timing of the
-same database), while `make views-check-bad` rejected each damaged view.
-Every own check passed on run 14 but the clock report, with the three
-misses above. The Liberty
-models are written with ideal inputs, one mode and corner per session,
-with no driving cell or input transition at any pin, clocks included, so
-that the top's own drivers and clock tree give the delay into the block.
-The SDC views keep the constraints' BUFx4 driving cells for the top.
-Written with those driving cells, the func SS model of run 10 carried
-6.2 ps (clk) and 22.1 ps (hclk) of BUFx4 delay in every clock-to-output
-arc and moved the input checks by up to 24.7 ps. `make views-check` holds
-each model to flat timing with ideal inputs and rejects one written with
-the driving cells. The models assume an ideal edge at the clock pins, and
-a 20 ps transition at clk adds 4.7 ps of latency that they leave out.
+The hand-off views (`make views`) were built from run 18's final database
+by its own checks, and `make views-check` passed (the abstract LEF, the
+five timing models in a small top, and the netlist with its SPEF at four
+mode and corner pairs, each against flat timing of the same database, with
+0.000 ps of difference in the netlist's slack), while `make views-check-bad`
+rejected each damaged view. The Liberty models are written with ideal
+inputs, one mode and corner per session, with no driving cell or input
+transition at any pin, clocks included, so that the top's own drivers and
+clock tree give the delay into the block. The SDC views keep the
+constraints' BUFx4 driving cells for the top. Written with those driving
+cells, the func SS model of run 10 carried 6.2 ps (clk) and 22.1 ps (hclk)
+of BUFx4 delay in every clock-to-output arc and moved the input checks by
+up to 24.7 ps. `make views-check` holds each model to flat timing with
+ideal inputs and rejects one written with the driving cells. The models
+assume an ideal edge at the clock pins, and a 20 ps transition at clk adds
+4.7 ps of latency that they leave out.
 
 ## Use
 
@@ -403,8 +359,8 @@ placed database. Other targets:
 | `make scan-shift`, `make scan-shift-bad` | the scan shift simulation of the final netlist through all 16 chains, and its bad case |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each saving its database |
 | `make eco` | the ECO stage on the routed database: slew drivers to SLVT and cells on short paths one flavour slower, then a buffer for each miss that swaps cannot mend, listed in one session and made on a fresh copy of the database in a second, where the new cells' nets alone are routed again; if the router finds pins without access points, the second session runs again with their nets routed too |
-| `CLOCK_HTREE=1 make cts` | the clock tree with the drawn H-tree above the leaves (`flow/clock_htree.tcl`), a trial (run 15 record) |
-| `make signoff` | the whole flow to GDS from this checkout with the ECO stage, then the own checks beside the whole `signoff` run (4 h 5 min on 8 threads in run 06, outside CI) |
+| `CLOCK_HTREE=0 make cts` | the clock tree with the builder's tree above the leaves in place of the drawn H-tree (`flow/clock_htree.tcl`, the default since run 17) |
+| `make signoff` | the whole flow to GDS from this checkout with the ECO stage, then the own checks beside the whole `signoff` run (4 h 15 min on 12 threads in run 18, outside CI) |
 | `make picture` | the layout picture above from a placed database |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases` |
 | `python3 model/check_model.py` | the reference model's own checks |
