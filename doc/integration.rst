@@ -18,9 +18,9 @@ latest run to GDS and the release run (release 1.0, commit 0747d00). Its
 floorplan, pins and grid are those of runs 09 to 17, its clock tree is the
 drawn H-tree of run 17, and its ECO stage swapped 12 cells and added 60
 buffers on the routed database.
-The pin groups below are those of run 06; the pin script places them by
-query and has not changed since. Of their centres, only the scan pins
-were read back from a later run (run 18, section 6).
+The pin groups below were first listed on run 06; the pin script places
+them by query and has not changed since, and every centre was read back
+on run 18's final database with the same values (section 3.2).
 
 2 Deliverables
 ==============
@@ -122,8 +122,9 @@ section 8, gives the floorplan.
 Each signal pin is 0.024 um wide and reaches 0.240 um in from the die edge,
 on M4 on the west and east edges and on M5 on the north and south edges.
 Pins of a group sit on a 0.192 um pitch, with bit 0 nearest the origin. The
-groups of the run 06 database are listed below, with the range of pin
-centres along the edge.
+groups are listed below with the range of pin centres along the edge, as
+``scripts/pin_centres.tcl`` reads them on run 18's final database (the
+same as run 06's).
 
 ======  =====  ===================================  ====  =====================
 edge    layer  ports                                pins  centres (um)
