@@ -362,6 +362,7 @@ placed database. Other targets:
 | `CLOCK_HTREE=0 make cts` | the clock tree with the builder's tree above the leaves in place of the drawn H-tree (`flow/clock_htree.tcl`, the default since run 17) |
 | `make signoff` | the whole flow to GDS from this checkout with the ECO stage, then the own checks beside the whole `signoff` run (4 h 15 min on 12 threads in run 18, outside CI) |
 | `make picture` | the layout picture above from a placed database |
+| `PIN_ODB=<database> openroad -no_init -exit scripts/pin_centres.tcl` | the centre of every signal pin of a database, as the integration notes list them (`PIN_PATTERN` selects by name) |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases` |
 | `python3 model/check_model.py` | the reference model's own checks |
 
