@@ -107,7 +107,30 @@ wire length                            1,238,426 um (1,242,240 um)
 drc (default seed)                     3 of 3 items passed
 =====================================  ======================================
 
-DRC with ``--seed 5`` on this database is given below where it ended.
+``signoff run signoff/amasya_cdef.toml --only drc --seed 5 -j 8`` on the
+same database, in its own output folder after sign-off had ended, passed
+too (``PASS drc 3 of 3 items passed, 1136 s``), on another 214 of the
+1,066 windows.
+
+Worst paths
+===========
+
+From sign-off's timing reports on the final database (func mode, one
+corner a session), shortened to the cells that decide each path:
+
+* Setup at SS, +23.6 ps: ``u_stat_egress.wiener_idx[5]`` to
+  ``u_stat_egress.capture_wiener[14]``. Launch clock 335.9 ps through the
+  root buffer, six H-tree levels, a tap, a cluster buffer and a leaf
+  buffer; 843 ps of data through an index decode whose select fans out
+  over four placement buffers (11 to 27 loads each, 240 ps) into the
+  capture mux. The capture flop sits behind the ``u_wiener_gate`` clock
+  gate, 285.0 ps after the edge, with 28 ps of uncertainty and 18.3 ps of
+  reconvergence pessimism back.
+* Hold at FF, +8.0 ps: ``u_wiener_corr.carry_row[114]`` to
+  ``u_wiener_corr.sum_row[135]/SI``, a scan hop. QN at 220.0 ps, one hold
+  buffer (16.4 ps), SI at 236.6 ps against the capture clock at 226.2 ps
+  with 8 ps of uncertainty, 13.1 ps of pessimism back and 7.5 ps of hold
+  time.
 
 Own checks
 ==========
