@@ -110,7 +110,8 @@ drc (default seed)                     3 of 3 items passed
 ``signoff run signoff/amasya_cdef.toml --only drc --seed 5 -j 8`` on the
 same database, in its own output folder after sign-off had ended, passed
 too (``PASS drc 3 of 3 items passed, 1136 s``), on another 214 of the
-1,066 windows.
+1,066 windows, and so did ``--seed 6`` (folder of its own, same
+command).
 
 Worst paths
 ===========

@@ -58,7 +58,7 @@ database unless another run is named.
 | netlist against the RTL | proved | pass (6 of 6 items) | run 18, `signoff` run |
 | global route overflow | none | 0 | run 18 |
 | routing and LVS | clean | pass (routing 6 of 6, lvs 7 of 7) | run 18, `signoff` run |
-| DRC | clean | pass with the default seed and with `--seed 5` (214 of 1,066 windows each); run 16 also with `--seed 4`, run 14 with seed 3, run 12 with seed 2 | run 18, `signoff` run and `--only drc --seed 5` |
+| DRC | clean | pass with the default seed, `--seed 5` and `--seed 6` (214 of 1,066 windows each); run 16 also with `--seed 4`, run 14 with seed 3, run 12 with seed 2 | run 18, `signoff` run and `--only drc` with seeds 5 and 6 |
 | static IR drop | 3% per rail | pass: 12.8 mV (1.83%) on VDD and 12.3 mV (1.76%) on VSS | run 18, `signoff` run |
 | M7 reservation | every third track free, no wide rule | pass, 2,341 M7 signal shapes, none on a reserved track, no non-default rule | run 18, `make check-m7` |
 | scan shift | all 16 chains | pass on the final netlist (16 chains, 15 of 1,929 or 1,930 flip-flops and one of 405) | run 18, `make scan-shift` |
@@ -142,8 +142,8 @@ Open:
   `eco.tcl` logged one `LOG ERROR` of the logger and none of its `ECO buffer
   for` lines (its buffer list was complete).
 - The deck samples 214 of the 1,066 windows a run. Sign-off DRC passes
-  every rule item on run 18's database with the default seed and `--seed
-  5`, on run 16's
+  every rule item on run 18's database with the default seed, `--seed 5`
+  and `--seed 6`, on run 16's
   with the default seed and `--seed 4`, on run 14's with the default seed
   and `--seed 3`, and on run 12's with the default seed and `--seed 2`; not
   every window of any one database has been checked.
