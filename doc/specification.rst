@@ -726,8 +726,9 @@ Macro buffers hang on their taps, one level above the register leaves,
 and are sized from BUFx12 in RVT, LVT and SLVT to BUFx16f and BUFx24 in
 SLVT. The builder then makes only the tree of ``hclk``. Run 17's routed
 trial of this tree met skew (71.3 ps), insertion (347.8 ps) and every
-macro lead (1.4 to 18.2 ps) at SS; no whole sign-off run has been made
-with it yet. With ``CLOCK_HTREE=0`` the builder makes the upper tree as
+macro lead (1.4 to 18.2 ps) at SS, and run 18 (release 1.0) met them on
+its final database after one clean ``make signoff`` (71.3 ps, 347.8 ps,
+1.4 to 18.1 ps), with sign-off's clock slew at TT at 46.4 ps. With ``CLOCK_HTREE=0`` the builder makes the upper tree as
 described above (runs 07 to 16).
 
 Cloning spreads each gate's enable net over its clusters (the gate of the
