@@ -90,8 +90,14 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 # Repairs before routing keep margin for what global routing adds: run 07
 # went from +3.8 ps after placement to -190.1 ps and 534 slew misses at
 # global route with no margin. Fanout is bounded in the flow constraints.
+# The hold margin serves the repair after the clock tree (cts_finish.tcl).
+# At 20 ps it put a buffer on 21,083 scan inputs of run 18; with the chains
+# along the leaves (scan_order.tcl), every hop inside one leaf had 10 ps or
+# more at FF without a buffer on that database, and a hop inside one leaf
+# gains delay, not skew, from routing. Global route repairs again at 10 ps
+# (grt_prepare.tcl) and the ECO stage at 8 ps on the routed database.
 export SETUP_SLACK_MARGIN    = 30
-export HOLD_SLACK_MARGIN     = 20
+export HOLD_SLACK_MARGIN     = 10
 export SLEW_MARGIN           = 20
 export CAP_MARGIN            = 20
 
@@ -174,6 +180,6 @@ $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(POST_MACRO_PLACE_TCL)
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/report_slack.tcl $(LAYER_PARASITICS_FILE)
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/report_slack.tcl
-$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_macro_trim.tcl \
+$(STAGE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_macro_trim.tcl $(FLOW_DIR)/scan_order.tcl \
                               $(FLOW_DIR)/clock_htree.tcl $(SDC_SOURCE)
 $(STAGE_RESULTS)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL)

@@ -21,6 +21,9 @@ if {[info exists ::env(CLOCK_MACRO_FEED)] && $::env(CLOCK_MACRO_FEED)} {
 }
 source [file join $::env(FLOW_DIR) clock_macro_trim.tcl]
 
+# Scan chains along the leaves of the tree, before hold repair
+source [file join $::env(FLOW_DIR) scan_order.tcl]
+
 # ============================================================================
 # Legalize and repair
 # ============================================================================
