@@ -252,8 +252,9 @@ if {[info exists ::env(CLOCK_CORNER)]} {
   # Hold buffers and SLVT cells
   # --------------------------------------------------------------------------
 
-  # repair_timing names every buffer it inserts for hold holdN. Fillers,
-  # decaps and tap cells are no standard cells here.
+  # repair_timing names every buffer it inserts for hold holdN, and the ECO
+  # stage names its own eco_hold_N. Fillers, decaps and tap cells are no
+  # standard cells here.
   if {$corner eq "SLOW"} {
     set dbu          [$block getDbUnitsPerMicron]
     set cells        0
@@ -272,7 +273,7 @@ if {[info exists ::env(CLOCK_CORNER)]} {
       if {[string match *_ASAP7_75t_SL [$master getName]]} {
         incr slvt_cells
       }
-      if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      if {[regexp {^(hold|eco_hold_)[0-9]+$} [$inst getName]]} {
         incr hold_buffers
         set hold_area [expr {$hold_area + $area}]
       }

@@ -1,6 +1,6 @@
 # ============================================================================
 # edit.tcl
-# Clock pins moved onto the clock ports' nets
+# Clock pins moved onto the ports, cells named as hold buffers
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -34,4 +34,37 @@ foreach inst [$block getInsts] {
     $clock_pin connect $port_net
     break
   }
+}
+
+# ============================================================================
+# Cells named as the ECO stage's hold buffers
+# ============================================================================
+
+# Combinational cells off the clock tree are renamed eco_hold_N, numbered
+# clear of the stage's own, until they hold 11% of the standard-cell area,
+# so the hold-buffer share must fail.
+set dbu        [$block getDbUnitsPerMicron]
+set cell_area  0.0
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isCore] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {![regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]] && ![string match clock* [$inst getName]]} {
+    lappend candidates $inst
+  }
+}
+set renamed_area 0.0
+set index        900000
+foreach inst $candidates {
+  if {$renamed_area > 0.11 * $cell_area} {
+    break
+  }
+  set master [$inst getMaster]
+  if {![$inst rename eco_hold_[incr index]]} {
+    continue
+  }
+  set renamed_area [expr {$renamed_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
