@@ -392,3 +392,8 @@ chain  clock     flip-flops   ``scan_in`` x      ``scan_out`` x
 Each ``clk`` chain takes a strip of the core, so its two pins sit together
 below that strip. The chains hold 28,946 flip-flops on ``clk`` and 405 on
 ``hclk`` (run 18).
+
+The current flow stitches the chains again along the clock tree's leaves
+once the tree is built, so the flip-flops of a chain and its length change
+while its pins stay in place. Run 19's ``clk`` chains hold 1,922 to 1,939
+flip-flops.

@@ -426,12 +426,22 @@ without the synchronizer. No chain ends on the first stage of a
 synchronizer. The clock gates take ``scan_en`` on their test
 enable, so every gated branch is clocked during shift.
 
-Each ``clk`` chain takes a strip of the core, runs north through the strip's
-west half and back south through its east half, so that both of its ports
-sit at the south edge. Inside each 10 um band of a strip the flip-flops are
-ordered by clock net. A chain then changes branch of the clock tree about
-150 times in 1,900 flip-flops, and each such hop is a shift path that can
-fail hold by the skew between the two branches.
+The chains are stitched twice. After global placement each ``clk`` chain
+takes a strip of the core and runs north through the strip's west half and
+back south through its east half, so that both of its ports sit at the
+south edge.
+
+Once the clock tree is built, and before hold is repaired, the chains are
+stitched again along the tree's leaves. The ``clk`` flip-flops are grouped
+by leaf net, and the leaves, taken west to east by centroid, are dealt to
+the 15 ``clk`` chains in the order of their ``scan_in`` pins, each chain
+taking whole leaves up to an equal share. A chain then walks north through
+the leaves of its west half and south through those of its east half, with
+the flip-flops of one leaf together in 10 um row bands. The ``hclk`` chain
+is ordered in the same way. A hop inside one leaf sees no skew, only its
+own wire, while a hop between leaves can fail hold by the skew between
+them. Run 19 leaves 2,659 of its 29,335 hops between leaves, where the
+order of placement left 13,671 on run 18's tree.
 
 7 Timing budgets
 ================
@@ -801,11 +811,13 @@ area at 0.27 x 0.27 um each                                            575 um2
 share of about 23,000 um2 of standard cells                            about 3%
 =====================================================================  ============
 
-Register-to-register hold paths need buffers too. Scan hops between
-neighbouring flip-flops on leaves of different branches see the skew
-between those branches, and inputs from the ports see the port budgets.
-The remaining 7% of cell area (about 1,600 um2, some 22,000 small buffers)
-covers them.
+Register-to-register hold paths need buffers too. A scan hop between
+leaves sees the skew between them, and inputs from the ports see the port
+budgets. The remaining 7% of cell area (about 1,600 um2, some 22,000 small
+buffers) covers them. Scan chains stitched in placement order needed most of
+it (run 18: 23,189 hold buffers, 6.7% of cell area). Ordered along the
+leaves (section 6.4), they leave few hops between leaves, and run 19 needed
+1,546 hold buffers (0.5%), counted with those of the ECO stage.
 
 9.4 Reports
 -----------

@@ -38,6 +38,7 @@ run    what                            stage reached      WNS        TNS        
 17     H-tree, mended macro trim       clock tree         +28.5 ps   0          (9)                          51,491
 17     same, routed (trial D)          detailed route     +14.5 ps   0                     0         0       51,491
 18     release 1.0, clean signoff      GDS, clean route   +23.6 ps   0          +8.0 ps    0         0       51,091 (10)
+19     scan chains along the leaves    GDS, clean route   +20.8 ps   0          +2.5 ps    0         0       49,507 (11)
 =====  ==============================  =================  =========  =========  =========  ========  ======  =========================
 
 Run 02 gives the worst front-end path group after design repair, without
@@ -80,6 +81,11 @@ tree and routed databases equal run 17's trial D (the same checksums), and
 its row gives the whole sign-off run's figures on its final database (hold
 at FF), with sign-off's drc in the DRC column and cells plus macros as the
 area.
+(11) Run 19 is one uninterrupted ``make signoff`` of commit 27e70bb, with
+the scan chains stitched again along the clock tree's leaves. Hold repair
+after its tree inserted 1,361 buffers and met its 10 ps margin. Its row
+is read as run 18's. Sign-off passed, and the own checks missed
+utilization and the lead of line macro 3 (run 19 record).
 
 ``signoff.csv`` is written by ``signoff run signoff/amasya_cdef.toml
 --record`` (by ``make signoff``, or by that command alone) and is not

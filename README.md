@@ -30,8 +30,17 @@ floorplan check reads 49.96% utilization of the fixed core against the
 project's routed band of 50% to 54% (the requirement's 52%), so `make
 signoff` ended with exit status 2 after every stage and check had run
 (run 18 record). That miss stands in `signoff/pending`, and `signoff run
---release` was not run. The figures below come from run 18's final
-database unless another run is named.
+--release` was not run. The block is therefore not signed off: SIGNOFF
+PASS stands, and the project's own utilization target is missed. The
+figures below come from run 18's final database unless another run is
+named.
+
+Run 19, one clean `make signoff` of commit 27e70bb (the current flow),
+stitches the scan chains again along the clock tree's leaves. Sign-off
+passed again (27 checks), with 0.5% hold buffers in place of 6.7%, but two
+own checks missed: utilization 48.42%, and the clock of line macro 3 lags
+its launching flip-flops by 0.8 ps at SS (run 19 record). Release 1.0
+stays run 18, and both misses stand in `signoff/pending`.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,13 +49,13 @@ database unless another run is named.
 | throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, run 18's `signoff` run |
 | three and eight lanes | reported | 16,507 and 12,429 cycles | `make sim-lanes` on commit b7790c5 |
 | cells | about 150,000 (limit 300,000 without buffers) | 147,913 synthesized, 138,776 without buffers and ties (sign-off's figures) | run 18, `signoff` size |
-| utilization and outline | 52% at 1.6:1, outline fixed at RTL freeze | **miss**: 49.96% of 406.134 x 253.800 um at 1.600 on the final database, below the check's routed band of 50% to 54% (run 14: 50.2%) | run 18, `make check-floorplan` and `signoff` figures |
+| utilization and outline | 52% at 1.6:1, outline fixed at RTL freeze | **miss**: 49.96% of 406.134 x 253.800 um at 1.600 on the final database, below the check's routed band of 50% to 54% (run 14: 50.2%; run 19: 48.42%) | run 18, `make check-floorplan` and `signoff` figures |
 | SLVT share | at most 32% of cells | 7.9% | run 18, clock report |
 | pin edges, macro orientation, halos, layers, chains | as planned | all pass | run 18, `make check-floorplan` |
 | skew, macro pins included | 80 ps at SS | 71.3 ps with the drawn H-tree (run 16, builder's tree: 98.4 ps) | run 18, clock report on the final SPEF |
 | insertion delay | 350 ps at SS | 347.8 ps (run 16: 349.2 ps) | run 18, clock report on the final SPEF |
-| macro clock lead over its flops | 0 to 20 ps | 1.4 to 18.1 ps lead, no lag (run 16: 39.0 ps lag at line macro 2) | run 18, clock report on the final SPEF |
-| hold-buffer area | under 10% of cell area | 6.7% | run 18, clock report |
+| macro clock lead over its flops | 0 to 20 ps | 1.4 to 18.1 ps lead, no lag (run 16: 39.0 ps lag at line macro 2; run 19: **miss**, 0.8 ps lag at line macro 3) | run 18, clock report on the final SPEF |
+| hold-buffer area | under 10% of cell area | 6.7% (run 19, scan chains along the leaves: 0.5%) | run 18, clock report |
 | port budgets, uncertainty, derates, exceptions | the specification's | pass | run 18, `signoff` sdc, constrained, exceptions |
 | design, bench, coverage, mutants | clean | pass (lines 99.8%, branches 99.2%; mutants 30 of 30 over all modules, 16 of 20 in control logic) | run 18, `signoff` run |
 | gatesim | clean | pass (24 of 24 on the synthesized and final netlist) | run 18, `signoff` run |
@@ -141,6 +150,17 @@ Open:
   sessions then allowed, stopped. Until commit 9679573, after release 1.0,
   `eco.tcl` logged one `LOG ERROR` of the logger and none of its `ECO buffer
   for` lines (its buffer list was complete).
+- Run 19 (current flow): the lead of the line bank's macro clocks at SS
+  fell to -0.8 ps (line macro 3) and 0.0 ps (line macro 2), because their
+  143 write-data registers are clocked 10 ps later than in run 18 while the
+  two macro clock buffers already have the fastest flavour. A trial with a
+  BUFx16f at line macro 3 moved the lag to line macro 2 (1.0 ps). Hold at
+  FF closes with 2.5 ps, on a line macro's write data. The ECO stage
+  listed 113 buffers (run 18: 60) and routed clean in its fourth of five
+  sessions.
+- Until the change after run 19, the clock report counted only
+  repair_timing's `holdN` buffers and left out the ECO stage's
+  `eco_hold_N` (60 in run 18, about 5 um2, so 6.7% stands).
 - The deck samples 214 of the 1,066 windows a run. Sign-off DRC passes
   every rule item on run 18's database with the default seed, `--seed 5`
   and `--seed 6`, on run 16's
@@ -307,8 +327,11 @@ the block's first SIGNOFF PASS on a database not made by one command
 
 Commits after 0747d00 change records and documents, print the floorplan
 check's utilization to two decimals, and mend the ECO stage's log lines
-(commit 9679573, whose listing gave run 18's swaps and buffers unchanged);
-none has had a flow run of its own.
+(commit 9679573, whose listing gave run 18's swaps and buffers unchanged).
+Commit 27e70bb stitches the scan chains again along the clock tree's
+leaves and lowers the hold margin after the tree to 10 ps; run 19 is its
+flow run. The clock report now counts the ECO stage's hold buffers too
+(after run 19).
 
 The hand-off views (`make views`) were built from run 18's final database
 by its own checks, and `make views-check` passed (the abstract LEF, the
