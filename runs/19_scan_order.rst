@@ -167,9 +167,13 @@ of lead from them. Their macro clock buffers already have the fastest
 flavour, so the ECO stage could not pull them ahead (its log reads
 ``lead -0.5 -> -0.5 ps`` at line macro 3). A trial edit of the clock report's
 session that made line macro 3's buffer a BUFx16f, on the same parasitics,
-moved the lag to line macro 2 (1.0 ps), which shares its tap. The line
-bank's macro clock branch needs a few picoseconds more of lead, at the
-tree or at its taps, and that was not tried in this run.
+moved the lag to line macro 2 (1.0 ps), which shares its tap. With a
+BUFx16f at both, the same edit gave leads of 4.7 and 3.7 ps and every
+other clock report figure unchanged (skew 70.1 ps, insertion 344.8 ps).
+That edit keeps the routed parasitics and ignores the larger cell's
+footprint, so it is no result. A flow change along those lines (a size
+step in the ECO stage's macro clock trim, with the new cells placed and
+their nets routed again) was not made in this run.
 
 The clock report counted only the buffers that repair_timing names
 ``holdN``, so the ECO stage's ``eco_hold_N`` buffers (run 18: 60, run

@@ -151,13 +151,15 @@ Open:
   `eco.tcl` logged one `LOG ERROR` of the logger and none of its `ECO buffer
   for` lines (its buffer list was complete).
 - Run 19 (current flow): the lead of the line bank's macro clocks at SS
-  fell to -0.8 ps (line macro 3) and 0.0 ps (line macro 2), because their
-  143 write-data registers are clocked 10 ps later than in run 18 while the
-  two macro clock buffers already have the fastest flavour. A trial with a
-  BUFx16f at line macro 3 moved the lag to line macro 2 (1.0 ps). Hold at
-  FF closes with 2.5 ps, on a line macro's write data. The ECO stage
-  listed 113 buffers (run 18: 60) and routed clean in its fourth of five
-  sessions.
+  fell to -0.8 ps (line macro 3) and 0.0 ps (line macro 2). The tree's
+  trim had estimated 12.0 and 10.2 ps on placement parasitics, so routing
+  took about 11 ps of lead, and the two macro clock buffers already have
+  the fastest flavour. A trial with a BUFx16f at line macro 3 moved the
+  lag to line macro 2 (1.0 ps), and a BUFx16f at both gave leads of 3.7
+  and 4.7 ps on the routed parasitics, with the larger cells neither
+  legalized nor routed again (run 19 record). Hold at FF closes with 2.5
+  ps, on a line macro's write data. The ECO stage listed 113 buffers (run
+  18: 60) and routed clean in its fourth of five sessions.
 - Until the change after run 19, the clock report counted only
   repair_timing's `holdN` buffers and left out the ECO stage's
   `eco_hold_N` (60 in run 18, about 5 um2, so 6.7% stands).
