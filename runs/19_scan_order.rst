@@ -122,6 +122,10 @@ signoff``) ended::
 Its ``--record`` wrote the clone's ``runs/signoff.csv``. The committed
 file keeps run 18's figures, because release 1.0 stays run 18.
 
+``signoff run signoff/amasya_cdef.toml --only drc --seed 7 -j 6`` on the
+same database, in its own output folder after the run had ended, passed
+too (``PASS drc 3 of 3 items passed, 1370 s``, 214 of the 1,066 windows).
+
 Worst paths, from sign-off's timing reports on the final database:
 
 * Setup at SS, +20.8 ps: ``u_cdef_engine.base_step[10]`` to
@@ -228,5 +232,5 @@ at FF with 2.5 ps. The line bank's clock lag of 0.8 ps is a miss of
 the specification's 0 to 20 ps lead, and it stands in ``signoff/pending``
 with this run's figure. Release 1.0 stays run 18 (commit 0747d00), whose
 flow differs from this commit in the scan order and the hold margin after
-the tree. Not tried in this run: DRC with seeds other than the default,
-and ``signoff run --release``.
+the tree. Not run: DRC with seeds other than the default and 7, and
+``signoff run --release``.
