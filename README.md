@@ -164,7 +164,8 @@ Open:
   repair_timing's `holdN` buffers and left out the ECO stage's
   `eco_hold_N` (60 in run 18, about 5 um2, so 6.7% stands).
 - The deck samples 214 of the 1,066 windows a run. Sign-off DRC passes
-  every rule item on run 18's database with the default seed, `--seed 5`
+  every rule item on run 19's database with the default seed and
+  `--seed 7`, on run 18's with the default seed, `--seed 5`
   and `--seed 6`, on run 16's
   with the default seed and `--seed 4`, on run 14's with the default seed
   and `--seed 3`, and on run 12's with the default seed and `--seed 2`; not
