@@ -7,8 +7,9 @@
 # swaps each cell that eco.tcl listed to its new flavour, inserts the listed
 # buffers with a route of their nets alone, and writes 5_route.odb. Each
 # line of the swap list holds the cell, its master in the routed database
-# and its new master. A cell whose master differs from the list, or a new
-# master with another layout, stops the stage.
+# and its new master. A cell whose master differs from the list stops the
+# stage, and so does a new master with another layout, except at a macro
+# clock buffer that eco_clock.tcl gave another size.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set_thread_count $::env(NUM_CORES)
@@ -20,7 +21,8 @@ source [file join $::env(FLOW_DIR) cell_names.tcl]
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
-set swaps 0
+set swaps   0
+set resized [dict create]
 set handle [open $::env(OBJECTS_DIR)/5_4_eco_swaps.txt]
 foreach line [split [read $handle] "\n"] {
   if {[string trim $line] eq ""} {
@@ -37,16 +39,21 @@ foreach line [split [read $handle] "\n"] {
   regsub {_ASAP7_75t_(R|L|SL)$} $old {} old_layout
   regsub {_ASAP7_75t_(R|L|SL)$} $new {} new_layout
   set master [$db findMaster $new]
-  if {$master eq "NULL" || $old_layout ne $new_layout} {
+  set clock_buffer [expr {[string match clock_macro_* $name] &&
+                          [string match BUF* $old] && [string match BUF* $new]}]
+  if {$master eq "NULL" || ($old_layout ne $new_layout && !$clock_buffer)} {
     utl::error FLW 966 "$name: $new is not another flavour of $old."
   }
   if {![$inst swapMaster $master]} {
     utl::error FLW 967 "$name could not take $new."
   }
+  if {$old_layout ne $new_layout} {
+    dict set resized $name $inst
+  }
   incr swaps
 }
 close $handle
-utl::report "ECO applied $swaps swaps"
+utl::report "ECO applied $swaps swaps, of which [dict size $resized] to another size"
 
 # ============================================================================
 # Buffers
@@ -61,7 +68,7 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
-if {[llength $buffers]} {
+if {[llength $buffers] || [dict size $resized]} {
   set_propagated_clock [all_clocks]
   set old_cells [dict create]
   foreach inst [$block getInsts] {
@@ -102,12 +109,12 @@ if {[llength $buffers]} {
     incr index
   }
 
-  # Only the new cells move: every other cell is locked while they are
-  # legalized into the room that the fillers left.
+  # Only the new and resized cells move: every other cell is locked while
+  # they are legalized into the room that the fillers left.
   set locked {}
   set new_cells {}
   foreach inst [$block getInsts] {
-    if {![dict exists $old_cells [$inst getName]]} {
+    if {![dict exists $old_cells [$inst getName]] || [dict exists $resized [$inst getName]]} {
       lappend new_cells $inst
     } elseif {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
@@ -132,6 +139,17 @@ if {[llength $buffers]} {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
         dict set eco_nets [$net getName] $net
+      }
+    }
+  }
+  # A resized clock buffer's input and output nets are clock nets, and they
+  # are routed again like the signal nets above.
+  dict for {name inst} $resized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        dict set eco_nets [$net getName] $net
+        utl::report "ECO: clock net [$net getName] of the resized $name is routed again"
       }
     }
   }

@@ -11,6 +11,15 @@
 # parasitics at SS as the clock report reads it, lies nearest the middle of
 # the specification's window of 0 to 20 ps.
 #
+# Where no flavour brings the lead inside 3 to 17 ps, the buffer takes the
+# next size of the tree's own ladder (BUFx12, BUFx16f, BUFx24) in the
+# direction needed, in each flavour, and keeps the lead nearest the middle.
+# On run 19 the two buffers of line macros 2 and 3 were already BUFx12 in
+# SLVT and led by 0.3 and -0.5 ps here, since routing had taken about 11 ps
+# of the 12.0 and 10.2 ps that the tree had set on estimated wires. A
+# larger cell no longer fits its place, so eco_apply.tcl legalizes it and
+# routes its two clock nets again.
+#
 # The stage reads the router's own result (5_3_fillcell.odb) and writes only
 # the list of swaps, 5_4_eco_clock_swaps.txt, one line of cell, routed
 # master and new master each. eco.tcl makes them before it times anything,
@@ -60,6 +69,9 @@ proc flavour {inst vt} {
 # ============================================================================
 
 set lead_middle 10.0
+set lead_low    3.0
+set lead_high   17.0
+set sizes       {BUFx12 BUFx16f BUFx24}
 
 # Mean of the early and late arrival of the rising clock at a pin at SS, in
 # ps, or "" where the clock does not reach it
@@ -122,7 +134,8 @@ proc macro_launch_pins {clock_pin} {
   return $pins
 }
 
-set macro_swaps 0
+set macro_swaps   0
+set macro_resized 0
 foreach inst [$block getInsts] {
   if {![string match clock_macro_* [$inst getName]]} {
     continue
@@ -154,16 +167,49 @@ foreach inst [$block getInsts] {
       set best_lead $lead
     }
   }
+
+  # Next sizes, one at a time
+  regsub {_ASAP7_75t_(R|L|SL)$} $start {} layout
+  set index [lsearch -exact $sizes $layout]
+  if {$index >= 0 && ($best_lead < $lead_low || $best_lead > $lead_high)} {
+    if {$best_lead < $lead_low} {
+      set steps [lrange $sizes [expr {$index + 1}] end]
+    } else {
+      set steps [lreverse [lrange $sizes 0 [expr {$index - 1}]]]
+    }
+    foreach step $steps {
+      foreach vt {R L SL} {
+        set master ${step}_ASAP7_75t_$vt
+        if {[[ord::get_db] findMaster $master] eq "NULL"} {
+          continue
+        }
+        replace_cell [$inst getName] $master
+        set lead [macro_lead $macro_pin $launch]
+        if {$lead ne "" && abs($lead - $lead_middle) < abs($best_lead - $lead_middle)} {
+          set best $master
+          set best_lead $lead
+        }
+      }
+      if {$best_lead >= $lead_low && $best_lead <= $lead_high} {
+        break
+      }
+    }
+  }
+
   if {[[$inst getMaster] getName] ne $best} {
     replace_cell [$inst getName] $best
   }
   if {$best ne $start} {
     incr macro_swaps
   }
+  regsub {_ASAP7_75t_(R|L|SL)$} $best {} best_layout
+  if {$best_layout ne $layout} {
+    incr macro_resized
+  }
   utl::report [format "ECO macro clock %s: %s -> %s, lead %.1f -> %.1f ps" \
     [get_full_name $macro_pin] $start $best $first_lead $best_lead]
 }
-utl::report "ECO macro clock swaps $macro_swaps"
+utl::report "ECO macro clock swaps $macro_swaps, of which resized $macro_resized"
 
 # ============================================================================
 # Result
