@@ -717,6 +717,10 @@ chains to balance gated against ungated branches.
   level higher if that brings it nearer the window. On the routed
   database, the ECO stage gives each macro buffer the threshold-voltage
   flavour of its cell (the same layout) whose lead lies nearest 10 ps.
+  Where no flavour brings the lead inside 3 to 17 ps, the buffer steps
+  through the next sizes of BUFx12, BUFx16f and BUFx24 in the direction
+  needed. A resized buffer is legalized and its two clock nets are routed
+  again with the ECO stage's other nets.
 * Root and upper tree. A BUFx12 SLVT root buffer stands at the ``clk`` pin
   at the centre of the south edge. Above the leaf drivers the flow draws
   an H-tree of its own (below). With ``CLOCK_HTREE=0`` the tree builder
