@@ -30,6 +30,29 @@ foreach inst [$block getInsts] {
   dict set block_masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# ============================================================================
+# Routed parasitics
+# ============================================================================
+
+# The routed wires are extracted before any clock swap, because a resized
+# macro clock buffer's output pin no longer meets the routed wire: run 20's
+# extraction after the swaps left the two resized buffers out of their nets,
+# which then lost about 10 ps of wire delay at FF, so that the stage read
+# 8.7 ps of hold at line macro 3 where sign-off found 0.2 ps. The block's
+# own extraction data are then dropped. This session's database is not
+# written (see the end of the script).
+set spef_file $::env(OBJECTS_DIR)/5_4_eco.spef
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+log_cmd write_spef $spef_file
+foreach net [$block getNets] {
+  $net destroyParasitics
+}
+
+# ============================================================================
+# Macro clock swaps
+# ============================================================================
+
 # Macro clock buffers take the flavour that eco_clock.tcl chose for their
 # lead, before this session times anything, so that the hold repair below
 # sees the final clock. A swap in the clock tree within this session left
@@ -90,20 +113,11 @@ proc report_eco {stage} {
 }
 
 # ============================================================================
-# Routed parasitics
+# Timing on the routed parasitics
 # ============================================================================
 
-# The timer reads the parasitics back from the SPEF for both corners, and
-# the block's own extraction data are dropped. This session's database is
-# not written (see the end of the script).
-set spef_file $::env(OBJECTS_DIR)/5_4_eco.spef
-define_process_corner -ext_model_index 0 X
-log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-log_cmd write_spef $spef_file
-foreach net [$block getNets] {
-  $net destroyParasitics
-}
-
+# The parasitics were extracted above, before the clock swaps. The timer
+# reads them back from the SPEF for both corners.
 foreach corner {slow fast} {
   log_cmd read_spef -corner $corner $spef_file
 }
