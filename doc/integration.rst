@@ -10,17 +10,18 @@ loop-restoration statistics of every AV1 superblock. It takes deblocked and
 source pixels on two AXI4-Stream inputs, sends one record per superblock on
 an AXI4-Stream output, and is configured over AHB-Lite. The core runs on
 ``clk`` at 1.0625 GHz and the register port on ``hclk`` at 400 MHz. The
-block passes sign-off in release 1.0 (run 18), and misses the project's
-own utilization band by 0.04 points (49.96% of the fixed core).
+block passes sign-off in release 1.1 (run 20), and misses the project's
+own utilization band by 1.58 points (48.42% of the fixed core).
 
-Every figure in these notes names the run that produced it. Run 18 is the
-latest run to GDS and the release run (release 1.0, commit 0747d00). Its
-floorplan, pins and grid are those of runs 09 to 17, its clock tree is the
-drawn H-tree of run 17, and its ECO stage swapped 12 cells and added 60
-buffers on the routed database.
+Every figure in these notes names the run that produced it. Run 20 is the
+latest run to GDS and the release run (release 1.1, commit 68a9efa). Its
+floorplan, pins and grid are those of runs 09 to 19, its clock tree is the
+drawn H-tree of run 17 with the scan chains stitched along its leaves
+(since run 19), and its ECO stage swapped 16 cells, two of them macro clock
+buffers to a larger size, and added 79 buffers on the routed database.
 The pin groups below were first listed on run 06; the pin script places
 them by query and has not changed since, and every centre was read back
-on run 18's final database with the same values (section 3.2).
+on run 20's final database with the same values (section 3.2).
 
 2 Deliverables
 ==============
@@ -123,7 +124,7 @@ Each signal pin is 0.024 um wide and reaches 0.240 um in from the die edge,
 on M4 on the west and east edges and on M5 on the north and south edges.
 Pins of a group sit on a 0.192 um pitch, with bit 0 nearest the origin. The
 groups are listed below with the range of pin centres along the edge, as
-``scripts/pin_centres.tcl`` reads them on run 18's final database (the
+``scripts/pin_centres.tcl`` reads them on run 20's final database (the
 same as run 06's).
 
 ======  =====  ===================================  ====  =====================
@@ -163,20 +164,20 @@ the line bank and the source bank, and of the source bank.
 ------------------
 
 Signals are routed on M1 to M7, and M8 and M9 carry only the block's power
-grid. The layers and the signal wire length of run 18 (sign-off's
+grid. The layers and the signal wire length of run 20 (sign-off's
 figures on its final database) are listed below.
 
 =====  ==========  ========  ================================  ================
-layer  direction   pitch     use in the block                  wire, run 18
+layer  direction   pitch     use in the block                  wire, run 20
 =====  ==========  ========  ================================  ================
 M1     vertical    0.036 um  cells, power rails                0 um
-M2     horizontal  0.036 um  signals, power rails              309,211 um
-M3     vertical    0.036 um  signals                           442,939 um
-M4     horizontal  0.048 um  signals, west and east pins       242,165 um
-M5     vertical    0.048 um  signals, north and south pins,    111,142 um
+M2     horizontal  0.036 um  signals, power rails              317,832 um
+M3     vertical    0.036 um  signals                           434,173 um
+M4     horizontal  0.048 um  signals, west and east pins       243,336 um
+M5     vertical    0.048 um  signals, north and south pins,    109,246 um
                              power straps
-M6     horizontal  0.064 um  signals, power straps             117,145 um
-M7     vertical    0.064 um  signals on two tracks of three    15,824 um
+M6     horizontal  0.064 um  signals, power straps             115,594 um
+M7     vertical    0.064 um  signals on two tracks of three    13,711 um
 M8     horizontal  0.080 um  power mesh                        0 um
 M9     vertical    0.080 um  power mesh and supply pins        0 um
 =====  ==========  ========  ================================  ================
@@ -192,13 +193,13 @@ M7 runs vertically on a 0.064 um pitch, with 6,380 tracks across the die
 whose first centre is at x 0.016. Every third track, starting with the
 first, is left to chip buses that cross the core. The free tracks have
 their centres at x = 0.016 + 0.192 k (k = 0 to 2,126), a 0.192 um period
-with 2,127 tracks (run 18, ``make check-m7``).
+with 2,127 tracks (run 20, ``make check-m7``).
 
 In the block's database each free track is covered by an M7 obstruction of
 one track width (0.032 um) over the die's whole height. The block keeps
 every M7 shape at least 0.048 um from a free track's centre, which is the
 minimum spacing of 0.032 um from a wire of minimum width on that track. Run
-18 has 2,341 M7 signal shapes and 7,296 M7 power shapes, none on a free track,
+20 has 2,126 M7 signal shapes and 7,296 M7 power shapes, none on a free track,
 and no non-default rule on any net. The power grid's via stacks to M8 land
 on M7 pads of one track width between the free tracks.
 
@@ -230,11 +231,11 @@ The requirement holds static IR drop within 3% on each rail, and in a
 hierarchy that limit is divided between the levels, because their drops add.
 The block is signed off against the whole 3% counted from its M9 pins. Its
 measured share is listed below, at the typical supply of 0.70 V with the
-power of the sustained workload (212.9 mW in all, run 18) and 5 mW added for each
+power of the sustained workload (212.3 mW in all, run 20) and 5 mW added for each
 fakeram_256x128 and 2 mW for each fakeregfile_128x64.
 
 =====  ================  ==================  ===============================
-rail   block, run 18     left to the top     at 0.70 V
+rail   block, run 20     left to the top     at 0.70 V
 =====  ================  ==================  ===============================
 VDD    12.8 mV, 1.83%    1.17%               8.2 mV
 VSS    12.3 mV, 1.76%    1.24%               8.7 mV
@@ -258,20 +259,20 @@ The port budgets are counted from the mean arrival of each clock at the
 block's flip-flops, not from the clock pin, so the top must balance its own
 clock to the neighbouring blocks against that arrival. The Liberty models
 give it from an ideal edge at the clock pin (section 2). The mean arrivals
-at the flip-flops of run 18 (sign-off's timing sessions in func mode, one
+at the flip-flops of run 20 (sign-off's timing sessions in func mode, one
 corner each) are listed below, and they include the constraints' BUFx4 at
 the clock pin.
 
 =========  ==========  ==========  ==========
 clock      SS          TT          FF
 =========  ==========  ==========  ==========
-``clk``    307.9 ps    243.6 ps    208.8 ps
-``hclk``   158.6 ps    118.1 ps    96.5 ps
+``clk``    307.8 ps    243.5 ps    208.7 ps
+``hclk``   155.6 ps    116.2 ps    95.1 ps
 =========  ==========  ==========  ==========
 
-The clock tree of run 18 meets the specification's limits at SS: skew
-71.3 ps with the macro clock pins, insertion delay 347.8 ps, and each
-macro clock pin 1.4 to 18.1 ps ahead of the flip-flops that launch into it,
+The clock tree of run 20 meets the specification's limits at SS: skew
+70.1 ps with the macro clock pins, insertion delay 344.8 ps, and each
+macro clock pin 3.3 to 16.2 ps ahead of the flip-flops that launch into it,
 as the Amasya-CDEF clock report gives in full.
 
 ``rst_n`` can be asserted at any time. It is synchronized inside the block,
@@ -362,38 +363,34 @@ gated branch is clocked during shift. The ``rst_n`` reset synchronizer is
 the only logic outside the chains, and with ``test_mode`` at 1 the core
 reset is taken straight from ``rst_n``.
 
-The chains of run 18 (scan stitching at placement; lengths from ``make
-scan-shift``, pin centres read from the final database by
-``scripts/pin_centres.tcl``) are listed below
-with their south-edge pins. A load or unload takes 1,930 shift cycles,
-which is 9.7 us at 200 MHz.
+The chains of run 20 (stitched along the clock tree's leaves; lengths
+from ``make scan-shift``, pin centres read from the final database by
+``scripts/pin_centres.tcl``) are listed below with their south-edge pins.
+A load or unload takes 1,939 shift cycles, which is 9.7 us at 200 MHz.
 
 =====  ========  ===========  =================  ==================
 chain  clock     flip-flops   ``scan_in`` x      ``scan_out`` x
 =====  ========  ===========  =================  ==================
-0      ``clk``   1,929        12.780             12.972
-1      ``clk``   1,930        38.268             38.460
-2      ``clk``   1,930        63.804             63.996
-3      ``clk``   1,929        89.292             89.484
-4      ``clk``   1,930        118.956            119.148
-5      ``clk``   1,930        140.364            140.556
-6      ``clk``   1,930        165.852            166.044
-7      ``clk``   1,929        191.388            191.580
-8      ``clk``   1,930        216.924            217.116
-9      ``clk``   1,930        242.412            242.604
-10     ``clk``   1,930        267.948            268.140
-11     ``clk``   1,929        293.484            293.676
-12     ``clk``   1,930        318.972            319.164
-13     ``clk``   1,930        344.508            344.700
-14     ``clk``   1,930        369.996            370.188
+0      ``clk``   1,933        12.780             12.972
+1      ``clk``   1,934        38.268             38.460
+2      ``clk``   1,927        63.804             63.996
+3      ``clk``   1,931        89.292             89.484
+4      ``clk``   1,935        118.956            119.148
+5      ``clk``   1,923        140.364            140.556
+6      ``clk``   1,926        165.852            166.044
+7      ``clk``   1,939        191.388            191.580
+8      ``clk``   1,929        216.924            217.116
+9      ``clk``   1,931        242.412            242.604
+10     ``clk``   1,923        267.948            268.140
+11     ``clk``   1,930        293.484            293.676
+12     ``clk``   1,937        318.972            319.164
+13     ``clk``   1,926        344.508            344.700
+14     ``clk``   1,922        369.996            370.188
 15     ``hclk``  405          395.532            395.724
 =====  ========  ===========  =================  ==================
 
 Each ``clk`` chain takes a strip of the core, so its two pins sit together
 below that strip. The chains hold 28,946 flip-flops on ``clk`` and 405 on
-``hclk`` (run 18).
-
-The current flow stitches the chains again along the clock tree's leaves
-once the tree is built, so the flip-flops of a chain and its length change
-while its pins stay in place. Run 19's ``clk`` chains hold 1,922 to 1,939
-flip-flops.
+``hclk`` (run 20). Since run 19 the flow stitches the chains again along
+the clock tree's leaves once the tree is built, so the flip-flops of a
+chain and its length follow the tree while its pins stay in place.

@@ -742,7 +742,10 @@ SLVT. The builder then makes only the tree of ``hclk``. Run 17's routed
 trial of this tree met skew (71.3 ps), insertion (347.8 ps) and every
 macro lead (1.4 to 18.2 ps) at SS, and run 18 (release 1.0) met them on
 its final database after one clean ``make signoff`` (71.3 ps, 347.8 ps,
-1.4 to 18.1 ps), with sign-off's clock slew at TT at 46.4 ps. With ``CLOCK_HTREE=0`` the builder makes the upper tree as
+1.4 to 18.1 ps), with sign-off's clock slew at TT at 46.4 ps. Run 20
+(release 1.1), with the scan chains along the leaves and two macro buffers
+resized on the routed database, met them with 70.1 ps, 344.8 ps and leads
+of 3.3 to 16.2 ps. With ``CLOCK_HTREE=0`` the builder makes the upper tree as
 described above (runs 07 to 16).
 
 Cloning spreads each gate's enable net over its clusters (the gate of the
@@ -821,7 +824,8 @@ budgets. The remaining 7% of cell area (about 1,600 um2, some 22,000 small
 buffers) covers them. Scan chains stitched in placement order needed most of
 it (run 18: 23,189 hold buffers, 6.7% of cell area). Ordered along the
 leaves (section 6.4), they leave few hops between leaves, and run 19 needed
-1,546 hold buffers (0.5%), counted with those of the ECO stage.
+1,546 hold buffers (0.5%) and run 20 1,512 (0.5%), counted with those of
+the ECO stage.
 
 9.4 Reports
 -----------

@@ -39,6 +39,8 @@ run    what                            stage reached      WNS        TNS        
 17     same, routed (trial D)          detailed route     +14.5 ps   0                     0         0       51,491
 18     release 1.0, clean signoff      GDS, clean route   +23.6 ps   0          +8.0 ps    0         0       51,091 (10)
 19     scan chains along the leaves    GDS, clean route   +20.8 ps   0          +2.5 ps    0         0       49,507 (11)
+20     release 1.1, macro buffers      GDS, clean route   +20.8 ps   0          +0.2 ps    0         0       49,505 (12)
+       resized in the ECO stage
 =====  ==============================  =================  =========  =========  =========  ========  ======  =========================
 
 Run 02 gives the worst front-end path group after design repair, without
@@ -86,8 +88,13 @@ the scan chains stitched again along the clock tree's leaves. Hold repair
 after its tree inserted 1,361 buffers and met its 10 ps margin. Its row
 is read as run 18's. Sign-off passed, and the own checks missed
 utilization and the lead of line macro 3 (run 19 record).
+(12) Run 20 is one uninterrupted ``make signoff`` of commit 68a9efa, whose
+ECO stage gave the clock buffers of line macros 2 and 3 the next size. Its
+databases up to the routed one equal run 19's, and its row is read as run
+18's. Sign-off passed, and the own checks missed only utilization (run 20
+record).
 
 ``signoff.csv`` is written by ``signoff run signoff/amasya_cdef.toml
 --record`` (by ``make signoff``, or by that command alone) and is not
-edited by hand. It holds the figures of the whole sign-off run of run 18
-(release 1.0), against which later runs are compared.
+edited by hand. It holds the figures of the whole sign-off run of run 20
+(release 1.1), against which later runs are compared.

@@ -13,8 +13,8 @@ fakeram_256x128 and 2 fakeregfile_128x64 macros, clocked at 1.0625 GHz
 
 ![Layout at global route](doc/img/placed.png)
 
-The picture is run 18 at global route (`make picture`), whose placement
-and macros are those of runs 09 to 17: the copy bank on
+The picture is run 20 at global route (`make picture`), whose placement
+and macros are those of runs 09 to 19: the copy bank on
 the west, the line bank as four facing pairs on the north with their read
 data pins turned down, the source bank on the east and the two coefficient
 regfiles at the south centre. Red edges are the macros' signal pins, orange
@@ -23,54 +23,54 @@ block's pins.
 
 ## Targets and results
 
-Release 1.0 is run 18: one uninterrupted `make signoff NUM_CORES=12` of
-commit 0747d00 from a clean clone, with the drawn H-tree. Sign-off passed
-(SIGNOFF PASS, 27 checks passed), and every own check passed but one: the
-floorplan check reads 49.96% utilization of the fixed core against the
-project's routed band of 50% to 54% (the requirement's 52%), so `make
-signoff` ended with exit status 2 after every stage and check had run
-(run 18 record). That miss stands in `signoff/pending`, and `signoff run
---release` was not run. The block is therefore not signed off: SIGNOFF
-PASS stands, and the project's own utilization target is missed. The
-figures below come from run 18's final database unless another run is
-named.
+Release 1.1 is run 20: one uninterrupted `make signoff NUM_CORES=12` of
+commit 68a9efa from a clean clone. Its flow stitches the scan chains along
+the clock tree's leaves (since run 19), and its ECO stage gives a macro
+clock buffer the next size where no flavour of its cell leads the
+launching flip-flops by 3 to 17 ps. Sign-off passed (SIGNOFF PASS, 27
+checks passed), the clock report passed all 10 figures, and every other
+own check passed but one: the floorplan check reads 48.42% utilization of
+the fixed core against the project's routed band of 50% to 54% (the
+requirement's 52%), so `make signoff` ended with exit status 2 after every
+stage and check had run (run 20 record). That miss stands in
+`signoff/pending`, and `signoff run --release` was not run. The block is
+therefore not signed off: SIGNOFF PASS stands, and the project's own
+utilization target is missed. The figures below come from run 20's final
+database unless another run is named.
 
-Run 19, one clean `make signoff` of commit 27e70bb (the current flow),
-stitches the scan chains again along the clock tree's leaves. Sign-off
-passed again (27 checks), with 0.5% hold buffers in place of 6.7%, but two
-own checks missed: utilization 48.42%, and the clock of line macro 3 lags
-its launching flip-flops by 0.8 ps at SS (run 19 record). Release 1.0
-stays run 18, and both misses stand in `signoff/pending`.
+Release 1.0 (run 18, commit 0747d00) had the same single miss, at 49.96%.
+Run 19, the scan order without the size step, lagged at line macro 3 by
+0.8 ps (run 19 record).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 941 ps, WNS >= 0 | met in func and shift at SS, TT and FF; +23.6 ps at SS in func (run 16: +24.7 ps) | run 18, `signoff` slack |
-| hold at SS and FF | >= 0 | met in func and shift: +8.0 ps at FF (a scan hop in `u_wiener_corr`), +31.2 ps at SS, +17.0 ps at TT (run 16: +3.6, +22.9, +15.6 ps) | run 18, `signoff` slack |
-| throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, run 18's `signoff` run |
+| core clock, setup at SS | 941 ps, WNS >= 0 | met in func and shift at SS, TT and FF; +20.8 ps at SS in func (run 18: +23.6 ps) | run 20, `signoff` slack |
+| hold at SS and FF | >= 0 | met in func and shift: +0.2 ps at FF (a write data input of line macro 3), +29.5 ps at SS, +17.4 ps at TT (run 18: +8.0, +31.2, +17.0 ps) | run 20, `signoff` slack |
+| throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, run 20's `signoff` run |
 | three and eight lanes | reported | 16,507 and 12,429 cycles | `make sim-lanes` on commit b7790c5 |
-| cells | about 150,000 (limit 300,000 without buffers) | 147,913 synthesized, 138,776 without buffers and ties (sign-off's figures) | run 18, `signoff` size |
-| utilization and outline | 52% at 1.6:1, outline fixed at RTL freeze | **miss**: 49.96% of 406.134 x 253.800 um at 1.600 on the final database, below the check's routed band of 50% to 54% (run 14: 50.2%; run 19: 48.42%) | run 18, `make check-floorplan` and `signoff` figures |
-| SLVT share | at most 32% of cells | 7.9% | run 18, clock report |
-| pin edges, macro orientation, halos, layers, chains | as planned | all pass | run 18, `make check-floorplan` |
-| skew, macro pins included | 80 ps at SS | 71.3 ps with the drawn H-tree (run 16, builder's tree: 98.4 ps) | run 18, clock report on the final SPEF |
-| insertion delay | 350 ps at SS | 347.8 ps (run 16: 349.2 ps) | run 18, clock report on the final SPEF |
-| macro clock lead over its flops | 0 to 20 ps | 1.4 to 18.1 ps lead, no lag (run 16: 39.0 ps lag at line macro 2; run 19: **miss**, 0.8 ps lag at line macro 3) | run 18, clock report on the final SPEF |
-| hold-buffer area | under 10% of cell area | 6.7% (run 19, scan chains along the leaves: 0.5%) | run 18, clock report |
-| port budgets, uncertainty, derates, exceptions | the specification's | pass | run 18, `signoff` sdc, constrained, exceptions |
-| design, bench, coverage, mutants | clean | pass (lines 99.8%, branches 99.2%; mutants 30 of 30 over all modules, 16 of 20 in control logic) | run 18, `signoff` run |
-| gatesim | clean | pass (24 of 24 on the synthesized and final netlist) | run 18, `signoff` run |
-| size, structure, equivalence | clean | pass | run 18, `signoff` run |
-| clock-domain crossings | every crossing listed and of its scheme | pass (7 of 7) | run 18, `signoff` run |
-| placement, macros, grid, power, parasitics, corners | clean | pass | run 18, `signoff` run |
-| slew and capacitance | Liberty's and the SDC's limits | pass: no pin over at SS, TT or FF in either mode, worst 316.4 ps against 320 ps at SS; worst load 12.6 fF against 23.04 fF | run 18, `signoff` electrical |
-| clock slew | 60 ps at TT | pass in both modes (46.4 ps at TT, 0 of 29,353 pins over) | run 18, `signoff` clocks |
-| netlist against the RTL | proved | pass (6 of 6 items) | run 18, `signoff` run |
-| global route overflow | none | 0 | run 18 |
-| routing and LVS | clean | pass (routing 6 of 6, lvs 7 of 7) | run 18, `signoff` run |
-| DRC | clean | pass with the default seed, `--seed 5` and `--seed 6` (214 of 1,066 windows each); run 16 also with `--seed 4`, run 14 with seed 3, run 12 with seed 2 | run 18, `signoff` run and `--only drc` with seeds 5 and 6 |
-| static IR drop | 3% per rail | pass: 12.8 mV (1.83%) on VDD and 12.3 mV (1.76%) on VSS | run 18, `signoff` run |
-| M7 reservation | every third track free, no wide rule | pass, 2,341 M7 signal shapes, none on a reserved track, no non-default rule | run 18, `make check-m7` |
-| scan shift | all 16 chains | pass on the final netlist (16 chains, 15 of 1,929 or 1,930 flip-flops and one of 405) | run 18, `make scan-shift` |
+| cells | about 150,000 (limit 300,000 without buffers) | 147,913 synthesized, 138,776 without buffers and ties (sign-off's figures) | run 20, `signoff` size |
+| utilization and outline | 52% at 1.6:1, outline fixed at RTL freeze | **miss**: 48.42% of 406.134 x 253.800 um at 1.600 on the final database, below the check's routed band of 50% to 54% (run 14: 50.2%; run 18: 49.96%) | run 20, `make check-floorplan` and `signoff` figures |
+| SLVT share | at most 32% of cells | 9.2% | run 20, clock report |
+| pin edges, macro orientation, halos, layers, chains | as planned | all pass | run 20, `make check-floorplan` |
+| skew, macro pins included | 80 ps at SS | 70.1 ps with the drawn H-tree (run 16, builder's tree: 98.4 ps) | run 20, clock report on the final SPEF |
+| insertion delay | 350 ps at SS | 344.8 ps (run 18: 347.8 ps) | run 20, clock report on the final SPEF |
+| macro clock lead over its flops | 0 to 20 ps | 3.3 to 16.2 ps lead, no lag (run 18: 1.4 to 18.1 ps; run 19: 0.8 ps lag at line macro 3) | run 20, clock report on the final SPEF |
+| hold-buffer area | under 10% of cell area | 0.5%, 1,512 buffers (run 18, scan chains by location: 6.7%) | run 20, clock report |
+| port budgets, uncertainty, derates, exceptions | the specification's | pass | run 20, `signoff` sdc, constrained, exceptions |
+| design, bench, coverage, mutants | clean | pass (lines 99.8%, branches 99.2%; mutants 30 of 30 over all modules, 16 of 20 in control logic) | run 20, `signoff` run |
+| gatesim | clean | pass (24 of 24 on the synthesized and final netlist) | run 20, `signoff` run |
+| size, structure, equivalence | clean | pass | run 20, `signoff` run |
+| clock-domain crossings | every crossing listed and of its scheme | pass (7 of 7) | run 20, `signoff` run |
+| placement, macros, grid, power, parasitics, corners | clean | pass | run 20, `signoff` run |
+| slew and capacitance | Liberty's and the SDC's limits | pass: no pin over at SS, TT or FF in either mode, worst 300.4 ps against 320 ps at SS; worst load 11.4 fF against 23.04 fF | run 20, `signoff` electrical |
+| clock slew | 60 ps at TT | pass in both modes (46.3 ps at TT, 0 of 29,353 pins over) | run 20, `signoff` clocks |
+| netlist against the RTL | proved | pass (6 of 6 items) | run 20, `signoff` run |
+| global route overflow | none | 0 | run 20 |
+| routing and LVS | clean | pass (routing 6 of 6, lvs 7 of 7) | run 20, `signoff` run |
+| DRC | clean | pass with the default seed and `--seed 8` (214 of 1,066 windows each); run 18 also with `--seed 5` and `--seed 6`, run 19 with `--seed 7`, run 16 with `--seed 4`, run 14 with seed 3, run 12 with seed 2 | run 20, `signoff` run and `--only drc` with seed 8 |
+| static IR drop | 3% per rail | pass: 12.8 mV (1.83%) on VDD and 12.3 mV (1.76%) on VSS | run 20, `signoff` run |
+| M7 reservation | every third track free, no wide rule | pass, 2,126 M7 signal shapes, none on a reserved track, no non-default rule | run 20, `make check-m7` |
+| scan shift | all 16 chains | pass on the final netlist (15 chains of 1,922 to 1,939 flip-flops on `clk` and one of 405 on `hclk`) | run 20, `make scan-shift` |
 
 ## Status
 
@@ -102,7 +102,9 @@ first whose slack and electrical checks pass in full: setup, hold, slew
 and capacitance in both modes at SS, TT and FF. Run 14 was
 the first full run of the changed RTL, on which every sign-off check
 passed but one hold endpoint at FF (1.1 ps). Run 18, release 1.0, is the
-first run in which one uninterrupted `make signoff` gave SIGNOFF PASS.
+first run in which one uninterrupted `make signoff` gave SIGNOFF PASS, and
+run 20, release 1.1, the first in which the clock report also passed with
+the scan chains along the leaves.
 
 Closed:
 - The specification, interface, review table and reference model.
@@ -113,17 +115,18 @@ Closed:
 - Constraints for both modes, and the flow to GDS on the designed
   floorplan with scan, clock gates, a clean detailed route and an ECO
   stage that swaps threshold-voltage flavours and then routes the nets of
-  its buffers and their neighbours. On run 18, made by one `make signoff`
+  its buffers and their neighbours. On run 20, made by one `make signoff`
   in a clean clone, every sign-off check passes (SIGNOFF PASS, 27 passed).
 - The clock tree is designed from its leaves (specification section 9):
   clock gates cloned per placement cluster, ungated and macro leaf buffers
   at the same depth, a root buffer at the pin and a drawn H-tree with taps
   at the centroid of their loads above the leaves, with no delay chains,
-  and macro buffer flavours trimmed on the placement model and again on the
-  routed parasitics. On run 18's final database it meets every figure the
-  clock report judges: skew 71.3 ps, insertion 347.8 ps, macro leads 1.4 to
-  18.1 ps with no lag, hold buffers 6.7%, and sign-off's clock slew at TT
-  (46.4 ps). Insertion passes by 2.2 ps only. Three attempts came before
+  and macro buffers sized on the placement model and trimmed again on the
+  routed parasitics, by flavour and where needed by size. On run 20's final
+  database it meets every figure the clock report judges: skew 70.1 ps,
+  insertion 344.8 ps, macro leads 3.3 to 16.2 ps with no lag, hold buffers
+  0.5%, and sign-off's clock slew at TT (46.3 ps). Insertion passes by
+  5.2 ps only. Three attempts came before
   it: macro buffers at their launching registers (run 09) or one level
   higher (run 10), the builder with branch-point buffers, split drivers and
   sizing (run 15), and a first drawn H-tree (run 15); run 17 found that the
@@ -137,40 +140,43 @@ Closed:
 Open:
 - The ECO stage (`make eco`) first gives each macro clock buffer the
   threshold-voltage flavour of its cell whose lead, read on the routed
-  parasitics, lies nearest 10 ps (`flow/eco_clock.tcl`), then swaps cells
-  between flavours for slew and hold (`flow/eco.tcl`), which share one
-  layout, and lists each miss that a swap cannot mend: a slew pin whose
-  driver is already SLVT, and a hold endpoint under 8 ps at FF with 100 ps
-  of setup room. It inserts a buffer for each, legalizes only the new
-  cells, and routes their nets and those of the cells within 0.25 um of
-  them (`flow/eco_apply.tcl`); a session that stops on a pin without access
-  points, or leaves violations, lists their nets for the next, up to five
-  sessions. Run 18 listed 60 buffers and routed clean in its fourth
-  session (run 18 record), so little room is left: run 16, with three
-  sessions then allowed, stopped. Until commit 9679573, after release 1.0,
-  `eco.tcl` logged one `LOG ERROR` of the logger and none of its `ECO buffer
-  for` lines (its buffer list was complete).
-- Run 19 (current flow): the lead of the line bank's macro clocks at SS
-  fell to -0.8 ps (line macro 3) and 0.0 ps (line macro 2). The tree's
-  trim had estimated 12.0 and 10.2 ps on placement parasitics, so routing
-  took about 11 ps of lead, and the two macro clock buffers already have
-  the fastest flavour. A trial with a BUFx16f at line macro 3 moved the
-  lag to line macro 2 (1.0 ps), and a BUFx16f at both gave leads of 3.7
-  and 4.7 ps on the routed parasitics, with the larger cells neither
-  legalized nor routed again (run 19 record). Hold at FF closes with 2.5
-  ps, on a line macro's write data. The ECO stage listed 113 buffers (run
-  18: 60) and routed clean in its fourth of five sessions.
+  parasitics, lies nearest 10 ps, and the next size (BUFx12, BUFx16f,
+  BUFx24) where no flavour gives 3 to 17 ps (`flow/eco_clock.tcl`). It
+  then swaps cells between flavours for slew and hold (`flow/eco.tcl`),
+  which share one layout, and lists each miss that a swap cannot mend: a
+  slew pin whose driver is already SLVT, and a hold endpoint under 8 ps at
+  FF with 100 ps of setup room. It inserts a buffer for each, legalizes
+  only the new and resized cells, and routes their nets and those of the
+  cells within 0.25 um of them (`flow/eco_apply.tcl`); a session that
+  stops on a pin without access points, or leaves violations, lists their
+  nets for the next, up to five sessions. Runs 18 and 19 routed clean in
+  their fourth session and run 20 in its third, each time after sessions
+  stopped on `DRT-1231` at pins 4 to 67 um from any new cell, so little
+  room is left: run 16, with three sessions then allowed, stopped.
+- Hold at FF closes with 0.2 ps on run 20, at a write data input of line
+  macro 3, whose clock buffer the ECO stage had resized. That stage
+  extracted the routed wires after its clock swaps, so the two resized
+  buffers' output pins no longer met their wires and the extraction left
+  them out of their nets: it read those two clock nets without their wire
+  delay (about 10 ps at FF) and found 8.7 ps of hold at that input, above
+  its 8 ps buffer margin, where sign-off found 0.2 ps (run 20 record).
+  Commit e1af6c6, after release 1.1, extracts before the clock swaps.
+  Tried on run 20's routed database up to its lists (its route, the
+  finishing stages and sign-off were not run), the stage then read 0.2 ps
+  of hold at FF before its swaps, as sign-off did, and listed 102 buffers
+  (run 20: 79), 28 of them on data inputs of line macros 2 and 3. More
+  buffers may need more of the route's five sessions.
 - Until the change after run 19, the clock report counted only
   repair_timing's `holdN` buffers and left out the ECO stage's
-  `eco_hold_N` (60 in run 18, about 5 um2, so 6.7% stands).
+  `eco_hold_N` (60 in run 18, about 5 um2, so release 1.0's 6.7% stands).
 - The deck samples 214 of the 1,066 windows a run. Sign-off DRC passes
-  every rule item on run 19's database with the default seed and
-  `--seed 7`, on run 18's with the default seed, `--seed 5`
+  every rule item on run 20's database with the default seed and
+  `--seed 8`, on run 19's with the default seed and `--seed 7`, on run 18's with the default seed, `--seed 5`
   and `--seed 6`, on run 16's
   with the default seed and `--seed 4`, on run 14's with the default seed
   and `--seed 3`, and on run 12's with the default seed and `--seed 2`; not
   every window of any one database has been checked.
-- Sign-off's `rtl` check passes on runs 14 to 18; run 14 was the first full run of the
+- Sign-off's `rtl` check passes on runs 14 to 20; run 14 was the first full run of the
   changed RTL (it failed on runs 10 and 12 with 74 registers whose next
   states differed, before the fourth change). The 16,602 hold buffers that
   the clock tree stage reported for this RTL (run 13) are a count of the
@@ -289,13 +295,10 @@ Open:
   second core reset three cycles after the first, and `make mutant-proof`
   proves that the lost reset of a `dir_search` valid flop changes no
   output.
-- The scan chains are stitched by location in 10 um bands, not ordered
-  along the clock tree's leaves. Hold passes at every corner on run 18
-  (+8.0 ps at FF on a scan hop), after its ECO stage put a buffer on 59
-  scan inputs.
 - Utilization: the outline was fixed at RTL freeze for 52% with run 05's
-  cells, and run 18's routed design fills 49.96% of it, below the
-  floorplan check's routed band of 50% to 54% (run 18 record). The outline
+  cells, and run 20's routed design fills 48.42% of it (run 18: 49.96%),
+  below the floorplan check's routed band of 50% to 54% (run 20 record).
+  The chains along the leaves took most hold buffers away, and the outline
   is fixed, so the band is left as it was and the miss stands in
   `signoff/pending`.
 - `.ci/run` took 18 min 34 s on a clean clone with an empty HOME (commit
@@ -307,36 +310,35 @@ Open:
 
 ## Release
 
-Release 1.0 is run 18: commit 0747d00, `make signoff NUM_CORES=12` once in
-a clean clone with `build/` linked to an empty folder, 12:24 to 16:39
-(4 h 15 min). Every stage ran in that one command, the ECO stage's route
-in four sessions. The whole `signoff` run (`-j 12 --record`) ended::
+Release 1.1 is run 20: commit 68a9efa, `make signoff NUM_CORES=12` once in
+a clean clone with `build/` linked to an empty folder, 01:03 to 05:04
+(4 h 1 min; sign-off ended at 04:19). Every stage ran in that one command, the ECO
+stage's route in three sessions. The whole `signoff` run (`-j 12
+--record`) ended::
 
     SIGNOFF PASS amasya_cdef: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 (`record` is not applicable in a run that writes `runs/signoff.csv`,
 which holds this run's figures.) The own checks beside it passed but one
 (`Own checks failed: check-floorplan`): the utilization of the fixed core
-is 49.96%, below the check's routed band of 50% to 54%. So `make signoff`
+is 48.42%, below the check's routed band of 50% to 54%. So `make signoff`
 ended with exit status 2, and `signoff run --release` was not run, because
 that miss is open (`signoff/pending`). The block passes sign-off; the
 project's own floorplan target is missed as stated.
 
-Earlier attempts: run 14 (commit 85059b5, resumed at 95213fc) ended
-SIGNOFF FAIL with hold missed at FF by 1.1 ps; run 16 (commit f317c9b)
-stopped in its ECO route, and its folder, moved to commit e1e4c43, gave
-the block's first SIGNOFF PASS on a database not made by one command
-(run 16 record).
+Release 1.0 was run 18 (commit 0747d00, 4 h 15 min), with scan chains
+stitched by location, 6.7% hold buffers and 49.96% utilization. Earlier
+attempts: run 14 (commit 85059b5, resumed at 95213fc) ended SIGNOFF FAIL
+with hold missed at FF by 1.1 ps; run 16 (commit f317c9b) stopped in its
+ECO route, and its folder, moved to commit e1e4c43, gave the block's first
+SIGNOFF PASS on a database not made by one command (run 16 record); run 19
+(commit 27e70bb) passed sign-off and lagged at line macro 3 by 0.8 ps.
 
-Commits after 0747d00 change records and documents, print the floorplan
-check's utilization to two decimals, and mend the ECO stage's log lines
-(commit 9679573, whose listing gave run 18's swaps and buffers unchanged).
-Commit 27e70bb stitches the scan chains again along the clock tree's
-leaves and lowers the hold margin after the tree to 10 ps; run 19 is its
-flow run. The clock report now counts the ECO stage's hold buffers too
-(after run 19).
+Commits after 68a9efa change records and documents, except e1af6c6, which
+moves the ECO stage's extraction ahead of its clock swaps (see Open); no
+whole run has been made with it.
 
-The hand-off views (`make views`) were built from run 18's final database
+The hand-off views (`make views`) were built from run 20's final database
 by its own checks, and `make views-check` passed (the abstract LEF, the
 five timing models in a small top, and the netlist with its SPEF at four
 mode and corner pairs, each against flat timing of the same database, with
@@ -387,7 +389,7 @@ placed database. Other targets:
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each saving its database |
 | `make eco` | the ECO stage on the routed database: slew drivers to SLVT and cells on short paths one flavour slower, then a buffer for each miss that swaps cannot mend, listed in one session and made on a fresh copy of the database in a second, where the new cells' nets alone are routed again; if the router finds pins without access points, the second session runs again with their nets routed too |
 | `CLOCK_HTREE=0 make cts` | the clock tree with the builder's tree above the leaves in place of the drawn H-tree (`flow/clock_htree.tcl`, the default since run 17) |
-| `make signoff` | the whole flow to GDS from this checkout with the ECO stage, then the own checks beside the whole `signoff` run (4 h 15 min on 12 threads in run 18, outside CI) |
+| `make signoff` | the whole flow to GDS from this checkout with the ECO stage, then the own checks beside the whole `signoff` run (4 h 1 min on 12 threads in run 20, outside CI) |
 | `make picture` | the layout picture above from a placed database |
 | `PIN_ODB=<database> openroad -no_init -exit scripts/pin_centres.tcl` | the centre of every signal pin of a database, as the integration notes list them (`PIN_PATTERN` selects by name) |
 | `python3 model/gen_cases.py` | regenerates the test cases in `tests/cases` |
