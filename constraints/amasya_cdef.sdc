@@ -50,9 +50,14 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -late  1.05 -net_delay
 
 # The SRAM views are typical only, so their cells carry a wider derate.
+# The timer derates a setup or hold window as a check, not as a delay, and
+# takes the late factor for setup and the early one for hold, so both check
+# factors are 1.10 to widen the windows.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late  1.10 -cell_check $sram_cells
 
 # ============================================================================
 # Ports, counted from the mean clock arrival at the registers

@@ -206,9 +206,12 @@ foreach cluster [split_wide [split_sinks $registers $parts] $leaf_span] {
 # Each macro clock pin has a leaf buffer of its own, sized after the build
 # for a small lead over the registers that drive the macro. The buffer stands
 # halfway between the pin and those registers, so that the tree reaches it
-# among their leaves, but no further than macro_reach from the pin, because
-# a longer leaf wire into the 25 fF pin would exceed the clock slew limit.
-set macro_reach [expr {20 * $dbu}]
+# among their leaves, but no further than macro_reach from the pin. The leaf
+# wire drives the 25 fF pin alone, so its resistance sets the pin's edge: at
+# 20 um the routed line macros saw 83.3 ps of clock slew at SS and 77.0 ps
+# at FF, against 60 ps at TT (run 20). On the flow's clock wire model 8 um
+# adds about 15 ps to the buffer's own edge.
+set macro_reach [expr {8 * $dbu}]
 foreach pin $macro_pins {
   set macro  [$pin getInst]
   set name   "clock_macro_[string map {. _} [$macro getName]]_[[$pin getMTerm] getName]"

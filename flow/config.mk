@@ -120,8 +120,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none -do
 # trial met every figure of the clock report (runs 14 and 16 used the
 # builder's, CLOCK_HTREE=0): taps at the centroid of their loads, and macro
 # buffers from BUFx12 in RVT, LVT and SLVT up to BUFx24, so that a pin that
-# leads too far is delayed without a weaker edge. No whole sign-off run has
-# been made with it yet.
+# leads too far is delayed without a weaker edge.
 export CLOCK_HTREE ?= 1
 ifeq ($(CLOCK_HTREE),1)
 export CLOCK_HTREE_PLACE ?= centroid

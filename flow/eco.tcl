@@ -278,7 +278,7 @@ report_eco after
 # swaps. A hold buffer goes only where the endpoint keeps 100 ps of setup
 # slack at the slow corner, since the buffer adds to the setup path as well.
 # Run 14 missed hold at sign-off by 1.1 ps at FF on a regfile data input
-# that this stage read at 4 ps or more, so the margin is 8 ps (not yet run).
+# that this stage read at 4 ps or more, so the margin is 8 ps.
 set buffer_hold_margin 8.0
 set buffer_setup_room  100.0
 

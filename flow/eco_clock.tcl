@@ -14,6 +14,8 @@
 # Where no flavour brings the lead inside 3 to 17 ps, the buffer takes the
 # next size of the tree's own ladder (BUFx12, BUFx16f, BUFx24) in the
 # direction needed, in each flavour, and keeps the lead nearest the middle.
+# A choice must keep the clock slew at the pin within the specification's
+# 60 ps, read at SS, which bounds the typical figure that the limit names.
 # On run 19 the two buffers of line macros 2 and 3 were already BUFx12 in
 # SLVT and led by 0.3 and -0.5 ps here, since routing had taken about 11 ps
 # of the 12.0 and 10.2 ps that the tree had set on estimated wires. A
@@ -72,6 +74,7 @@ set lead_middle 10.0
 set lead_low    3.0
 set lead_high   17.0
 set sizes       {BUFx12 BUFx16f BUFx24}
+set slew_limit  60.0
 
 # Mean of the early and late arrival of the rising clock at a pin at SS, in
 # ps, or "" where the clock does not reach it
@@ -91,6 +94,12 @@ proc slow_clock_arrival {pin} {
     return ""
   }
   return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0 * 1e12}]
+}
+
+# Worst clock slew at a pin in ps, the slow corner's
+proc pin_slew {pin} {
+  sta::find_timing_cmd 0
+  return [get_property $pin slew_max]
 }
 
 # Lead of a macro clock pin over the mean of its launching registers in ps
@@ -155,6 +164,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set first_lead $best_lead
+  set first_slew [pin_slew $macro_pin]
+  set best_slew  $first_slew
+  set slew_cap   [expr {max($slew_limit, $first_slew)}]
   foreach vt {R L SL} {
     set master [flavour $inst $vt]
     if {$master eq "" || $master eq $start} {
@@ -162,9 +174,11 @@ foreach inst [$block getInsts] {
     }
     replace_cell [$inst getName] $master
     set lead [macro_lead $macro_pin $launch]
-    if {$lead ne "" && abs($lead - $lead_middle) < abs($best_lead - $lead_middle)} {
+    set slew [pin_slew $macro_pin]
+    if {$lead ne "" && $slew <= $slew_cap && abs($lead - $lead_middle) < abs($best_lead - $lead_middle)} {
       set best $master
       set best_lead $lead
+      set best_slew $slew
     }
   }
 
@@ -185,9 +199,11 @@ foreach inst [$block getInsts] {
         }
         replace_cell [$inst getName] $master
         set lead [macro_lead $macro_pin $launch]
-        if {$lead ne "" && abs($lead - $lead_middle) < abs($best_lead - $lead_middle)} {
+        set slew [pin_slew $macro_pin]
+        if {$lead ne "" && $slew <= $slew_cap && abs($lead - $lead_middle) < abs($best_lead - $lead_middle)} {
           set best $master
           set best_lead $lead
+          set best_slew $slew
         }
       }
       if {$best_lead >= $lead_low && $best_lead <= $lead_high} {
@@ -206,8 +222,12 @@ foreach inst [$block getInsts] {
   if {$best_layout ne $layout} {
     incr macro_resized
   }
-  utl::report [format "ECO macro clock %s: %s -> %s, lead %.1f -> %.1f ps" \
-    [get_full_name $macro_pin] $start $best $first_lead $best_lead]
+  utl::report [format "ECO macro clock %s: %s -> %s, lead %.1f -> %.1f ps, slew at SS %.1f -> %.1f ps" \
+    [get_full_name $macro_pin] $start $best $first_lead $best_lead $first_slew $best_slew]
+  if {$best_slew > $slew_limit} {
+    utl::warn FLW 979 [format "Clock slew %.1f ps at SS at %s is over %.0f ps." \
+      $best_slew [get_full_name $macro_pin] $slew_limit]
+  }
 }
 utl::report "ECO macro clock swaps $macro_swaps, of which resized $macro_resized"
 
