@@ -282,6 +282,12 @@ with ``hclk``, and ``hclk`` must run while it is asserted. After a core
 reset the block resends its configuration from the register side, so
 ``hclk`` must also run for the stream inputs to become ready.
 
+``clk`` may stop at any other time. The core resumes where it stopped, and
+meanwhile BUSY stays 1 for a transfer in flight and the counter copies are
+not refreshed. ``hclk`` may stop at other times too. The core and its
+streams carry on, a configuration transfer in flight still reaches the
+core, and BUSY returns to 0 once ``hclk`` runs again.
+
 Either domain can be reset alone. A core reset alone holds ``dbk_tready``,
 ``src_tready`` and ``stat_tvalid`` low, cuts the record in flight and keeps
 the registers. A fabric reset alone returns the registers to their reset
@@ -336,9 +342,11 @@ The two inputs are 64-bit AXI4-Stream slaves. Each carries a superblock in
 on the last beat of every superblock, ``tuser[0]`` on the first beat of a
 frame, and ``tuser[3:1]`` carries a frame tag that the sender increments
 from frame to frame. Both inputs must present the same frame, because a
-frame starts on both inputs in the same cycle. The block
-buffers one superblock ahead on each input, so an input that runs more than
-about a superblock ahead of the other waits with ``tready`` low.
+frame starts on both inputs in the same cycle. Either input can run up to
+3,074 beats ahead of the other, which is two superblocks and the two beats
+held behind its port. It then holds ``tready`` low until the other input
+catches up, so a sender whose streams drift further apart must buffer the
+difference itself.
 
 The output is a 64-bit AXI4-Stream master. Every superblock gives a record
 of 614 beats, or a one-beat error record after a framing fault.

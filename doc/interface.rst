@@ -98,8 +98,14 @@ The framing mismatch counter counts error records.
 
 Where a frame start is expected and a beat comes without ``tuser[0]``, the
 input discards beats up to its next frame start and the framing mismatch
-counter is incremented once. No record is produced, because no frame has
-started.
+counter is incremented once for each input on which this happens. No record
+is produced, because no frame has started. The count is made once the frame
+has ended on both inputs without a framing mismatch. If the other input
+finds a framing mismatch in that frame, only the error record is counted,
+whichever of the two was met first.
+
+Beats discarded after a core reset, a tag mismatch or a framing mismatch are
+not counted.
 
 3 Registers
 ===========
@@ -124,7 +130,8 @@ take effect only through a commit.
 offset   name              access  reset     fields
 =======  ================  ======  ========  =================================================
 0x000    ``ID``            RO      constant  [31:16] 0xCDEF, [15:0] LANES (4)
-0x004    ``CONTROL``       WO      0         [0] COMMIT: writing 1 starts a commit
+0x004    ``CONTROL``       WO      0         [0] COMMIT: writing 1 starts a commit,
+                                             reads as 0
 0x008    ``STATUS``        RO      0         [0] BUSY: a configuration transfer is in flight
 0x00C    ``ERRORS``        W1C     0         [0] REFUSED: a commit was written while BUSY
 0x010    ``FRAME_SIZE``    RW      0x400040  [12:3] W / 8, [28:19] H / 8
@@ -134,28 +141,38 @@ offset   name              access  reset     fields
                                              [11:8] chroma primary, [13:12] chroma secondary code
 0x024    ``PRESET1`` ...   RW      0         as ``PRESET0``, up to ``PRESET7`` at 0x03C
 0x040    ``COMMIT_FRAME``  RO      0         [15:0] frame that first used the last commit,
-                                             [31] a commit has taken effect since core reset
+                                             [31] a commit has taken effect since core reset,
+                                             [15:0] reads 0 while [31] is 0
 0x044    ``FRAME_COUNT``   RO      0         [15:0] frames started since core reset
 0x048    ``RECORD_COUNT``  RO      0         [31:0] records sent since core reset
 0x04C    ``MISMATCHES``    RO      0         [15:0] framing mismatches, [31:16] tag mismatches
 =======  ================  ======  ========  =================================================
 
 A FRAME_SIZE field of 0 or above 512 units is processed as 512 (4096
-samples). Registers 0x040 to 0x04C are copies of core counters, refreshed
-at least every 24 ``hclk`` cycles. Each read returns one consistent copy,
-and the counters of one copy were sampled in the same core cycle. A fabric
-reset clears the copies, and they show the core counters again after the
-next refresh. While the core is in reset the copies are not refreshed and
-hold the values of the last refresh before it.
+samples). FRAME_COUNT and the MISMATCHES fields count modulo 65,536 and
+RECORD_COUNT modulo 2^32. RECORD_COUNT counts a record, an error record
+included, once its last beat has been taken.
+
+Registers 0x040 to 0x04C are copies of core counters, refreshed every 3 to
+5 ``hclk`` cycles at the rated clocks (941 ps and 2.5 ns). A read returns counters sampled at
+most 9 ``hclk`` cycles before the end of its data phase, at the rated
+clocks. Each read returns one consistent copy, and the counters of one copy
+were sampled in the same core cycle. A fabric reset clears the copies, and
+they show the core counters again after the next refresh. While the core is
+in reset the copies are not refreshed and hold the values of the last
+refresh before it.
 
 3.3 Commit
 ----------
 
 Writing COMMIT = 1 while BUSY is 0 copies registers 0x010 to 0x03C into a
 shadow and sends the shadow to the core. BUSY stays 1 until the core has
-taken it. A commit written while BUSY is 1 is refused and sets
-ERRORS.REFUSED. The shadow changes only at the start of a transfer, so
-register writes after a commit never reach that commit.
+taken it. While ``clk`` runs, BUSY returns to 0 at most 4 ``clk`` cycles
+plus 3 ``hclk`` cycles after the ``hclk`` edge that ends the commit's data
+phase, which is 2 to 4 ``hclk`` cycles at the rated clocks. A commit
+written while BUSY is 1 is refused and sets ERRORS.REFUSED. The shadow
+changes only at the start of a transfer, so register writes after a commit
+never reach that commit.
 
 The core keeps the last configuration that it received as pending. When a
 frame starts the pending configuration is copied into frame
@@ -187,7 +204,7 @@ complement. Unsigned sums are zero-extended.
 beat        contents
 ==========  =====================================================================
 0           header: [15:0] sx, [31:16] sy, [47:32] frame number, [50:48] frame tag,
-            [56] error, [57] configuration slot
+            [56] error, [57] configuration slot, other bits 0
 1 to 8      beat 1 + ur: unit (ur, uc) in bits 8 uc + 7 : 8 uc, as [7] inside the
             frame, [6:3] variance class, [2:0] direction; zero outside the frame
 9 to 520    beat 9 + 64 ur + 8 uc + p: unit (ur, uc), preset p, [31:0] luma error,
@@ -222,14 +239,22 @@ that both its assertion and its release reach the logic in step with
 completed.
 
 The registers keep their values. After the release the register side sends
-the registers' current contents to the core, as for a commit. BUSY reads 1
-from the time the core reset is seen on ``hclk`` until that resend has been
-taken, so a commit written in that time is refused. The inputs
-stay not ready until that configuration has arrived. Each input then
-discards beats up to a frame start on its own stream, and sequencing starts
-again at the first frame that starts on both. Counters and frame numbers
-start again from zero. The discard after a core reset is not a framing
-mismatch, and the resend counts as a commit for COMMIT_FRAME.
+them to the core, as for a commit. It takes the registers at the first
+``hclk`` edge after the core reset report has cleared on ``hclk``. After a
+core reset of at least 8 ``hclk`` cycles this edge comes at most 6 ``clk``
+cycles plus 4 ``hclk`` cycles after ``rst_n`` rises, which is 4 to 7
+``hclk`` cycles at the rated clocks. A write that completes before that
+edge is in the resend, and a later one is not.
+
+BUSY reads 1 from the time the core reset is seen on ``hclk``, at most 5
+``clk`` cycles plus 3 ``hclk`` cycles after ``rst_n`` falls (3 to 5
+``hclk`` cycles at the rated clocks), until that resend has been taken, so
+a commit written in that time is refused. The inputs stay not ready until
+that configuration has arrived. Each input then discards beats up to a
+frame start on its own stream, and sequencing starts again at the first
+frame that starts on both. Counters and frame numbers start again from
+zero. The discard after a core reset is not a framing mismatch, and the
+resend counts as a commit for COMMIT_FRAME.
 
 5.2 Fabric reset alone
 ----------------------
@@ -242,6 +267,15 @@ A configuration transfer in flight is not cut. The request, the shadow and
 the resend logic are reset only by the core reset, so a transfer that had
 started before ``hresetn`` completes and applies as a normal commit, and
 BUSY reads 1 until it has. A fabric reset starts no transfer of its own.
+
+5.3 Both resets
+---------------
+
+A core reset released while ``hresetn`` is asserted is resent once the
+fabric reset has ended, and BUSY reads 1 until the resend has been taken.
+The resend takes the registers 4 to 6 ``hclk`` cycles after the release of
+``hresetn`` at the rated clocks, so it carries their reset values unless
+they are written in those cycles.
 
 6 Outcomes of meeting requests
 ==============================
@@ -261,7 +295,12 @@ read in the transfer after a write to the same register   returns the written va
 status read while the core updates a counter              returns the earlier or the later copy, whole
 both inputs hold a frame start, tags equal                the frame starts on both in the same cycle
 both hold a frame start, tags differ                      the input that is behind discards its frame
-framing mismatch on both inputs in one cycle              one error record, counted once
+framing mismatch inside a frame on both inputs in one     one error record, counted once
+cycle
+frame start missing on both inputs in one cycle           no record, counted once for each input (2)
+frame start missing on one input, framing mismatch on     one error record, counted once
+the other in that frame
 core reset while a commit is in flight                    superseded by the resend after the release
 fabric reset while a commit is in flight                  the commit completes and applies
+core reset released while ``hresetn`` is asserted         resent after the fabric reset, BUSY 1 until then
 ========================================================  ==============================================

@@ -371,6 +371,15 @@ mode       ``clk`` period       ``hclk`` period     held pins
 ``shift``  5 ns (200 MHz)       5 ns (200 MHz)      ``scan_en`` = 1, ``test_mode`` = 1
 =========  ===================  ==================  ================================
 
+In functional use ``clk`` may run at any period of 941 ps or longer and
+``hclk`` at any period of 2.5 ns or longer, with no ratio or phase relation
+between them, because every crossing is a handshake or a synchronizer
+(section 6.3). The counter copies are refreshed at most 4 ``clk`` cycles
+plus 4 ``hclk`` cycles apart, and a read returns counters at most 4 ``clk``
+cycles plus 8 ``hclk`` cycles old. The figures of the Amasya-CDEF
+interface, section 3.2, hold at the ``func`` periods above, and with
+``clk`` slower than that the copies are older.
+
 6.2 Resets
 ----------
 
