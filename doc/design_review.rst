@@ -182,10 +182,10 @@ them are listed below.
      - ``hresetn`` is not timed in functional mode.
      - moderate
      - The constraints give ``hresetn`` a 1.1 ns input delay on ``hclk`` in
-       ``func`` and time it as data. The locked limits give it only a drive
-       and a load, which stays an open item.
-     - sign-off timing run
-     - early run: open, see text
+       ``func`` and time it as data. The locked limits give it the AHB-Lite
+       budget of 1.1 ns, so the sign-off port check covers it.
+     - sign-off timing and port budget checks
+     - passes in run 20
 
    * - 15
      - The asynchronous assertion of ``rst_n`` reaches synchronously reset

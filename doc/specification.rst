@@ -504,10 +504,10 @@ clock-to-output delay of the port flip-flop, and that flip-flop's offset
 from the mean arrival.
 
 ``hresetn`` is timed as data in ``func`` with the input delay of the AHB
-inputs. The locked sign-off limits give it only a drive and a load, so the
-sign-off port check does not cover it and the constraints alone carry the
-budget. ``rst_n`` is covered by the crossing rule of section 6.3. In
-``func`` the test pins are held and get only a drive and a load.
+inputs. The locked sign-off limits give it the same 1.1 ns budget, so the
+sign-off port check covers it. ``rst_n`` is covered by the crossing rule of
+section 6.3. In ``func`` the test pins are held and get only a drive and a
+load.
 
 7.3 Copy read
 -------------
