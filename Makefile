@@ -114,6 +114,7 @@ own-checks:
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_ODB=$(RESULTS)/6_final.odb \
 	    CLOCK_SPEF_SLOW=$(RESULTS)/6_final.spef CLOCK_SPEF_FAST=$(RESULTS)/6_final.spef \
+	    CLOCK_SPEF_TYPICAL=$(RESULTS)/6_final.spef \
 	    || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
@@ -232,16 +233,20 @@ xcheck-bad:
 
 .PHONY: clock-report clock-report-bad check-m7 check-m7-bad
 
-CLOCK_ODB       ?= $(RESULTS)/6_final.odb
-CLOCK_SPEF_SLOW ?=
-CLOCK_SPEF_FAST ?=
-M7_ODB          ?= $(RESULTS)/6_final.odb
+CLOCK_ODB          ?= $(RESULTS)/6_final.odb
+CLOCK_SPEF_SLOW    ?=
+CLOCK_SPEF_FAST    ?=
+CLOCK_SPEF_TYPICAL ?=
+M7_ODB             ?= $(RESULTS)/6_final.odb
 
-# Liberty of both corners, as the flow reads it
+# Liberty of each corner, as the flow reads it
 CLOCK_RUN = CLOCK_SLOW_LIBS="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
             CLOCK_FAST_LIBS="$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')" \
+            CLOCK_TYPICAL_LIBS="$$($(ORFS) print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_LIB_FILES: //p') \
+                                $$($(ORFS) print-MACRO_LIBS | sed -n 's/^MACRO_LIBS: //p')" \
             FLOW_HOME=$(FLOW_HOME) CLOCK_ODB=$(CLOCK_ODB) \
-            CLOCK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CLOCK_SPEF_FAST)
+            CLOCK_SPEF_SLOW=$(CLOCK_SPEF_SLOW) CLOCK_SPEF_FAST=$(CLOCK_SPEF_FAST) \
+            CLOCK_SPEF_TYPICAL=$(CLOCK_SPEF_TYPICAL)
 
 clock-report:
 	mkdir -p $(CHECK_LOGS)

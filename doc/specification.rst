@@ -475,8 +475,11 @@ port load                           10 fF
 ==================================  ===============================================
 
 The macro views exist only at the typical corner, and both corners use them
-with the 10% derate. Every figure that rests on a macro arc is therefore an
-estimate, and it is marked as such wherever it is reported.
+with the 10% derate. It slows the clock-to-output arcs for setup, speeds them
+for hold, and widens the setup and hold windows, so the 50 ps windows of
+``fakeram_256x128`` are timed as 55 ps in both modes. Every figure that rests
+on a macro arc is therefore an estimate, and it is marked as such wherever it
+is reported.
 
 7.2 Port budgets
 ----------------
@@ -719,8 +722,10 @@ chains to balance gated against ungated branches.
   each cluster gets a BUFx3 SLVT leaf buffer, whose delay matches the gate's
   within 1 ps from 8 to 24 fF of load.
 * Macro leaves. Each macro clock pin gets a leaf buffer of its own, placed
-  halfway between the pin and the registers that drive the macro inputs.
-  After the build the buffer is sized so that the pin leads the mean
+  halfway between the pin and the registers that drive the macro inputs,
+  but no more than 8 um from the pin. The leaf wire alone drives the
+  25 fF pin, and 20 um of it left 77 to 83 ps of clock slew at the line
+  macros. After the build the buffer is sized so that the pin leads the mean
   arrival of those registers by about 10 ps, the middle of the 0 to 20 ps
   window; a buffer that cannot reach 5 ps at its largest size hangs one
   level higher if that brings it nearer the window. On the routed
@@ -728,7 +733,7 @@ chains to balance gated against ungated branches.
   flavour of its cell (the same layout) whose lead lies nearest 10 ps.
   Where no flavour brings the lead inside 3 to 17 ps, the buffer steps
   through the next sizes of BUFx12, BUFx16f and BUFx24 in the direction
-  needed. A resized buffer is legalized and its two clock nets are routed
+  needed. A choice must keep the pin's clock slew at SS within 60 ps. A resized buffer is legalized and its two clock nets are routed
   again with the ECO stage's other nets.
 * Root and upper tree. A BUFx12 SLVT root buffer stands at the ``clk`` pin
   at the centre of the south edge. Above the leaf drivers the flow draws
@@ -846,7 +851,8 @@ over with the block.
   launch into and capture from that macro, at both corners
 * the lead of each macro clock pin over its launching flip-flops
 * skew and insertion delay, macro clock pins included
-* clock slew at the sinks
+* clock slew at the sinks at SS, FF and TT, judged at TT, with each macro
+  clock pin listed and judged by itself
 * the number and area of hold buffers, and their share of cell area
 * the share of SLVT cells
 

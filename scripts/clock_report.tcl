@@ -4,9 +4,10 @@
 # ============================================================================
 
 # openroad -no_init -exit scripts/clock_report.tcl, with CLOCK_ODB naming the
-# database and CLOCK_SLOW_LIBS and CLOCK_FAST_LIBS the Liberty files of each
-# corner. CLOCK_SPEF_SLOW and CLOCK_SPEF_FAST may name extracted parasitics,
-# and CLOCK_EDIT a script that edits the design first.
+# database and CLOCK_SLOW_LIBS, CLOCK_FAST_LIBS and CLOCK_TYPICAL_LIBS the
+# Liberty files of each corner. CLOCK_SPEF_SLOW, CLOCK_SPEF_FAST and
+# CLOCK_SPEF_TYPICAL may name extracted parasitics, and CLOCK_EDIT a script
+# that edits the design first.
 
 set script      [file normalize [info script]]
 set project_dir [file dirname [file dirname $script]]
@@ -21,6 +22,7 @@ set lead_limit       20
 set lag_limit        0
 set hold_share_limit 10
 set slvt_share_limit 32
+set slew_limit       60
 
 # Macro masters, their count and their clock pins
 set macro_masters {
@@ -28,8 +30,11 @@ set macro_masters {
   fakeregfile_128x64 {2  {rclk wclk}}
 }
 
-set clocks  {clk hclk}
-set corners {slow SS fast FF}
+# Skew, insertion and lead are judged at SS and given at FF, and clock
+# slew is judged at TT.
+set clocks       {clk hclk}
+set corners      {slow SS fast FF typical TT}
+set lead_corners {slow SS fast FF}
 
 proc ps {seconds} {
   return [expr {$seconds * 1e12}]
@@ -315,6 +320,13 @@ if {[info exists ::env(CLOCK_CORNER)]} {
     }
   }
 
+  # Each macro clock pin on its own, "-" where the pin is missing
+  dict for {name time} $macro_sinks {
+    set pin [get_pins -quiet -of_objects [get_cells -quiet [file dirname $name]] \
+               -filter "name == [file tail $name]"]
+    puts "MEASURE macro_slew $name [expr {$pin eq "" ? "-" : [get_property $pin slew_max]}]"
+  }
+
   # --------------------------------------------------------------------------
   # Clock tree cells by level and master
   # --------------------------------------------------------------------------
@@ -425,12 +437,13 @@ puts ""
 # ----------------------------------------------------------------------------
 
 set missing {}
-foreach variable {CLOCK_ODB CLOCK_SLOW_LIBS CLOCK_FAST_LIBS FLOW_HOME} {
+foreach variable {CLOCK_ODB CLOCK_SLOW_LIBS CLOCK_FAST_LIBS CLOCK_TYPICAL_LIBS FLOW_HOME} {
   if {![info exists ::env($variable)] || $::env($variable) eq ""} {
     lappend missing $variable
   }
 }
-foreach variable {CLOCK_ODB CLOCK_SLOW_LIBS CLOCK_FAST_LIBS CLOCK_SPEF_SLOW CLOCK_SPEF_FAST CLOCK_EDIT} {
+foreach variable {CLOCK_ODB CLOCK_SLOW_LIBS CLOCK_FAST_LIBS CLOCK_TYPICAL_LIBS CLOCK_SPEF_SLOW CLOCK_SPEF_FAST
+                  CLOCK_SPEF_TYPICAL CLOCK_EDIT} {
   if {[info exists ::env($variable)]} {
     foreach path $::env($variable) {
       if {![file readable $path]} {
@@ -494,7 +507,7 @@ puts ""
 set worst_lead  [dict create]
 set worst_lag   [dict create]
 set lead_faults [dict create]
-foreach {corner key} $corners {
+foreach {corner key} $lead_corners {
   puts "Macro clock pins at $key (ps). Lead is the mean arrival at the launching flip-flops less the pin's."
   puts [format "%-48s %8s %6s %8s %8s %8s %7s %7s %8s %8s %8s" pin arrival launch earliest mean latest \
     lead capture earliest mean latest]
@@ -608,7 +621,7 @@ dict for {master entry} $macro_masters {
   lassign $entry count pin_names
   incr expected [expr {$count * [llength $pin_names]}]
 }
-foreach {corner key} $corners {
+foreach {corner key} $lead_corners {
   set found 0
   set faults {}
   foreach fields [lines_of $key macros] {
@@ -626,7 +639,7 @@ foreach {corner key} $corners {
   figure $verdict macro_pins_[string tolower $key] $found pins expected $expected [join $faults ", "]
 }
 
-foreach {corner key} $corners {
+foreach {corner key} $lead_corners {
   set suffix [string tolower $key]
   set judged [expr {$key eq "SS"}]
   foreach clock $clocks {
@@ -690,19 +703,60 @@ if {$cells eq "" || $cells == 0} {
   judge slvt_share [expr {100.0 * $slvt_cells / $cells}] % $slvt_share_limit "$slvt_cells of $cells cells"
 }
 
-# The slew limit of the specification applies at the typical corner, which
-# this report does not time, so the slow and fast figures are given only.
+# The slew limit of the specification applies at the typical corner, and
+# the slow and fast figures are given only.
 foreach {corner key} $corners {
   foreach clock $clocks {
-    set slew [lsearch -inline -index 0 [lines_of $key slew] $clock]
-    lassign $slew name count mean worst worst_pin
+    set name   ${clock}_slew_[string tolower $key]
+    set slew   [lsearch -inline -index 0 [lines_of $key slew] $clock]
+    lassign $slew clock_name count mean worst worst_pin
     if {$slew eq "" || $count == 0} {
-      figure INFO ${clock}_slew_[string tolower $key] none ps "" "" "no sinks measured"
+      set worst  ""
+      set reason "no sinks measured"
     } else {
-      figure INFO ${clock}_slew_[string tolower $key] $worst ps "" "" \
-        [format "%d sinks, mean %.1f, at %s" $count $mean $worst_pin]
+      set reason [format "%d sinks, mean %.1f, at %s" $count $mean $worst_pin]
+    }
+    if {$key eq "TT"} {
+      judge $name $worst ps $slew_limit $reason
+    } else {
+      figure INFO $name [expr {$worst eq "" ? "none" : $worst}] ps "" "" $reason
     }
   }
+}
+
+# The macro clock pins at TT are listed and judged by themselves, since the
+# sign-off timer takes only flip-flop clock pins as clock sinks.
+puts ""
+puts "Macro clock pin slew at TT (ps)"
+puts [format "%-48s %8s" pin slew]
+set macro_slews {}
+set faults      {}
+foreach fields [lines_of TT macro_slew] {
+  lassign $fields name slew
+  if {[string is double -strict $slew]} {
+    lappend macro_slews [list $name $slew]
+    puts [format "%-48s %8.1f" $name $slew]
+  } else {
+    lappend faults "$name has no slew"
+    puts [format "%-48s %8s" $name -]
+  }
+}
+puts ""
+if {[llength $macro_slews] != $expected} {
+  lappend faults "[llength $macro_slews] pins measured, expected $expected"
+}
+if {[llength $faults]} {
+  figure FAIL clk_macro_slew_tt none ps limit $slew_limit [join [lrange $faults 0 2] ", "]
+} else {
+  set ranked [lsort -real -index 1 $macro_slews]
+  lassign [lindex $ranked end] worst_pin worst
+  set over 0
+  foreach entry $macro_slews {
+    if {[lindex $entry 1] > $slew_limit} {
+      incr over
+    }
+  }
+  judge clk_macro_slew_tt $worst ps $slew_limit "$over of $expected pins over, largest at $worst_pin"
 }
 
 dict for {clock totals} $tree_totals {

@@ -13,6 +13,7 @@ import sys
 import textwrap
 
 CORNERS = ("SS", "FF")
+ALL_CORNERS = ("SS", "FF", "TT")
 CLOCKS = ("clk", "hclk")
 MACRO_PINS = 22
 
@@ -29,6 +30,7 @@ REQUIRED_FIGURES = (
     ["macro_pins_ss", "macro_pins_ff", "hold_buffer_share", "hold_buffer_count", "slvt_share"]
     + [f"{clock}_{name}_{corner}" for clock in CLOCKS for name in ("skew", "insertion", "slew")
        for corner in ("ss", "ff")]
+    + [f"{clock}_slew_tt" for clock in CLOCKS] + ["clk_macro_slew_tt"]
     + [f"clk_{name}_{corner}" for name in ("lead", "lag") for corner in ("ss", "ff")]
     + [f"{clock}_tree_cells" for clock in CLOCKS]
 )
@@ -44,10 +46,10 @@ PREAMBLE = (
     "in the constraints, and are the mean of the early and late arrival.",
 )
 DATABASE = re.compile(r"^Clock report of (\S+)$")
-PARASITICS = re.compile(r"^Parasitics at (SS|FF): (.+)$")
+PARASITICS = re.compile(r"^Parasitics at (SS|FF|TT): (.+)$")
 FIGURE = re.compile(r"^CLOCK (PASS|FAIL|INFO) (\w+) (\S+)(?: (ps|%|pins|cells|missing))?"
                     r"(?: (limit|expected) (\S+))?(?: \((.*)\))?$")
-MESSAGE = re.compile(r"^(SS|FF): (.+)$")
+MESSAGE = re.compile(r"^(SS|FF|TT): (.+)$")
 TOTALS = re.compile(r"^clock_report: (\d+) passed, (\d+) failed$")
 
 NUMBER = r"-?[0-9]+(?:\.[0-9]+)?"
@@ -61,6 +63,12 @@ TABLES = {
         None,
         "pin arrival launch earliest mean latest lead capture earliest mean latest".split(),
         re.compile(rf"^(\S+/\w+)((?: +{VALUE}){{10}})$"),
+    ),
+    "macro_slew": (
+        re.compile(r"^Macro clock pin slew at (TT) \(ps\)$"),
+        None,
+        "pin slew".split(),
+        re.compile(rf"^(\S+/\w+) +({VALUE})$"),
     ),
     "level": (
         re.compile(r"^Clock tree of (\w+) at SS by level\. Level 1 is driven by the clock port, "
@@ -191,9 +199,15 @@ def missing_sections(report):
     faults = []
     if report.database is None:
         faults.append("no 'Clock report of' line naming the database")
-    for corner in CORNERS:
+    for corner in ALL_CORNERS:
         if corner not in report.parasitics:
             faults.append(f"no parasitics line at {corner}")
+    slews = report.tables["macro_slew"].get("TT")
+    if not slews:
+        faults.append("no macro clock pin slew table at TT")
+    elif len(slews) != MACRO_PINS:
+        faults.append(f"the macro clock pin slew table at TT has {len(slews)} pins, expected {MACRO_PINS}")
+    for corner in CORNERS:
         rows = report.tables["macro"].get(corner)
         if not rows:
             faults.append(f"no macro clock pin table at {corner}")
@@ -302,7 +316,7 @@ def render(report, run, commit, log_name):
 
     # Opening
     if extracted:
-        parasitics = f"with extracted parasitics ({', '.join(literal(name) for name in spefs)}) at SS and FF"
+        parasitics = f"with extracted parasitics ({', '.join(literal(name) for name in spefs)}) at SS, FF and TT"
     else:
         parasitics = ("with parasitics taken as " +
                       " and ".join(f"{text} at {corner}" for corner, text in sorted(report.parasitics.items())))
@@ -315,9 +329,9 @@ def render(report, run, commit, log_name):
     out += paragraph(
         "Latencies are counted from the clock port. They include the delay of the port's",
         "driving cell in the constraints and are the mean of the early and late arrival.",
-        "Limits are judged at SS, and the FF figures are given for hold. The macro clock",
-        "pins load the tree through the typical-only macro views, so the figures at those",
-        "pins are estimates.")
+        "Limits are judged at SS, except clock slew, which is judged at TT, and the FF",
+        "figures are given for hold. The macro clock pins load the tree through the",
+        "typical-only macro views, so the figures at those pins are estimates.")
 
     # ------------------------------------------------------------------------
     # Summary
@@ -330,48 +344,46 @@ def render(report, run, commit, log_name):
         f"{passed} passed and {failed} failed.")
     rows = []
     pins = [figures[f"macro_pins_{corner.lower()}"] for corner in CORNERS]
-    rows.append(["macro clock pins reached", f"all {MACRO_PINS}"] + [pin["value"] for pin in pins] +
+    rows.append(["macro clock pins reached", f"all {MACRO_PINS}"] + [pin["value"] for pin in pins] + [""] +
                 [verdict_of(*(pin["verdict"] for pin in pins))])
     for clock in CLOCKS:
         for name, label, limit in (("skew", "skew, macro pins included" if clock == "clk" else "skew", SKEW_LIMIT),
                                    ("insertion", "insertion delay", INSERTION_LIMIT)):
             keys = [f"{clock}_{name}_{corner.lower()}" for corner in CORNERS]
             rows.append([f"{literal(clock)} {label}", f"{limit} ps"] +
-                        [shown(figure_value(report, key)) for key in keys] +
+                        [shown(figure_value(report, key)) for key in keys] + [""] +
                         [verdict_of(figures[keys[0]]["verdict"])])
     leads = []
     for corner in CORNERS:
         lead = figure_value(report, f"clk_lead_{corner.lower()}")
         lag = figure_value(report, f"clk_lag_{corner.lower()}")
         leads.append("none" if lead is None or lag is None else f"{-lag:.1f} to {lead:.1f} ps")
-    rows.append(["lead of a macro clock pin", f"0 to {LEAD_LIMIT} ps"] + leads +
+    rows.append(["lead of a macro clock pin", f"0 to {LEAD_LIMIT} ps"] + leads + [""] +
                 [verdict_of(figures["clk_lead_ss"]["verdict"], figures["clk_lag_ss"]["verdict"])])
     for clock in CLOCKS:
-        keys = [f"{clock}_slew_{corner.lower()}" for corner in CORNERS]
-        typical = figures.get(f"{clock}_slew_tt")
-        verdict = "not judged"
-        if typical is not None and figure_value(report, f"{clock}_slew_tt") is not None:
-            verdict = "pass" if figure_value(report, f"{clock}_slew_tt") <= SLEW_LIMIT else "fail"
+        keys = [f"{clock}_slew_{corner.lower()}" for corner in ALL_CORNERS]
         rows.append([f"{literal(clock)} slew at the sinks", f"{SLEW_LIMIT} ps at TT"] +
-                    [shown(figure_value(report, key)) for key in keys] + [verdict])
+                    [shown(figure_value(report, key)) for key in keys] +
+                    [verdict_of(figures[keys[-1]]["verdict"])])
+    macro_slew = figures["clk_macro_slew_tt"]
+    rows.append(["``clk`` slew at a macro clock pin", f"{SLEW_LIMIT} ps at TT", "", "",
+                 shown(figure_value(report, "clk_macro_slew_tt")), verdict_of(macro_slew["verdict"])])
     hold = figures["hold_buffer_share"]
     rows.append(["hold buffers, share of cell area", f"under {HOLD_SHARE_LIMIT}%",
-                 shown(figure_value(report, "hold_buffer_share"), "%"), "", verdict_of(hold["verdict"])])
+                 shown(figure_value(report, "hold_buffer_share"), "%"), "", "", verdict_of(hold["verdict"])])
     slvt = figures["slvt_share"]
     rows.append(["SLVT cells, share of cells", f"at most {SLVT_SHARE_LIMIT}%",
-                 shown(figure_value(report, "slvt_share"), "%"), "", verdict_of(slvt["verdict"])])
-    out += table(["figure", "limit", "SS", "FF", "verdict"], rows, "llrrl")
+                 shown(figure_value(report, "slvt_share"), "%"), "", "", verdict_of(slvt["verdict"])])
+    out += table(["figure", "limit", "SS", "FF", "TT", "verdict"], rows, "llrrrl")
     out += paragraph(f"The lead is given as its range over the {MACRO_PINS} macro clock pins, and a",
-                     "negative lead is a lag of the pin behind its launching flip-flops.")
-
-    typical = [clock for clock in CLOCKS if f"{clock}_slew_tt" in figures]
-    if typical:
-        out += paragraph("The slew limit applies at the typical corner, at which the report measured",
-                         ", ".join(f"{shown(figure_value(report, f'{clock}_slew_tt'))} on {literal(clock)}"
-                                   for clock in typical) + ".")
-    else:
-        out += paragraph("The slew limit applies at the typical corner, which the report does not time,",
-                         "so the slew is given at SS and FF and is not judged here.")
+                     "negative lead is a lag of the pin behind its launching flip-flops. The slew at",
+                     "the sinks covers the flip-flop and macro clock pins, and the macro clock pins",
+                     "are also judged by themselves, since the sign-off timer counts only flip-flop",
+                     "clock pins.")
+    match = re.match(r"^(\d+) of (\d+) pins over, largest at (\S+)$", macro_slew["reason"])
+    if match:
+        out += paragraph(f"At TT, {match.group(1)} of the {match.group(2)} macro clock pins are over the",
+                         f"limit, and the largest slew is at {literal(match.group(3))}.")
 
     # Where the figures are set
     out += ["The sinks and pins that set each figure are listed below.", ""]
@@ -383,7 +395,7 @@ def render(report, run, commit, log_name):
             if match:
                 rows.append([f"{literal(clock)} skew at {corner}", f"{int(match.group(1)):,} sinks",
                              f"earliest {literal(match.group(2))}, latest {literal(match.group(3))}"])
-        for corner in CORNERS:
+        for corner in ALL_CORNERS:
             reason = figures[f"{clock}_slew_{corner.lower()}"]["reason"]
             match = re.match(rf"^(\d+) sinks, mean ({NUMBER}), at (\S+)$", reason)
             if match:
@@ -416,6 +428,10 @@ def render(report, run, commit, log_name):
         out += [f"The arrivals at {corner} are listed below.", ""]
         rows = [[literal(row[0])] + row[1:] for row in report.tables["macro"][corner]]
         out += table(header, rows)
+    out += heading(f"2.{len(CORNERS) + 1} Clock slew at TT", "-")
+    out += [f"The clock slew at each macro clock pin at TT is listed below in ps, against {SLEW_LIMIT} ps.", ""]
+    rows = [[literal(row[0]), row[1]] for row in report.tables["macro_slew"]["TT"]]
+    out += table(["pin", "slew"], rows)
 
     # ------------------------------------------------------------------------
     # Clock tree

@@ -1,6 +1,6 @@
 # ============================================================================
 # edit.tcl
-# Clock pins moved onto the ports, cells named as hold buffers
+# Clock faults for the clock report's bad case
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -17,6 +17,20 @@ foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm clk]
     $clock_pin disconnect
     $clock_pin connect $port_net
+    break
+  }
+}
+
+# ============================================================================
+# Line macro clock buffer weakened
+# ============================================================================
+
+# The smallest buffer of the kit drives the 25 fF pin, so the clock slew at
+# that macro clock pin must fail at TT.
+set weak_master [[ord::get_db] findMaster HB1xp67_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {[string match clock_macro_u_line_bank_* [$inst getName]]} {
+    $inst swapMaster $weak_master
     break
   }
 }

@@ -3,3 +3,4 @@
 /^Clock tree cells of hclk at SS/,/^$/d
 s/^\(CLOCK [A-Z]* hclk_skew_ss .*latest\).*/\1/
 /^CLOCK [A-Z]* hold_buffer_/d
+/^Macro clock pin slew at TT/,/^$/{/^u_line_bank\.g_macro\[4\]\.u_sram\.u_macro\/clk /d}
