@@ -41,6 +41,8 @@ run    what                            stage reached      WNS        TNS        
 19     scan chains along the leaves    GDS, clean route   +20.8 ps   0          +2.5 ps    0         0       49,507 (11)
 20     release 1.1, macro buffers      GDS, clean route   +20.8 ps   0          +0.2 ps    0         0       49,505 (12)
        resized in the ECO stage
+21     derated macro windows, macro    ECO stage stopped  +12.2 ps   0          -1.1 ps    0         0       49,917 (13)
+       leaf wires of at most 8 um
 =====  ==============================  =================  =========  =========  =========  ========  ======  =========================
 
 Run 02 gives the worst front-end path group after design repair, without
@@ -93,6 +95,11 @@ ECO stage gave the clock buffers of line macros 2 and 3 the next size. Its
 databases up to the routed one equal run 19's, and its row is read as run
 18's. Sign-off passed, and the own checks missed only utilization (run 20
 record).
+(13) Run 21 is ``make signoff`` of commit c5157aa, stopped at the start of
+its ECO route. Its row gives the ECO stage's readings on the routed
+database before its swaps (setup at SS, hold at FF with the derated macro
+windows), the detailed router's count and the area at global route (run
+21 record).
 
 ``signoff.csv`` is written by ``signoff run signoff/amasya_cdef.toml
 --record`` (by ``make signoff``, or by that command alone) and is not
