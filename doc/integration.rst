@@ -324,7 +324,7 @@ driver of every input, clocks included   BUFx4_ASAP7_75t_R
 load on every output                     10 fF
 setup uncertainty                        28 ps on ``clk``, 75 ps on ``hclk``
 hold uncertainty                         8 ps on both clocks
-on-chip variation                        5% on cells and wires, 10% on the SRAM macro arcs
+on-chip variation                        5% on cells and wires, 10% on the SRAM macro arcs and windows
 ``rst_n``                                asynchronous, bounded to 941 ps from the pin, no hold
 ``scan_in``, ``scan_out`` in ``func``    no budget, bounded to 941 ps, no hold
 ``scan_en``, ``test_mode`` in ``func``   held at 0

@@ -759,7 +759,9 @@ its final database after one clean ``make signoff`` (71.3 ps, 347.8 ps,
 1.4 to 18.1 ps), with sign-off's clock slew at TT at 46.4 ps. Run 20
 (release 1.1), with the scan chains along the leaves and two macro buffers
 resized on the routed database, met them with 70.1 ps, 344.8 ps and leads
-of 3.3 to 16.2 ps. With ``CLOCK_HTREE=0`` the builder makes the upper tree as
+of 3.3 to 16.2 ps. Run 21, with macro buffers within 8 um of their pins,
+read leads of up to 40.7 ps at SS on its routed database and was stopped
+in its ECO stage, so the 8 um reach has no final database yet. With ``CLOCK_HTREE=0`` the builder makes the upper tree as
 described above (runs 07 to 16).
 
 Cloning spreads each gate's enable net over its clusters (the gate of the

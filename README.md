@@ -42,10 +42,22 @@ Release 1.0 (run 18, commit 0747d00) had the same single miss, at 49.96%.
 Run 19, the scan order without the size step, lagged at line macro 3 by
 0.8 ps (run 19 record).
 
+Release 1.1 falls short of the specification at two macro margins that it
+did not judge. Its constraints derated the macros' delay arcs but not
+their 50 ps setup and hold windows, which the 10% derate widens to 55 ps,
+so its hold at FF of +0.2 ps at a line macro write data input would read
+about -4.8 ps under the current constraints (an estimate from the wider
+window, not a timing run). Its macro clock pins were never timed at TT,
+and read up to 83.3 ps at SS and 77.0 ps at FF (line macro 6) against
+60 ps at TT. Both are mended in the flow since commit c5157aa, and the
+clock report judges every macro clock pin at TT (commit 21ac528). Run 21,
+the first run with both, was stopped at the start of its ECO route and
+has no final database (run 21 record).
+
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, setup at SS | 941 ps, WNS >= 0 | met in func and shift at SS, TT and FF; +20.8 ps at SS in func (run 18: +23.6 ps) | run 20, `signoff` slack |
-| hold at SS and FF | >= 0 | met in func and shift: +0.2 ps at FF (a write data input of line macro 3), +29.5 ps at SS, +17.4 ps at TT (run 18: +8.0, +31.2, +17.0 ps) | run 20, `signoff` slack |
+| hold at SS and FF | >= 0 | met in func and shift under constraints without the macro window derate: +0.2 ps at FF (a write data input of line macro 3, an estimate that rests on the macro view), +29.5 ps at SS, +17.4 ps at TT (run 18: +8.0, +31.2, +17.0 ps); **miss** by about 4.8 ps at FF with the derated 55 ps window (estimate, not run); run 21, with the derate, read -1.1 ps at FF on its routed database before the ECO stage and +2.2 ps after its swaps | run 20, `signoff` slack; run 21, ECO stage |
 | throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, run 20's `signoff` run |
 | three and eight lanes | reported | 16,507 and 12,429 cycles | `make sim-lanes` on commit b7790c5 |
 | cells | about 150,000 (limit 300,000 without buffers) | 147,913 synthesized, 138,776 without buffers and ties (sign-off's figures) | run 20, `signoff` size |
@@ -54,7 +66,7 @@ Run 19, the scan order without the size step, lagged at line macro 3 by
 | pin edges, macro orientation, halos, layers, chains | as planned | all pass | run 20, `make check-floorplan` |
 | skew, macro pins included | 80 ps at SS | 70.1 ps with the drawn H-tree (run 16, builder's tree: 98.4 ps) | run 20, clock report on the final SPEF |
 | insertion delay | 350 ps at SS | 344.8 ps (run 18: 347.8 ps) | run 20, clock report on the final SPEF |
-| macro clock lead over its flops | 0 to 20 ps | 3.3 to 16.2 ps lead, no lag (run 18: 1.4 to 18.1 ps; run 19: 0.8 ps lag at line macro 3) | run 20, clock report on the final SPEF |
+| macro clock lead over its flops | 0 to 20 ps at SS | 3.3 to 16.2 ps lead at SS, no lag (run 18: 1.4 to 18.1 ps; run 19: 0.8 ps lag at line macro 3); at FF, not judged, -7.5 to 15.2 ps, a lag of 7.5 ps at line macro 3 | run 20, clock report on the final SPEF |
 | hold-buffer area | under 10% of cell area | 0.5%, 1,512 buffers (run 18, scan chains by location: 6.7%) | run 20, clock report |
 | port budgets, uncertainty, derates, exceptions | the specification's | pass | run 20, `signoff` sdc, constrained, exceptions |
 | design, bench, coverage, mutants | clean | pass (lines 99.8%, branches 99.2%; mutants 30 of 30 over all modules, 16 of 20 in control logic) | run 20, `signoff` run |
@@ -63,7 +75,7 @@ Run 19, the scan order without the size step, lagged at line macro 3 by
 | clock-domain crossings | every crossing listed and of its scheme | pass (7 of 7) | run 20, `signoff` run |
 | placement, macros, grid, power, parasitics, corners | clean | pass | run 20, `signoff` run |
 | slew and capacitance | Liberty's and the SDC's limits | pass: no pin over at SS, TT or FF in either mode, worst 300.4 ps against 320 ps at SS; worst load 11.4 fF against 23.04 fF | run 20, `signoff` electrical |
-| clock slew | 60 ps at TT | pass in both modes (46.3 ps at TT, 0 of 29,353 pins over) | run 20, `signoff` clocks |
+| clock slew | 60 ps at TT | flip-flop clock pins pass in both modes (46.3 ps at TT, 0 of 29,353 pins over); **miss** at the macro clock pins, not timed at TT, up to 83.3 ps at SS and 77.0 ps at FF (line macro 6); run 21, with the macro buffer within 8 um of its pin, 18.0 to 31.5 ps at TT on its routed database before the ECO stage | run 20, `signoff` clocks and clock report; run 21, clock report on its routed database |
 | netlist against the RTL | proved | pass (6 of 6 items) | run 20, `signoff` run |
 | global route overflow | none | 0 | run 20 |
 | routing and LVS | clean | pass (routing 6 of 6, lvs 7 of 7) | run 20, `signoff` run |
@@ -123,7 +135,7 @@ Closed:
   at the centroid of their loads above the leaves, with no delay chains,
   and macro buffers sized on the placement model and trimmed again on the
   routed parasitics, by flavour and where needed by size. On run 20's final
-  database it meets every figure the clock report judges: skew 70.1 ps,
+  database it met every figure the clock report then judged: skew 70.1 ps,
   insertion 344.8 ps, macro leads 3.3 to 16.2 ps with no lag, hold buffers
   0.5%, and sign-off's clock slew at TT (46.3 ps). Insertion passes by
   5.2 ps only. Three attempts came before
@@ -138,6 +150,25 @@ Closed:
   four-state reset check in Icarus.
 
 Open:
+- The two macro margins of release 1.1 (above). Run 21 (commit c5157aa)
+  widened the macro windows and kept each macro clock buffer within 8 um
+  of its pin. Its routed database, before the ECO stage, read at most
+  31.5 ps of clock slew at the macro clock pins at TT and -1.1 ps of hold
+  at FF, which the stage's swaps took to +2.2 ps. But the short leaf
+  wire made six macro pins lead their launching flip-flops by 24 to 41 ps
+  at SS once routed, beyond the 20 ps limit and beyond what the stage's
+  flavours of BUFx12 can delay, and the tree stage hung two source macro
+  buffers on an H-tree node, which raised skew and insertion on the
+  placement wire model from 59.2 and 388.1 ps to 73.7 and 405.2 ps. On
+  the routed database skew read 79.9 ps (80) and insertion 357.8 ps (350).
+  The run was stopped at the start of the ECO route, so it has no
+  sign-off. The next run needs the tree's trim to read leads with the short leaf wire's own
+  delay, a slower ECO step than BUFx12 in RVT, and no macro buffer on an
+  H-tree node (run 21 record).
+- In run 21 the ECO stage read setup at SS of +12.2 ps before its swaps
+  and -1122.5 ps after them. The cause was not found, and the reading may
+  have cut the stage's list of hold buffers, which needs 100 ps of setup
+  room per endpoint.
 - The ECO stage (`make eco`) first gives each macro clock buffer the
   threshold-voltage flavour of its cell whose lead, read on the routed
   parasitics, lies nearest 10 ps, and the next size (BUFx12, BUFx16f,
@@ -302,8 +333,9 @@ Open:
   is fixed, so the band is left as it was and the miss stands in
   `signoff/pending`.
 - `.ci/run` took 18 min 34 s on a clean clone with an empty HOME (commit
-  2e829df), beside run 14's own checks, and 19 min 24 s at commit 9782b00
-  beside a flow run, against the aim of about 20 min.
+  2e829df), beside run 14's own checks, 19 min 24 s at commit 9782b00
+  beside a flow run, and 37 min at commit 21ac528 beside run 21 and another
+  flow run, against the aim of about 20 min.
 - The design is about three times the planned cell count (run 01), so the
   outline fixed at RTL freeze (406.134 x 253.800 um) is larger than the
   plan's 327 x 205 um.
