@@ -55,11 +55,12 @@ finish:
 gds:
 	$(ORFS) gds
 
-# Slew and hold repair on the routed database: the macro clock buffers'
-# flavour for their lead (flow/eco_clock.tcl), then threshold-voltage swaps
+# Clock, slew and hold repair on the routed database: larger clock cells
+# above the latest registers and the macro clock buffers' flavour and delay
+# buffers for their lead (flow/eco_clock.tcl), then threshold-voltage swaps
 # (flow/eco.tcl), which keep every wire, then buffers for what swaps cannot
-# mend, whose nets alone are routed again (flow/eco_apply.tcl). It reads the router's own
-# result and writes 5_route.odb,
+# mend, whose nets alone are routed again (flow/eco_apply.tcl). It reads the
+# router's own result and writes 5_route.odb,
 # which the finishing stages read, so it runs again whenever route or the
 # script changes. make signoff runs it ahead of the finishing stages.
 ECO_DONE = $(RESULTS)/5_4_eco.done

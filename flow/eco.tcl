@@ -76,6 +76,27 @@ foreach line [split [read $handle] "\n"] {
 close $handle
 utl::report "ECO macro clock swaps applied $clock_swaps"
 
+# Delay buffers in front of macro clock buffers, as eco_clock.tcl chose them.
+# Their short nets have no extracted parasitics in this session.
+set clock_delays 0
+set handle [open $::env(OBJECTS_DIR)/5_4_eco_clock_delays.txt]
+foreach line [split [read $handle] "\n"] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  lassign $line name chain
+  set input [get_pins "$name/A"]
+  lassign [[sta::sta_to_db_pin $input] getAvgXY] found x y
+  foreach master $chain {
+    insert_buffer -buffer_cell $master -load_pins $input \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_clock_delay -net_name eco_clock_delay_net
+    incr clock_delays
+  }
+}
+close $handle
+utl::report "ECO clock delay buffers inserted $clock_delays"
+
 # Shift mode times the chain ports for hold at a minimum delay of 0, but the
 # functional constraints that the database carries give them no hold check,
 # so that run 08 kept a hold miss of 38 ps at SS from scan_in[6] in shift.
@@ -312,11 +333,12 @@ foreach buffer $buffers {
 
 set changed 0
 foreach inst [$block getInsts] {
-  if {[dict get $block_masters [$inst getName]] ne [[$inst getMaster] getName]} {
+  if {[dict exists $block_masters [$inst getName]] &&
+      [dict get $block_masters [$inst getName]] ne [[$inst getMaster] getName]} {
     incr changed
   }
 }
-if {[llength [$block getInsts]] != [dict size $block_masters]} {
+if {[llength [$block getInsts]] != [dict size $block_masters] + $clock_delays} {
   utl::error FLW 963 "The ECO added or removed cells."
 }
 utl::report "ECO cells swapped $changed"
@@ -333,7 +355,8 @@ utl::report "ECO cells swapped $changed"
 set handle [open $::env(OBJECTS_DIR)/5_4_eco_swaps.txt w]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[dict get $block_masters [$inst getName]] ne $master} {
+  if {[dict exists $block_masters [$inst getName]] &&
+      [dict get $block_masters [$inst getName]] ne $master} {
     puts $handle [list [$inst getName] [dict get $block_masters [$inst getName]] $master]
   }
 }

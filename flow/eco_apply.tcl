@@ -9,7 +9,7 @@
 # line of the swap list holds the cell, its master in the routed database
 # and its new master. A cell whose master differs from the list stops the
 # stage, and so does a new master with another layout, except at a macro
-# clock buffer that eco_clock.tcl gave another size.
+# clock buffer or clock gate that eco_clock.tcl gave another size.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set_thread_count $::env(NUM_CORES)
@@ -39,9 +39,15 @@ foreach line [split [read $handle] "\n"] {
   regsub {_ASAP7_75t_(R|L|SL)$} $old {} old_layout
   regsub {_ASAP7_75t_(R|L|SL)$} $new {} new_layout
   set master [$db findMaster $new]
-  set clock_buffer [expr {[string match clock_macro_* $name] &&
-                          [string match BUF* $old] && [string match BUF* $new]}]
-  if {$master eq "NULL" || ($old_layout ne $new_layout && !$clock_buffer)} {
+  set clock_output 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_output 1
+    }
+  }
+  set clock_cell [expr {($clock_output && [string match BUF* $old] && [string match BUF* $new]) ||
+                        ([string match ICG* $old] && [string match ICG* $new])}]
+  if {$master eq "NULL" || ($old_layout ne $new_layout && !$clock_cell)} {
     utl::error FLW 966 "$name: $new is not another flavour of $old."
   }
   if {![$inst swapMaster $master]} {
@@ -68,7 +74,16 @@ foreach line [split [read $handle] "\n"] {
 }
 close $handle
 
-if {[llength $buffers] || [dict size $resized]} {
+set delays {}
+set handle [open $::env(OBJECTS_DIR)/5_4_eco_clock_delays.txt]
+foreach line [split [read $handle] "\n"] {
+  if {[string trim $line] ne ""} {
+    lappend delays $line
+  }
+}
+close $handle
+
+if {[llength $buffers] || [dict size $resized] || [llength $delays]} {
   set_propagated_clock [all_clocks]
   set old_cells [dict create]
   foreach inst [$block getInsts] {
@@ -76,6 +91,23 @@ if {[llength $buffers] || [dict size $resized]} {
   }
   remove_fillers
   log_cmd global_route -start_incremental
+
+  # Delay buffers in front of macro clock buffers, beside the buffer's input
+  set delay_cells {}
+  foreach delay $delays {
+    lassign $delay name chain
+    set input [get_pins "$name/A"]
+    lassign [[sta::sta_to_db_pin $input] getAvgXY] found x y
+    foreach master $chain {
+      set buffer [insert_buffer -buffer_cell $master -load_pins $input \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name eco_clock_delay -net_name eco_clock_delay_net]
+      set inst [sta::sta_to_db_inst $buffer]
+      [[$inst findITerm Y] getNet] setSigType CLOCK
+      lappend delay_cells $inst
+      utl::report "ECO clock delay buffer $master in front of $name"
+    }
+  }
 
   # A slew miss gets a buffer beside the driver of its net, which then
   # drives every load of the net. A hold miss gets a delay buffer beside its
@@ -150,6 +182,15 @@ if {[llength $buffers] || [dict size $resized]} {
       if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
         dict set eco_nets [$net getName] $net
         utl::report "ECO: clock net [$net getName] of the resized $name is routed again"
+      }
+    }
+  }
+  # So are both nets of each delay buffer.
+  foreach inst $delay_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set eco_nets [$net getName] $net
       }
     }
   }
