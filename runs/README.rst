@@ -43,6 +43,8 @@ run    what                            stage reached      WNS        TNS        
        resized in the ECO stage
 21     derated macro windows, macro    ECO stage stopped  +12.2 ps   0          -1.1 ps    0         0       49,917 (13)
        leaf wires of at most 8 um
+22     run 21 with the ECO stage for   GDS, clean route   +12.7 ps   0          +1.5 ps    0         0       49,516 (14)
+       insertion and macro leads
 =====  ==============================  =================  =========  =========  =========  ========  ======  =========================
 
 Run 02 gives the worst front-end path group after design repair, without
@@ -100,8 +102,13 @@ its ECO route. Its row gives the ECO stage's readings on the routed
 database before its swaps (setup at SS, hold at FF with the derated macro
 windows), the detailed router's count and the area at global route (run
 21 record).
+(14) Run 22 is run 21's folder moved to commit fd8eb0c, whose flow up to
+the routed database equals c5157aa's, and ``make signoff`` run there
+again, so it began at the ECO stage. Its row is read as run 18's.
+Sign-off passed, and the own checks missed only utilization (run 22
+record).
 
 ``signoff.csv`` is written by ``signoff run signoff/amasya_cdef.toml
 --record`` (by ``make signoff``, or by that command alone) and is not
-edited by hand. It holds the figures of the whole sign-off run of run 20
-(release 1.1), against which later runs are compared.
+edited by hand. It holds the figures of the whole sign-off run of run 22
+(release 1.2), against which later runs are compared.

@@ -13,8 +13,8 @@ fakeram_256x128 and 2 fakeregfile_128x64 macros, clocked at 1.0625 GHz
 
 ![Layout at global route](doc/img/placed.png)
 
-The picture is run 20 at global route (`make picture`), whose placement
-and macros are those of runs 09 to 19: the copy bank on
+The picture is run 21 at global route (`make picture`), the placement of
+release 1.2, with the macros of runs 09 to 20: the copy bank on
 the west, the line bank as four facing pairs on the north with their read
 data pins turned down, the source bank on the east and the two coefficient
 regfiles at the south centre. Red edges are the macros' signal pins, orange
@@ -23,66 +23,63 @@ block's pins.
 
 ## Targets and results
 
-Release 1.1 is run 20: one uninterrupted `make signoff NUM_CORES=12` of
-commit 68a9efa from a clean clone. Its flow stitches the scan chains along
-the clock tree's leaves (since run 19), and its ECO stage gives a macro
-clock buffer the next size where no flavour of its cell leads the
-launching flip-flops by 3 to 17 ps. Sign-off passed (SIGNOFF PASS, 27
-checks passed), the clock report passed all 10 figures, and every other
-own check passed but one: the floorplan check reads 48.42% utilization of
-the fixed core against the project's routed band of 50% to 54% (the
+Release 1.2 is run 22, commit fd8eb0c. Its stages up to the routed
+database are run 21's, a `make signoff NUM_CORES=12` of commit c5157aa
+from a clean clone that was stopped at the start of its ECO route. The
+flow up to that database is the same at both commits, and `make signoff
+NUM_CORES=12` was run again in that folder at fd8eb0c, so it began at the
+ECO stage. Against release 1.1 (run 20), the constraints derate the
+macros' setup and hold windows by 10% (55 ps for 50 ps), each macro clock
+buffer stands within 8 um of its pin, and the ECO stage sizes up the clock
+cells above the latest registers and puts delay buffers in front of macro
+clock buffers that lead too far. Sign-off passed (SIGNOFF PASS, 27 checks
+passed), the clock report passed all 13 figures, and every other own
+check passed but one: the floorplan check reads 48.43% utilization of the
+fixed core against the project's routed band of 50% to 54% (the
 requirement's 52%), so `make signoff` ended with exit status 2 after every
-stage and check had run (run 20 record). That miss stands in
+stage and check had run (run 22 record). That miss stands in
 `signoff/pending`, and `signoff run --release` was not run. The block is
-therefore not signed off: SIGNOFF PASS stands, and the project's own
-utilization target is missed. The figures below come from run 20's final
-database unless another run is named.
+therefore not signed off: SIGNOFF PASS stands, the project's own
+utilization target is missed, and the release was not made by one
+`make signoff` from a clean checkout. The figures below come from run
+22's final database unless another run is named.
 
-Release 1.0 (run 18, commit 0747d00) had the same single miss, at 49.96%.
-Run 19, the scan order without the size step, lagged at line macro 3 by
-0.8 ps (run 19 record).
-
-Release 1.1 falls short of the specification at two macro margins that it
-did not judge. Its constraints derated the macros' delay arcs but not
-their 50 ps setup and hold windows, which the 10% derate widens to 55 ps,
-so its hold at FF of +0.2 ps at a line macro write data input would read
+Release 1.1 (run 20, commit 68a9efa) and release 1.0 (run 18, commit
+0747d00) had the same single miss, at 48.42% and 49.96%. Release 1.1 did
+not derate the macro windows, so its +0.2 ps of hold at FF would read
 about -4.8 ps under the current constraints (an estimate from the wider
-window, not a timing run). Its macro clock pins were never timed at TT,
-and read up to 83.3 ps at SS and 77.0 ps at FF (line macro 6) against
-60 ps at TT. Both are mended in the flow since commit c5157aa, and the
-clock report judges every macro clock pin at TT (commit 21ac528). Run 21,
-the first run with both, was stopped at the start of its ECO route and
-has no final database (run 21 record).
+window, not a timing run), and its macro clock pins were never timed at
+TT (83.3 ps at SS and 77.0 ps at FF at line macro 6).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 941 ps, WNS >= 0 | met in func and shift at SS, TT and FF; +20.8 ps at SS in func (run 18: +23.6 ps) | run 20, `signoff` slack |
-| hold at SS and FF | >= 0 | met in func and shift under constraints without the macro window derate: +0.2 ps at FF (a write data input of line macro 3, an estimate that rests on the macro view), +29.5 ps at SS, +17.4 ps at TT (run 18: +8.0, +31.2, +17.0 ps); **miss** by about 4.8 ps at FF with the derated 55 ps window (estimate, not run); run 21, with the derate, read -1.1 ps at FF on its routed database before the ECO stage and +2.2 ps after its swaps | run 20, `signoff` slack; run 21, ECO stage |
-| throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, run 20's `signoff` run |
+| core clock, setup at SS | 941 ps, WNS >= 0 | met in func and shift at SS, TT and FF; +12.7 ps at SS in func (run 20: +20.8 ps) | run 22, `signoff` slack |
+| hold at SS and FF | >= 0 | met in func and shift with the derated 55 ps macro windows: +1.5 ps at FF (a write data input of copy macro 4, an estimate that rests on the macro view), +30.0 ps at SS, +16.9 ps at TT (run 20, without the window derate: +0.2, +29.5, +17.4 ps) | run 22, `signoff` slack |
+| throughput at four lanes | at most 13,000 cycles a superblock | 12,430 | bench run `workload`, run 22's `signoff` run |
 | three and eight lanes | reported | 16,507 and 12,429 cycles | `make sim-lanes` on commit b7790c5 |
-| cells | about 150,000 (limit 300,000 without buffers) | 147,913 synthesized, 138,776 without buffers and ties (sign-off's figures) | run 20, `signoff` size |
-| utilization and outline | 52% at 1.6:1, outline fixed at RTL freeze | **miss**: 48.42% of 406.134 x 253.800 um at 1.600 on the final database, below the check's routed band of 50% to 54% (run 14: 50.2%; run 18: 49.96%) | run 20, `make check-floorplan` and `signoff` figures |
-| SLVT share | at most 32% of cells | 9.2% | run 20, clock report |
-| pin edges, macro orientation, halos, layers, chains | as planned | all pass | run 20, `make check-floorplan` |
-| skew, macro pins included | 80 ps at SS | 70.1 ps with the drawn H-tree (run 16, builder's tree: 98.4 ps) | run 20, clock report on the final SPEF |
-| insertion delay | 350 ps at SS | 344.8 ps (run 18: 347.8 ps) | run 20, clock report on the final SPEF |
-| macro clock lead over its flops | 0 to 20 ps at SS | 3.3 to 16.2 ps lead at SS, no lag (run 18: 1.4 to 18.1 ps; run 19: 0.8 ps lag at line macro 3); at FF, not judged, -7.5 to 15.2 ps, a lag of 7.5 ps at line macro 3 | run 20, clock report on the final SPEF |
-| hold-buffer area | under 10% of cell area | 0.5%, 1,512 buffers (run 18, scan chains by location: 6.7%) | run 20, clock report |
-| port budgets, uncertainty, derates, exceptions | the specification's | pass | run 20, `signoff` sdc, constrained, exceptions |
-| design, bench, coverage, mutants | clean | pass (lines 99.8%, branches 99.2%; mutants 30 of 30 over all modules, 16 of 20 in control logic) | run 20, `signoff` run |
-| gatesim | clean | pass (24 of 24 on the synthesized and final netlist) | run 20, `signoff` run |
-| size, structure, equivalence | clean | pass | run 20, `signoff` run |
-| clock-domain crossings | every crossing listed and of its scheme | pass (7 of 7) | run 20, `signoff` run |
-| placement, macros, grid, power, parasitics, corners | clean | pass | run 20, `signoff` run |
-| slew and capacitance | Liberty's and the SDC's limits | pass: no pin over at SS, TT or FF in either mode, worst 300.4 ps against 320 ps at SS; worst load 11.4 fF against 23.04 fF | run 20, `signoff` electrical |
-| clock slew | 60 ps at TT | flip-flop clock pins pass in both modes (46.3 ps at TT, 0 of 29,353 pins over); **miss** at the macro clock pins, not timed at TT, up to 83.3 ps at SS and 77.0 ps at FF (line macro 6); run 21, with the macro buffer within 8 um of its pin, 18.0 to 31.5 ps at TT on its routed database before the ECO stage | run 20, `signoff` clocks and clock report; run 21, clock report on its routed database |
-| netlist against the RTL | proved | pass (6 of 6 items) | run 20, `signoff` run |
-| global route overflow | none | 0 | run 20 |
-| routing and LVS | clean | pass (routing 6 of 6, lvs 7 of 7) | run 20, `signoff` run |
-| DRC | clean | pass with the default seed and `--seed 8` (214 of 1,066 windows each); run 18 also with `--seed 5` and `--seed 6`, run 19 with `--seed 7`, run 16 with `--seed 4`, run 14 with seed 3, run 12 with seed 2 | run 20, `signoff` run and `--only drc` with seed 8 |
-| static IR drop | 3% per rail | pass: 12.8 mV (1.83%) on VDD and 12.3 mV (1.76%) on VSS | run 20, `signoff` run |
-| M7 reservation | every third track free, no wide rule | pass, 2,126 M7 signal shapes, none on a reserved track, no non-default rule | run 20, `make check-m7` |
-| scan shift | all 16 chains | pass on the final netlist (15 chains of 1,922 to 1,939 flip-flops on `clk` and one of 405 on `hclk`) | run 20, `make scan-shift` |
+| cells | about 150,000 (limit 300,000 without buffers) | 147,913 synthesized, 138,776 without buffers and ties (sign-off's figures) | run 22, `signoff` size |
+| utilization and outline | 52% at 1.6:1, outline fixed at RTL freeze | **miss**: 48.43% of 406.134 x 253.800 um at 1.600 on the final database, below the check's routed band of 50% to 54% (run 14: 50.2%; run 18: 49.96%; run 20: 48.42%) | run 22, `make check-floorplan` and `signoff` figures |
+| SLVT share | at most 32% of cells | 9.0% | run 22, clock report |
+| pin edges, macro orientation, halos, layers, chains | as planned | all pass | run 22, `make check-floorplan` |
+| skew, macro pins included | 80 ps at SS | 66.2 ps with the drawn H-tree (run 20: 70.1 ps; run 16, builder's tree: 98.4 ps) | run 22, clock report on the final SPEF |
+| insertion delay | 350 ps at SS | 344.1 ps, after 17 clock cells were sized up on the routed database (run 21 before that: 357.8 ps; run 20: 344.8 ps) | run 22, clock report on the final SPEF |
+| macro clock lead over its flops | 0 to 20 ps at SS | 0.7 to 18.8 ps lead at SS, no lag, with delay buffers at seven macros (run 21 before them: up to 40.7 ps; run 20: 3.3 to 16.2 ps); at FF, not judged, 0.1 to 16.1 ps | run 22, clock report on the final SPEF |
+| hold-buffer area | under 10% of cell area | 0.5%, 1,602 buffers (run 18, scan chains by location: 6.7%) | run 22, clock report |
+| port budgets, uncertainty, derates, exceptions | the specification's | pass | run 22, `signoff` sdc, constrained, exceptions |
+| design, bench, coverage, mutants | clean | pass (lines 99.8%, branches 99.2%; mutants 30 of 30 over all modules, 16 of 20 in control logic) | run 22, `signoff` run |
+| gatesim | clean | pass (24 of 24 on the synthesized and final netlist) | run 22, `signoff` run |
+| size, structure, equivalence | clean | pass | run 22, `signoff` run |
+| clock-domain crossings | every crossing listed and of its scheme | pass (7 of 7) | run 22, `signoff` run |
+| placement, macros, grid, power, parasitics, corners | clean | pass | run 22, `signoff` run |
+| slew and capacitance | Liberty's and the SDC's limits | pass: no pin over at SS, TT or FF in either mode, worst 291.2 ps against 320 ps at SS; worst load 17.2 fF at FF against 23.04 fF | run 22, `signoff` electrical |
+| clock slew | 60 ps at TT | pass in both modes at the flip-flop clock pins (46.2 ps at TT, 0 of 29,353 pins over) and at the 22 macro clock pins (18.0 to 31.5 ps at TT, none over; release 1.1 did not time them at TT and read up to 83.3 ps at SS) | run 22, `signoff` clocks and clock report |
+| netlist against the RTL | proved | pass (6 of 6 items) | run 22, `signoff` run |
+| global route overflow | none | 0 | run 21, the global route of run 22 |
+| routing and LVS | clean | pass (routing 6 of 6, lvs 7 of 7) | run 22, `signoff` run |
+| DRC | clean | pass with the default seed and `--seed 9` (214 of 1,066 windows each); run 20 with the default seed and `--seed 8`, run 18 also with `--seed 5` and `--seed 6`, run 19 with `--seed 7`, run 16 with `--seed 4`, run 14 with seed 3, run 12 with seed 2 | run 22, `signoff` run and `--only drc` with seed 9 |
+| static IR drop | 3% per rail | pass: 12.8 mV (1.83%) on VDD and 12.3 mV (1.76%) on VSS | run 22, `signoff` run |
+| M7 reservation | every third track free, no wide rule | pass, 2,173 M7 signal shapes, none on a reserved track, no non-default rule | run 22, `make check-m7` |
+| scan shift | all 16 chains | pass on the final netlist (15 chains of 1,918 to 1,941 flip-flops on `clk` and one of 405 on `hclk`) | run 22, `make scan-shift` |
 
 ## Status
 
@@ -116,7 +113,9 @@ the first full run of the changed RTL, on which every sign-off check
 passed but one hold endpoint at FF (1.1 ps). Run 18, release 1.0, is the
 first run in which one uninterrupted `make signoff` gave SIGNOFF PASS, and
 run 20, release 1.1, the first in which the clock report also passed with
-the scan chains along the leaves.
+the scan chains along the leaves. Run 22, release 1.2, is the first to
+pass sign-off with the derated macro windows and the clock report with
+the macro clock pins judged at TT.
 
 Closed:
 - The specification, interface, review table and reference model.
@@ -127,87 +126,89 @@ Closed:
 - Constraints for both modes, and the flow to GDS on the designed
   floorplan with scan, clock gates, a clean detailed route and an ECO
   stage that swaps threshold-voltage flavours and then routes the nets of
-  its buffers and their neighbours. On run 20, made by one `make signoff`
-  in a clean clone, every sign-off check passes (SIGNOFF PASS, 27 passed).
+  its buffers and their neighbours. On run 22 every sign-off check passes
+  (SIGNOFF PASS, 27 passed), as it did on run 20, made by one `make
+  signoff` in a clean clone.
 - The clock tree is designed from its leaves (specification section 9):
   clock gates cloned per placement cluster, ungated and macro leaf buffers
   at the same depth, a root buffer at the pin and a drawn H-tree with taps
-  at the centroid of their loads above the leaves, with no delay chains,
-  and macro buffers sized on the placement model and trimmed again on the
-  routed parasitics, by flavour and where needed by size. On run 20's final
-  database it met every figure the clock report then judged: skew 70.1 ps,
-  insertion 344.8 ps, macro leads 3.3 to 16.2 ps with no lag, hold buffers
-  0.5%, and sign-off's clock slew at TT (46.3 ps). Insertion passes by
-  5.2 ps only. Three attempts came before
-  it: macro buffers at their launching registers (run 09) or one level
-  higher (run 10), the builder with branch-point buffers, split drivers and
-  sizing (run 15), and a first drawn H-tree (run 15); run 17 found that the
-  macro trim dropped its buffers' estimated parasitics. Global routing has
-  had no overflow since run 07.
+  at the centroid of their loads above the leaves, with no delay chains in
+  the tree itself. Macro buffers stand within 8 um of their pins, are sized
+  on the placement model, and are trimmed again on the routed parasitics
+  by flavour, by size and, where they still lead by more than 17 ps, with
+  one or two delay buffers in front of them. On the routed database the
+  ECO stage also sizes up the clock cells above the latest registers. On
+  run 22's final database the tree met every figure of the clock report:
+  skew 66.2 ps, insertion 344.1 ps, macro leads 0.7 to 18.8 ps with no
+  lag, hold buffers 0.5%, clock slew at TT 46.2 ps at the registers and
+  at most 31.5 ps at the macro clock pins. The leads of line macros 3 and
+  7 pass by 1.2 and 0.7 ps, and insertion by 5.9 ps. Three attempts came
+  before the drawn tree: macro buffers at their launching registers (run
+  09) or one level higher (run 10), the builder with branch-point
+  buffers, split drivers and sizing (run 15), and a first drawn H-tree
+  (run 15); run 17 found that the macro trim dropped its buffers'
+  estimated parasitics. Global routing has had no overflow since run 07.
 - The project's own checks, each seen to fail on its bad case: the
   floorplan and scan check, the clock report, the free M7 tracks, the scan
   shift simulation of the gate-level netlist (16 chains) and the
   four-state reset check in Icarus.
 
 Open:
-- The two macro margins of release 1.1 (above). Run 21 (commit c5157aa)
-  widened the macro windows and kept each macro clock buffer within 8 um
-  of its pin. Its routed database, before the ECO stage, read at most
-  31.5 ps of clock slew at the macro clock pins at TT and -1.1 ps of hold
-  at FF, which the stage's swaps took to +2.2 ps. But the short leaf
-  wire made six macro pins lead their launching flip-flops by 24 to 41 ps
-  at SS once routed, beyond the 20 ps limit and beyond what the stage's
-  flavours of BUFx12 can delay, and the tree stage hung two source macro
-  buffers on an H-tree node, which raised skew and insertion on the
-  placement wire model from 59.2 and 388.1 ps to 73.7 and 405.2 ps. On
-  the routed database skew read 79.9 ps (80) and insertion 357.8 ps (350).
-  The run was stopped at the start of the ECO route, so it has no
-  sign-off. The next run needs the tree's trim to read leads with the short leaf wire's own
-  delay, a slower ECO step than BUFx12 in RVT, and no macro buffer on an
-  H-tree node (run 21 record).
-- In run 21 the ECO stage read setup at SS of +12.2 ps before its swaps
-  and -1122.5 ps after them. The cause was not found, and the reading may
-  have cut the stage's list of hold buffers, which needs 100 ps of setup
-  room per endpoint.
-- The ECO stage (`make eco`) first gives each macro clock buffer the
+- Release 1.2 was not made by one `make signoff` from a clean checkout.
+  Its stages up to the routed database are run 21's, from commit c5157aa,
+  whose flow up to that database is the same as fd8eb0c's, and the ECO
+  stage, the finishing stages, sign-off and the own checks ran at fd8eb0c
+  in that folder (run 22 record). A clean `make signoff NUM_CORES=12` of
+  the last commit should repeat it, since run 16 and run 20 repeated the
+  databases of earlier runs to the routed one exactly at the same thread
+  count, but that run has not been made.
+- Hold at FF closes with 1.5 ps on run 22, at `wd_in[87]` of copy macro 4,
+  whose clock now passes an ECO delay buffer. The ECO stage's own timing
+  had left that input above its 8 ps buffer margin, because it times the
+  delay buffers' new nets without wires and the nets that it routes again
+  on their old extraction. The figure rests on the typical-only macro
+  view and is an estimate.
+- The ECO stage (`make eco`) first sizes up, one step a round, the clock
+  cell on the path of the latest register (from the H-tree node above its
+  tap down to its gate or leaf buffer) that most lowers the registers'
+  excess over 342 ps at SS. It then gives each macro clock buffer the
   threshold-voltage flavour of its cell whose lead, read on the routed
-  parasitics, lies nearest 10 ps, and the next size (BUFx12, BUFx16f,
-  BUFx24) where no flavour gives 3 to 17 ps (`flow/eco_clock.tcl`). It
-  then swaps cells between flavours for slew and hold (`flow/eco.tcl`),
-  which share one layout, and lists each miss that a swap cannot mend: a
-  slew pin whose driver is already SLVT, and a hold endpoint under 8 ps at
-  FF with 100 ps of setup room. It inserts a buffer for each, legalizes
-  only the new and resized cells, and routes their nets and those of the
-  cells within 0.25 um of them (`flow/eco_apply.tcl`); a session that
-  stops on a pin without access points, or leaves violations, lists their
-  nets for the next, up to five sessions. Runs 18 and 19 routed clean in
-  their fourth session and run 20 in its third, each time after sessions
-  stopped on `DRT-1231` at pins 4 to 67 um from any new cell, so little
-  room is left: run 16, with three sessions then allowed, stopped.
-- Hold at FF closes with 0.2 ps on run 20, at a write data input of line
-  macro 3, whose clock buffer the ECO stage had resized. That stage
-  extracted the routed wires after its clock swaps, so the two resized
-  buffers' output pins no longer met their wires and the extraction left
-  them out of their nets: it read those two clock nets without their wire
-  delay (about 10 ps at FF) and found 8.7 ps of hold at that input, above
-  its 8 ps buffer margin, where sign-off found 0.2 ps (run 20 record).
-  Commit e1af6c6, after release 1.1, extracts before the clock swaps.
-  Tried on run 20's routed database up to its lists (its route, the
-  finishing stages and sign-off were not run), the stage then read 0.2 ps
-  of hold at FF before its swaps, as sign-off did, and listed 102 buffers
-  (run 20: 79), 28 of them on data inputs of line macros 2 and 3. More
-  buffers may need more of the route's five sessions.
+  parasitics, lies nearest 10 ps, the next size (BUFx12, BUFx16f, BUFx24)
+  where no flavour gives 3 to 17 ps, and up to two delay buffers in front
+  of it where it still leads by more than 17 ps (`flow/eco_clock.tcl`).
+  On run 22 it sized up 17 clock cells and put eight delay buffers in
+  front of seven macro buffers, and stopped 1.8 ps above its 342 ps target
+  (`FLW-0981`). It then swaps cells between flavours for slew and hold
+  (`flow/eco.tcl`), which share one layout, and lists each miss that a
+  swap cannot mend: a slew pin whose driver is already SLVT, and a hold
+  endpoint under 8 ps at FF with 100 ps of setup room. It inserts a buffer
+  for each, legalizes only the new and resized cells, and routes their
+  nets and those of the cells within 0.25 um of them
+  (`flow/eco_apply.tcl`); a session that stops on a pin without access
+  points, or leaves violations, lists their nets for the next, up to five
+  sessions. Run 22 routed clean in its first session (491 nets, 32 min);
+  runs 18 and 19 needed four and run 20 three, after sessions stopped on
+  `DRT-1231` at pins 4 to 67 um from any new cell, and run 16, with three
+  sessions then allowed, stopped.
+- `flow/eco.tcl` prints its timing after its swaps for information only.
+  In that session the timer's worst slack can be wrong: run 21's stage
+  read -1,122.5 ps of setup at SS after four swaps with no failing
+  endpoint listed, as run 09's read -1,004.7 ps where a fresh session on
+  the written database gave +7.3 ps. Run 22's stage, after one swap, read
+  +12.2 ps, and sign-off +12.7 ps. The buffer list reads setup room per
+  endpoint, and no hold endpoint was left for lack of it in run 22
+  (no `FLW-0968`).
 - Until the change after run 19, the clock report counted only
   repair_timing's `holdN` buffers and left out the ECO stage's
   `eco_hold_N` (60 in run 18, about 5 um2, so release 1.0's 6.7% stands).
 - The deck samples 214 of the 1,066 windows a run. Sign-off DRC passes
-  every rule item on run 20's database with the default seed and
-  `--seed 8`, on run 19's with the default seed and `--seed 7`, on run 18's with the default seed, `--seed 5`
+  every rule item on run 22's database with the default seed and
+  `--seed 9`, on run 20's with the default seed and `--seed 8`, on run 19's with the default seed and `--seed 7`, on run 18's with the default seed, `--seed 5`
   and `--seed 6`, on run 16's
   with the default seed and `--seed 4`, on run 14's with the default seed
   and `--seed 3`, and on run 12's with the default seed and `--seed 2`; not
   every window of any one database has been checked.
-- Sign-off's `rtl` check passes on runs 14 to 20; run 14 was the first full run of the
+- Sign-off's `rtl` check passes on runs 14 to 22; run 14 was the first full run of the
   changed RTL (it failed on runs 10 and 12 with 74 registers whose next
   states differed, before the fourth change). The 16,602 hold buffers that
   the clock tree stage reported for this RTL (run 13) are a count of the
@@ -327,8 +328,9 @@ Open:
   proves that the lost reset of a `dir_search` valid flop changes no
   output.
 - Utilization: the outline was fixed at RTL freeze for 52% with run 05's
-  cells, and run 20's routed design fills 48.42% of it (run 18: 49.96%),
-  below the floorplan check's routed band of 50% to 54% (run 20 record).
+  cells, and run 22's routed design fills 48.43% of it (run 20: 48.42%;
+  run 18: 49.96%), below the floorplan check's routed band of 50% to 54%
+  (run 20 record).
   The chains along the leaves took most hold buffers away, and the outline
   is fixed, so the band is left as it was and the miss stands in
   `signoff/pending`.
@@ -342,35 +344,38 @@ Open:
 
 ## Release
 
-Release 1.1 is run 20: commit 68a9efa, `make signoff NUM_CORES=12` once in
-a clean clone with `build/` linked to an empty folder, 01:03 to 05:04
-(4 h 1 min; sign-off ended at 04:19). Every stage ran in that one command, the ECO
-stage's route in three sessions. The whole `signoff` run (`-j 12
---record`) ended::
+Release 1.2 is run 22: commit fd8eb0c, `make signoff NUM_CORES=12` in the
+folder of run 21, a clean clone of commit c5157aa with `build/` linked to
+an empty folder, whose stages up to the routed database had been made
+there from 19:29 to 23:41 the day before. At fd8eb0c make found those
+stages current and ran the ECO stage (02:05 to 02:57, its route in one
+session), the finishing stages (to 03:13), and the whole `signoff` run
+(`-j 12 --record`) beside the own checks, which ended::
 
     SIGNOFF PASS amasya_cdef: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 (`record` is not applicable in a run that writes `runs/signoff.csv`,
 which holds this run's figures.) The own checks beside it passed but one
 (`Own checks failed: check-floorplan`): the utilization of the fixed core
-is 48.42%, below the check's routed band of 50% to 54%. So `make signoff`
+is 48.43%, below the check's routed band of 50% to 54%. So `make signoff`
 ended with exit status 2, and `signoff run --release` was not run, because
 that miss is open (`signoff/pending`). The block passes sign-off; the
-project's own floorplan target is missed as stated.
+project's own floorplan target is missed as stated, and the release was
+not made by one command from a clean checkout.
 
-Release 1.0 was run 18 (commit 0747d00, 4 h 15 min), with scan chains
-stitched by location, 6.7% hold buffers and 49.96% utilization. Earlier
-attempts: run 14 (commit 85059b5, resumed at 95213fc) ended SIGNOFF FAIL
-with hold missed at FF by 1.1 ps; run 16 (commit f317c9b) stopped in its
-ECO route, and its folder, moved to commit e1e4c43, gave the block's first
-SIGNOFF PASS on a database not made by one command (run 16 record); run 19
-(commit 27e70bb) passed sign-off and lagged at line macro 3 by 0.8 ps.
+Release 1.1 was run 20 (commit 68a9efa, one `make signoff` of 4 h 1 min),
+whose constraints did not derate the macro windows and whose clock report
+did not time the macro clock pins at TT. Release 1.0 was run 18 (commit
+0747d00, 4 h 15 min), with scan chains stitched by location, 6.7% hold
+buffers and 49.96% utilization. Earlier attempts: run 14 (commit 85059b5,
+resumed at 95213fc) ended SIGNOFF FAIL with hold missed at FF by 1.1 ps;
+run 16 (commit f317c9b) stopped in its ECO route, and its folder, moved to
+commit e1e4c43, gave the block's first SIGNOFF PASS on a database not made
+by one command (run 16 record); run 19 (commit 27e70bb) passed sign-off
+and lagged at line macro 3 by 0.8 ps; run 21 (commit c5157aa) was stopped
+at the start of its ECO route, and its folder became run 22.
 
-Commits after 68a9efa change records and documents, except e1af6c6, which
-moves the ECO stage's extraction ahead of its clock swaps (see Open); no
-whole run has been made with it.
-
-The hand-off views (`make views`) were built from run 20's final database
+The hand-off views (`make views`) were built from run 22's final database
 by its own checks, and `make views-check` passed (the abstract LEF, the
 five timing models in a small top, and the netlist with its SPEF at four
 mode and corner pairs, each against flat timing of the same database, with
@@ -419,7 +424,7 @@ placed database. Other targets:
 | `make check-m7`, `make check-m7-bad` | the free M7 tracks of the routed database, and its bad case |
 | `make scan-shift`, `make scan-shift-bad` | the scan shift simulation of the final netlist through all 16 chains, and its bad case |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each saving its database |
-| `make eco` | the ECO stage on the routed database: slew drivers to SLVT and cells on short paths one flavour slower, then a buffer for each miss that swaps cannot mend, listed in one session and made on a fresh copy of the database in a second, where the new cells' nets alone are routed again; if the router finds pins without access points, the second session runs again with their nets routed too |
+| `make eco` | the ECO stage on the routed database: larger clock cells above the latest registers, macro clock buffers' flavour, size and delay buffers for their lead, slew drivers to SLVT and cells on short paths one flavour slower, then a buffer for each miss that swaps cannot mend, listed in one session and made on a fresh copy of the database in a second, where the new and resized cells' nets alone are routed again; if the router finds pins without access points, the second session runs again with their nets routed too |
 | `CLOCK_HTREE=0 make cts` | the clock tree with the builder's tree above the leaves in place of the drawn H-tree (`flow/clock_htree.tcl`, the default since run 17) |
 | `make signoff` | the whole flow to GDS from this checkout with the ECO stage, then the own checks beside the whole `signoff` run (4 h 1 min on 12 threads in run 20, outside CI) |
 | `make picture` | the layout picture above from a placed database |
