@@ -185,7 +185,7 @@ them are listed below.
        ``func`` and time it as data. The locked limits give it the AHB-Lite
        budget of 1.1 ns, so the sign-off port check covers it.
      - sign-off timing and port budget checks
-     - passes in run 20
+     - passes in run 22
 
    * - 15
      - The asynchronous assertion of ``rst_n`` reaches synchronously reset
@@ -358,5 +358,5 @@ them are listed below.
 
 The status column gives the result of the bench runs in
 ``signoff run signoff/amasya_cdef.toml --only lock,design,bench`` and of
-``make sim-lanes`` on the RTL of this revision, and of runs 05 to 07
-where they are named.
+``make sim-lanes`` on the RTL of this revision, and of runs 05 to 07 and
+run 22 where they are named.

@@ -774,7 +774,7 @@ resized on the routed database, met them with 70.1 ps, 344.8 ps and leads
 of 3.3 to 16.2 ps. Run 21, with macro buffers within 8 um of their pins,
 read leads of up to 40.7 ps and an insertion delay of 357.8 ps at SS on
 its routed database. Run 22 (release 1.2) took that database through the
-ECO stage with the insertion step and the delay buffers (17 clock cells
+ECO stage with the insertion step and the delay buffers (15 clock cells
 sized up, eight delay buffers at seven macros) and met every figure on its
 final database: skew 66.2 ps, insertion 344.1 ps, leads of 0.7 to
 18.8 ps, and clock slew at TT of 46.2 ps at the registers and at most

@@ -72,8 +72,9 @@ on 12 threads. ``eco_clock.tcl`` read (excerpt)::
     ECO macro clock u_line_bank.g_macro[7].u_sram.u_macro/clk: BUFx12_ASAP7_75t_R -> BUFx12_ASAP7_75t_R after BUFx2_ASAP7_75t_R and BUFx4f_ASAP7_75t_SL, lead 40.7 -> 5.1 ps, slew at SS 37.6 -> 37.6 ps
     ECO macro clock swaps 4, of which resized 0, delay buffers in front of 7
 
-The 17 resized cells are two taps, one H-tree node, five cluster buffers,
-one leaf buffer and eight clock gates (one of them twice). Seven macro
+The 17 steps resized 15 cells: two taps, one H-tree node, four cluster
+buffers, one leaf buffer and seven clock gates, of which the leaf buffer
+and one gate took two steps (the log counts steps). Seven macro
 buffers got delay buffers (line macros 4 to 7, copy macro 4, source
 macros 2 and 3), eight in all, and every macro lead read 5.1 to 14.5 ps.
 The stage stopped 1.8 ps above its own target, with 6.2 ps left to the
@@ -149,7 +150,11 @@ shift simulation of all 16 chains (15 of 1,918 to 1,941 flip-flops on
 ``clk`` and one of 405 on ``hclk``), the four-state reset check and the
 hand-off views against flat timing, each with its bad case. A second DRC
 run with ``--seed 9`` (``signoff run --only drc``) on the same database
-DRC_SEED9.
+passed its three items (``PASS  drc  3 of 3 items passed``) on another 214 windows.
+
+``make signoff`` ended at 05:31 with ``Own checks failed: check-floorplan``
+and exit status 2, after every stage and check had run (3 h 26 min from
+the start of the ECO stage).
 
 Before and after
 ================

@@ -62,7 +62,7 @@ TT (83.3 ps at SS and 77.0 ps at FF at line macro 6).
 | SLVT share | at most 32% of cells | 9.0% | run 22, clock report |
 | pin edges, macro orientation, halos, layers, chains | as planned | all pass | run 22, `make check-floorplan` |
 | skew, macro pins included | 80 ps at SS | 66.2 ps with the drawn H-tree (run 20: 70.1 ps; run 16, builder's tree: 98.4 ps) | run 22, clock report on the final SPEF |
-| insertion delay | 350 ps at SS | 344.1 ps, after 17 clock cells were sized up on the routed database (run 21 before that: 357.8 ps; run 20: 344.8 ps) | run 22, clock report on the final SPEF |
+| insertion delay | 350 ps at SS | 344.1 ps, after 15 clock cells were sized up in 17 steps on the routed database (run 21 before that: 357.8 ps; run 20: 344.8 ps) | run 22, clock report on the final SPEF |
 | macro clock lead over its flops | 0 to 20 ps at SS | 0.7 to 18.8 ps lead at SS, no lag, with delay buffers at seven macros (run 21 before them: up to 40.7 ps; run 20: 3.3 to 16.2 ps); at FF, not judged, 0.1 to 16.1 ps | run 22, clock report on the final SPEF |
 | hold-buffer area | under 10% of cell area | 0.5%, 1,602 buffers (run 18, scan chains by location: 6.7%) | run 22, clock report |
 | port budgets, uncertainty, derates, exceptions | the specification's | pass | run 22, `signoff` sdc, constrained, exceptions |
@@ -176,7 +176,7 @@ Open:
   parasitics, lies nearest 10 ps, the next size (BUFx12, BUFx16f, BUFx24)
   where no flavour gives 3 to 17 ps, and up to two delay buffers in front
   of it where it still leads by more than 17 ps (`flow/eco_clock.tcl`).
-  On run 22 it sized up 17 clock cells and put eight delay buffers in
+  On run 22 it sized up 15 clock cells in 17 steps and put eight delay buffers in
   front of seven macro buffers, and stopped 1.8 ps above its 342 ps target
   (`FLW-0981`). It then swaps cells between flavours for slew and hold
   (`flow/eco.tcl`), which share one layout, and lists each miss that a
