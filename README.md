@@ -14,7 +14,7 @@ fakeram_256x128 and 2 fakeregfile_128x64 macros, clocked at 1.0625 GHz
 ![Layout at global route](doc/img/placed.png)
 
 The picture is run 21 at global route (`make picture`), the placement of
-release 1.2, with the macros of runs 09 to 20: the copy bank on
+release 1.2, with the macros of runs 09 to 22: the copy bank on
 the west, the line bank as four facing pairs on the north with their read
 data pins turned down, the source bank on the east and the two coefficient
 regfiles at the south centre. Red edges are the macros' signal pins, orange
