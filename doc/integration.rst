@@ -364,10 +364,15 @@ The two inputs are 64-bit AXI4-Stream slaves. Each carries a superblock in
 on the last beat of every superblock, ``tuser[0]`` on the first beat of a
 frame, and ``tuser[3:1]`` carries a frame tag that the sender increments
 from frame to frame. Both inputs must present the same frame, because a
-frame starts on both inputs in the same cycle. Either input can run up to
-3,074 beats ahead of the other, which is two superblocks and the two beats
-held behind its port. It then holds ``tready`` low until the other input
-catches up, so a sender whose streams drift further apart must buffer the
+frame starts on both inputs in the same cycle. Each input holds whole
+superblocks: it takes at most two superblocks and the two beats held
+behind its port, 3,074 beats, counted from the first beat of the oldest
+superblock still in process, and a superblock is processed only once both
+inputs have delivered it. Either input can therefore run at most 3,074
+beats ahead of the other, less the beats that the other has taken of the
+superblock that it is receiving, which is 1,539 to 3,074 beats when every
+earlier superblock has been processed. It then holds ``tready`` low, so a
+sender whose streams drift more than 1,539 beats apart must buffer the
 difference itself.
 
 The output is a 64-bit AXI4-Stream master. Every superblock gives a record

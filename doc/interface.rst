@@ -240,21 +240,34 @@ completed.
 
 The registers keep their values. After the release the register side sends
 them to the core, as for a commit. It takes the registers at the first
-``hclk`` edge after the core reset report has cleared on ``hclk``. After a
-core reset of at least 8 ``hclk`` cycles this edge comes at most 6 ``clk``
-cycles plus 4 ``hclk`` cycles after ``rst_n`` rises, which is 4 to 7
-``hclk`` cycles at the rated clocks. A write that completes before that
-edge is in the resend, and a later one is not.
+``hclk`` edge after the core reset report has cleared on ``hclk``. This
+edge comes at most 6 ``clk`` cycles plus 4 ``hclk`` cycles after
+``rst_n`` rises, which is 4 to 7 ``hclk`` cycles at the rated clocks,
+after a core reset of at least 8 ``hclk`` cycles that begins at least 14
+``clk`` cycles plus 15 ``hclk`` cycles (51 ns at the rated clocks) after
+the previous one ended, and after one of at least 12 ``hclk`` cycles
+however soon it begins. A write that completes before that edge is in the
+resend, and a later one is not.
 
-BUSY reads 1 from the time the core reset is seen on ``hclk``, at most 5
-``clk`` cycles plus 3 ``hclk`` cycles after ``rst_n`` falls (3 to 5
-``hclk`` cycles at the rated clocks), until that resend has been taken, so
-a commit written in that time is refused. The inputs stay not ready until
-that configuration has arrived. Each input then discards beats up to a
-frame start on its own stream, and sequencing starts again at the first
-frame that starts on both. Counters and frame numbers start again from
-zero. The discard after a core reset is not a framing mismatch, and the
-resend counts as a commit for COMMIT_FRAME.
+The report of a core reset to ``hclk`` rises only once the previous
+report has been withdrawn. For a core reset that begins at least 14
+``clk`` cycles plus 15 ``hclk`` cycles after the previous one ended, BUSY
+reads 1 from the time the reset is seen on ``hclk``, at most 5 ``clk``
+cycles plus 3 ``hclk`` cycles after ``rst_n`` falls (3 to 5 ``hclk``
+cycles at the rated clocks), until that resend has been taken, so a
+commit written in that time is refused. A core reset that begins sooner
+is seen on ``hclk`` up to 7 ``clk`` cycles plus 8 ``hclk`` cycles after
+``rst_n`` falls (26.6 ns, under 11 ``hclk`` cycles at the rated clocks),
+and BUSY can read 0 between the resend of the previous reset and that
+time, for up to 3 ``hclk`` cycles plus 2 ``clk`` cycles (3 ``hclk``
+cycles at the rated clocks). A commit written then is accepted and
+superseded by the resend, which takes the registers as they then stand.
+
+The inputs stay not ready until that configuration has arrived. Each input
+then discards beats up to a frame start on its own stream, and sequencing
+starts again at the first frame that starts on both. Counters and frame
+numbers start again from zero. The discard after a core reset is not a
+framing mismatch, and the resend counts as a commit for COMMIT_FRAME.
 
 5.2 Fabric reset alone
 ----------------------

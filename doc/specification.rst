@@ -400,7 +400,9 @@ the configuration transfer are reset only by the core reset as seen on
 ``hclk``, so a fabric reset neither starts nor cuts a transfer (Amasya-CDEF
 interface, section 5.2). A core reset can be shorter than an ``hclk``
 period, so it is reported to ``hclk`` by a four-phase handshake that holds
-the report until ``hclk`` has seen it.
+the report until ``hclk`` has seen it. A reset that begins while the
+previous report is being withdrawn is reported once that has ended
+(Amasya-CDEF interface, section 5.1).
 
 6.3 Clock-domain crossings
 --------------------------
@@ -706,9 +708,12 @@ SLVT cells                                                 at most 32% of cells
 9.1 Structure
 -------------
 
-The tree is designed from its leaves up. Every sink hangs on a leaf driver,
-and every leaf driver stands at the same depth, so the tree needs no delay
-chains to balance gated against ungated branches.
+The tree is designed from its leaves up. Every sink hangs on a leaf
+driver. The leaf drivers of the registers, clock gates and leaf buffers,
+all stand at the same depth, so the tree needs no delay chains to balance
+gated against ungated branches. Macro leaf buffers hang one level higher,
+on their taps, and those with delay buffers in front of them stand one
+or two levels deeper than that (macro leaves, below).
 
 * Gated leaves. The RTL has 384 clock gates on ``clk``, and many of them
   enable registers spread over a bank or a row of windows. Before the tree

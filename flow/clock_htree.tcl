@@ -23,8 +23,9 @@
 # wire take about the delay of a cluster level more than a register leaf,
 # and one level higher the buffer can be sized for the macro's lead.
 #
-# Every leaf driver thus has the same number of cells above it, and every
-# net of the H levels has its loads at equal distances from its driver.
+# Every register leaf driver thus has the same number of cells above it, a
+# macro buffer one fewer, and every net of the H levels has its loads at
+# equal distances from its driver.
 # The builder is then told to skip all of these nets, so it builds only
 # the tree of hclk.
 

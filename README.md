@@ -130,13 +130,14 @@ Closed:
   (SIGNOFF PASS, 27 passed), as it did on run 20, made by one `make
   signoff` in a clean clone.
 - The clock tree is designed from its leaves (specification section 9):
-  clock gates cloned per placement cluster, ungated and macro leaf buffers
-  at the same depth, a root buffer at the pin and a drawn H-tree with taps
-  at the centroid of their loads above the leaves, with no delay chains in
-  the tree itself. Macro buffers stand within 8 um of their pins, are sized
-  on the placement model, and are trimmed again on the routed parasitics
-  by flavour, by size and, where they still lead by more than 17 ps, with
-  one or two delay buffers in front of them. On the routed database the
+  clock gates cloned per placement cluster and ungated leaf buffers at the
+  same depth, macro leaf buffers one level higher on the taps, a root
+  buffer at the pin and a drawn H-tree with taps at the centroid of their
+  loads above the leaves. The only delay buffers in the tree are those in
+  front of some macro buffers (below). Macro buffers stand within 8 um of
+  their pins, are sized on the placement model, and are trimmed again on
+  the routed parasitics by flavour, by size and, where they still lead by
+  more than 17 ps, with one or two delay buffers in front of them. On the routed database the
   ECO stage also sizes up the clock cells above the latest registers. On
   run 22's final database the tree met every figure of the clock report:
   skew 66.2 ps, insertion 344.1 ps, macro leads 0.7 to 18.8 ps with no
