@@ -257,11 +257,12 @@ cycles plus 3 ``hclk`` cycles after ``rst_n`` falls (3 to 5 ``hclk``
 cycles at the rated clocks), until that resend has been taken, so a
 commit written in that time is refused. A core reset that begins sooner
 is seen on ``hclk`` up to 7 ``clk`` cycles plus 8 ``hclk`` cycles after
-``rst_n`` falls (26.6 ns, under 11 ``hclk`` cycles at the rated clocks),
-and BUSY can read 0 between the resend of the previous reset and that
-time, for up to 3 ``hclk`` cycles plus 2 ``clk`` cycles (3 ``hclk``
-cycles at the rated clocks). A commit written then is accepted and
-superseded by the resend, which takes the registers as they then stand.
+``rst_n`` falls (26.6 ns, under 11 ``hclk`` cycles at the rated clocks).
+BUSY can read 0 from the fall of ``rst_n``, or from the end of the
+previous resend if that is later, until that time, for up to 5 ``clk``
+cycles plus 3 ``hclk`` cycles (12.2 ns, under 5 ``hclk`` cycles at the
+rated clocks). A commit written then is accepted and superseded by the
+resend, which takes the registers as they then stand.
 
 The inputs stay not ready until that configuration has arrived. Each input
 then discards beats up to a frame start on its own stream, and sequencing
